@@ -14,11 +14,19 @@ OPENROAD ?= openroad
 # A new hash cleans the stage in ORFS and runs it again, whatever the dates.
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/flow.sdc
-FLOW_SCRIPTS := $(sort $(filter-out flow/report_placed_timing.tcl,$(wildcard flow/*.tcl)))
+# Each stage hashes its own section of flow/config.mk and its own hooks.
+section = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
+FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place check_macros tapcell pdn check_supplies tracks fastroute
+PLACE_SCRIPTS := global_place_post scan_stitch place_repair check_supplies
+CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair
+ROUTE_SCRIPTS := route_layers
+hooks = $(foreach name,$(1),flow/$(name).tcl)
 # Synthesis reads flow/config.mk only up to its floorplan section.
 SYNTH_KEY := $(shell (cat design.json $(RTL) $(SDC); sed -n '1,/^\# FLOORPLAN/p' flow/config.mk) | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); cat flow/config.mk $(FLOW_SCRIPTS)) | sha256sum | cut -c1-16)
-PLACE_KEY := $(FLOORPLAN_KEY)
+FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT); cat $(call hooks,$(FLOORPLAN_SCRIPTS))) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call section,ROUTING,RUN TIME); cat $(call hooks,$(ROUTE_SCRIPTS))) | sha256sum | cut -c1-16)
 
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -27,13 +35,13 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: all synth floorplan place cts grt route finish handoff ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
 # SYNTHESIS
 $(STAMPS)/synth.$(SYNTH_KEY):
-	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/*
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	mkdir -p $(STAMPS) && touch $@
@@ -42,7 +50,7 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 
 # FLOORPLAN, MACROS, PINS AND GRID
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
@@ -51,31 +59,73 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 
 # GLOBAL AND DETAILED PLACEMENT
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/place.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	touch $@
 
 place: $(STAMPS)/place.$(PLACE_KEY)
 
+# CLOCK TREE AND REPAIR
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+cts: $(STAMPS)/cts.$(CTS_KEY)
+
+# GLOBAL ROUTE, ANTENNAS
+$(STAMPS)/grt.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	$(ORFS) clean_route
+	$(ORFS) do-grt
+	touch $@
+
+grt: $(STAMPS)/grt.$(ROUTE_KEY)
+
+# DETAILED ROUTE, FILL CELLS
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(ROUTE_KEY)
+	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(STAMPS)/route.$(ROUTE_KEY)
+
+# METAL FILL, FINAL REPORT, GDS
+$(STAMPS)/finish.$(ROUTE_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/finish.*
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+finish: $(STAMPS)/finish.$(ROUTE_KEY)
+
 # CHECKS
 check-floorplan: place
 	$(OPENROAD) -python -exit -no_splash tools/check_floorplan.py --settings flow/config.mk \
-	  --odb $(RESULTS)/3_place.odb --start-odb $(RESULTS)/2_floorplan.odb
+	  --odb $(RESULTS)/3_place.odb --start-odb $(RESULTS)/2_floorplan.odb --require-chains
 
-# The bad case must fail: the target passes only when the checker exits 1
-# and names the faults planted in tests/cases/floorplan_bad.
-check-floorplan-bad:
+# A bad case must fail: its target passes only when the checker exits 1 and
+# names every fault planted in the case's expected_faults.txt.
+define bad_case
 	@set +e; $(OPENROAD) -python -exit -no_splash tools/check_floorplan.py \
-	  --settings tests/cases/floorplan_bad/config.mk \
+	  --settings tests/cases/$(1)/config.mk $(2) \
 	  $(foreach lef,$(CHECKER_LEFS),--lef $(lef)) \
-	  --def tests/cases/floorplan_bad/floorplan.def > $(WORK)/floorplan_bad.log 2>&1; \
-	status=$$?; cat $(WORK)/floorplan_bad.log; \
-	if [ $$status -ne 1 ]; then echo "floorplan_bad: checker exit $$status, expected 1"; exit 1; fi; \
-	for fault in $$(cat tests/cases/floorplan_bad/expected_faults.txt | tr ' ' '~'); do \
-	  grep -q "^FAIL $$(echo $$fault | tr '~' ' '):" $(WORK)/floorplan_bad.log || \
-	    { echo "floorplan_bad: no failure '$$(echo $$fault | tr '~' ' ')'"; exit 1; }; \
-	done; echo "floorplan_bad: the checker fails as expected"
+	  --def tests/cases/$(1)/floorplan.def > $(WORK)/$(1).log 2>&1; \
+	status=$$?; cat $(WORK)/$(1).log; \
+	if [ $$status -ne 1 ]; then echo "$(1): checker exit $$status, expected 1"; exit 1; fi; \
+	while read -r fault; do \
+	  grep -qF "FAIL $$fault:" $(WORK)/$(1).log || { echo "$(1): no failure '$$fault'"; exit 1; }; \
+	done < tests/cases/$(1)/expected_faults.txt; echo "$(1): the checker fails as expected"
+endef
+
+check-floorplan-bad:
+	mkdir -p $(WORK)
+	$(call bad_case,floorplan_bad,)
+	$(call bad_case,scan_bad,--require-chains)
 
 # PLACED TIMING
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -85,6 +135,27 @@ timing-place: place
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=$(REPORTS)/3_place_timing_func_slow.rpt \
 	  SLOW_LIBS="$(SLOW_LIBS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/report_placed_timing.tcl
 	cat $(REPORTS)/3_place_timing_func_slow.rpt
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode.
+# The SPEF is the flow's own extraction with the kit's nominal rules.
+HANDOFF := $(CURDIR)/build/handoff
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_NAMES),$(SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
+
+handoff: finish
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	CORNER=slow LIBS="$(SLOW_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1
+	CORNER=fast LIBS="$(FAST_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/orvieto_bag.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/orvieto_bag.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/orvieto_bag.spef
+	for mode in func shift capture; do cp constraints/$$mode.sdc $(HANDOFF)/orvieto_bag_$$mode.sdc; done
+	ls -l $(HANDOFF)
 
 # PLACED LAYOUT IMAGE
 image: runs/img/placed.png

@@ -23,7 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing model is written without the driver, which would
+# otherwise be counted into every arc of the model.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl

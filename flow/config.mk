@@ -51,7 +51,6 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # PLACEMENT
@@ -60,11 +59,24 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the
+# hook, after the SDC is read again with the tree built.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export CTS_BUF_DISTANCE = 250
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.06
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# Fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # RUN TIME
 export NUM_CORES = 8

@@ -305,7 +305,7 @@ def check_scan(block, report, require_chains):
     controller_scan = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() == "BLOCK" or not master.isSequential():
+        if master.getType() == "BLOCK" or not is_flop(master):
             continue
         is_scan = master.findMTerm("SCE") is not None
         controller = inst.getName().startswith("u_clock_ctrl_")
@@ -320,16 +320,159 @@ def check_scan(block, report, require_chains):
                  + (f", e.g. {plain[0]}" if plain else ""))
     report.check("controller flops unscanned", not controller_scan,
                  f"{len(controller_scan)} controller flops are scan flops")
-    stitched = 0
-    for bterm in block.getBTerms():
-        if fnmatch.fnmatchcase(bterm.getName(), "scan_in*") and bterm.getNet() is not None:
-            for iterm in bterm.getNet().getITerms():
-                if iterm.getMTerm().getName() == "SCD":
-                    stitched += 1
-    if stitched or require_chains:
-        report.check("scan chains", stitched > 0, f"{stitched} scan_in ports drive a chain head")
+    heads = [bterm for bterm in block.getBTerms()
+             if fnmatch.fnmatchcase(bterm.getName(), "scan_in*") and bterm.getNet() is not None
+             and any(load.getMTerm().getName() != "A" or not is_buffer(load.getInst())
+                     for load in bterm.getNet().getITerms())]
+    if heads or require_chains:
+        check_chains(block, scan, report)
     else:
         report.note("scan chains", "not stitched yet, no scan_in port drives a scan input")
+
+
+# CHAINS
+CHAIN_DOMAINS = {"core": 6, "adc": 1, "apb": 1}
+CHAIN_BALANCE = 1.05                # longest over shortest core chain
+ASYNC_PORTS = ("core_rst_n", "adc_rst_n", "apb_rst_n", "test_trig_*")
+
+
+def is_flop(master):
+    """Liberty marks flops in a database; a DEF read with LEF alone has only pin names."""
+    if master.isSequential():
+        return True
+    return master.findMTerm("CLK") is not None and master.findMTerm("Q") is not None
+
+
+def is_buffer(inst):
+    return re.match(r"^sg13g2_(buf|inv|dlygate)", inst.getMaster().getName()) is not None
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_domain(iterm, cache):
+    for _ in range(40):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getId() in cache:
+            return cache[net.getId()]
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        match = re.match(r"^u_clock_ctrl_([a-z]+)[.]", inst.getName())
+        if match:
+            cache[iterm.getNet().getId()] = match.group(1)
+            return match.group(1)
+        iterm = inst.findITerm("CLK") or inst.findITerm("A")
+        if iterm is None:
+            return None
+    return None
+
+
+def data_source(iterm):
+    """The flop or port behind a pin, through buffers; None for logic."""
+    for _ in range(40):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        source = driver(net)
+        if source is None:
+            ports = net.getBTerms()
+            return ports[0].getName() if ports else None
+        inst = source.getInst()
+        if is_flop(inst.getMaster()):
+            return inst
+        if not is_buffer(inst):
+            return None
+        iterm = inst.findITerm("A")
+    return None
+
+
+def scan_loads(net):
+    """Scan inputs and output ports reached from a net through buffers."""
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCD":
+                found.append(inst)
+            elif is_buffer(inst):
+                pending.extend(item.getNet() for item in inst.getITerms()
+                               if item.isOutputSignal() and item.getNet() is not None)
+        found.extend(bterm.getName() for bterm in current.getBTerms()
+                     if fnmatch.fnmatchcase(bterm.getName(), "scan_out*"))
+    return found
+
+
+def check_chains(block, scan, report):
+    cache = {}
+    chains = []
+    faults = []
+    for bterm in sorted(block.getBTerms(), key=lambda item: item.getName()):
+        if not fnmatch.fnmatchcase(bterm.getName(), "scan_in*") or bterm.getNet() is None:
+            continue
+        flops = []
+        seen = set()
+        loads = scan_loads(bterm.getNet())
+        end = None
+        while len(loads) == 1 and not isinstance(loads[0], str):
+            inst = loads[0]
+            if inst.getName() in seen:
+                faults.append(f"{bterm.getName()} loops at {inst.getName()}")
+                break
+            seen.add(inst.getName())
+            flops.append(inst)
+            loads = scan_loads(inst.findITerm("Q").getNet())
+        if len(loads) == 1 and isinstance(loads[0], str):
+            end = loads[0]
+        elif loads:
+            faults.append(f"{bterm.getName()} forks after {len(flops)} flops")
+        chains.append((bterm.getName(), end, flops))
+
+    counted = {}
+    lengths = []
+    in_chain = 0
+    for name, end, flops in chains:
+        in_chain += len(flops)
+        if end is None:
+            faults.append(f"{name} reaches no scan_out port")
+        domains = {clock_domain(inst.findITerm("CLK"), cache) for inst in flops}
+        if len(domains) != 1 or None in domains:
+            report.check(f"scan chain {name} domain", False,
+                         f"{len(flops)} flops on {', '.join(sorted(str(item) for item in domains))}")
+            continue
+        domain = domains.pop()
+        counted[domain] = counted.get(domain, 0) + 1
+        if domain == "core":
+            lengths.append(len(flops))
+        tail = flops[-1] if flops else None
+        first_stage = False
+        if tail is not None:
+            source = data_source(tail.findITerm("D"))
+            if isinstance(source, str):
+                first_stage = any(fnmatch.fnmatchcase(source, pattern) for pattern in ASYNC_PORTS)
+            elif source is not None:
+                first_stage = clock_domain(source.findITerm("CLK"), cache) not in (None, domain)
+        report.check(f"scan chain {name} end", tail is not None and not first_stage,
+                     f"{domain}, {len(flops)} flops to {end}, last {tail.getName() if tail else 'none'}"
+                     + (" is a synchronizer's first stage" if first_stage else ""))
+    report.check("scan chain count", counted == CHAIN_DOMAINS,
+                 f"{len(chains)} chains by domain {counted}, expected {CHAIN_DOMAINS}")
+    report.check("scan chain coverage", in_chain == scan and not faults,
+                 f"{in_chain} of {scan} scan flops on chains" + (f"; {'; '.join(faults)}" if faults else ""))
+    if lengths:
+        report.check("scan chain balance", max(lengths) <= CHAIN_BALANCE * min(lengths),
+                     f"core chains of {min(lengths)} to {max(lengths)} flops, at most {CHAIN_BALANCE}x")
 
 
 def check_layers(block, settings, report):

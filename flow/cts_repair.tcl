@@ -1,0 +1,123 @@
+# SCAN CLOCK LEGS
+# In shift, scan_clk enters every tree at its controller's mux, and the core
+# tree is far deeper than the adc and apb trees. The legs into the shallower
+# trees get delay cells, so that the three trees arrive together in shift.
+# The functional trees are left as built.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# Sinks of a tree: clock pins reached from a net through clock buffers
+proc tree_sinks { net } {
+  set sinks {}
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [regexp {^sg13g2_(buf|inv)_} [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif { [$master isSequential] || [$master getType] eq "BLOCK" } {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_shift_arrival { sinks } {
+  set sum 0.0
+  set count 0
+  foreach name $sinks {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      utl::error FLW 9701 "Clock pin $name is unknown to the timer."
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 9702 "No scan_clk arrival at the tree sinks."
+  }
+  return [expr { $sum / $count }]
+}
+
+proc shift_means { domains } {
+  set means [dict create]
+  estimate_parasitics -placement
+  foreach domain $domains {
+    set mux [[ord::get_db_block] findInst u_clock_ctrl_$domain.u_clock_mux.u_cell]
+    dict set means $domain [mean_shift_arrival [tree_sinks [[$mux findITerm X] getNet]]]
+  }
+  return $means
+}
+
+set_propagated_clock [all_clocks]
+
+# Only scan_clk runs in shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports {core_clk adc_clk apb_clk}]
+
+set means [shift_means {core adc apb}]
+puts "Shift arrival before padding: $means"
+set target [dict get $means core]
+foreach domain {adc apb} {
+  set mux [$block findInst u_clock_ctrl_$domain.u_clock_mux.u_cell]
+  set leg [$mux findITerm A1]
+  set cells 0
+  while { $target - [dict get $means $domain] > 0.15 && $cells < 12 } {
+    set net [$leg getNet]
+    set cell [odb::dbInst_create $block $delay_master scan_clk_pad_${domain}_$cells]
+    set location [$mux getLocation]
+    $cell setLocation [lindex $location 0] [lindex $location 1]
+    $cell setPlacementStatus PLACED
+    set padded [odb::dbNet_create $block scan_clk_${domain}_$cells]
+    $leg disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $padded
+    $leg connect $padded
+    incr cells
+    set means [shift_means {core adc apb}]
+  }
+  puts "Scan clock leg of $domain: $cells delay cells, shift arrival [format %.3f [dict get $means $domain]] ns\
+    against [format %.3f $target] ns on core."
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {core_clk adc_clk apb_clk}]
+global_connect
+
+# TIMING WITH THE TREE BUILT
+# Port delays count from the mean clock arrival at the registers, so the SDC
+# is read again once the tree exists, before setup and hold are repaired.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+foreach clock {core_clk adc_clk apb_clk} {
+  puts "Mean arrival of $clock at its registers: [format %.3f [mean_clock_arrival $clock]] ns"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

@@ -1,0 +1,9 @@
+export DESIGN_NAME = orvieto_bag
+export PLATFORM = ihp-sg13g2
+export CORNERS = slow fast
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACE_HALO = 40 40
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export MAX_ROUTING_LAYER = TopMetal2
