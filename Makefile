@@ -35,7 +35,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts grt route finish handoff ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -156,6 +156,49 @@ handoff: finish
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/orvieto_bag.spef
 	for mode in func shift capture; do cp constraints/$$mode.sdc $(HANDOFF)/orvieto_bag_$$mode.sdc; done
 	ls -l $(HANDOFF)
+
+# LAYOUT CHECKS OF THE PROJECT
+# Targets that signoff does not measure: insertion delay and skew per
+# domain, mode and corner, the TopMetal2 spacing rule TM2.bR, utilization.
+SPEF_DIR ?=
+
+check-clock-table: finish
+	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) OUT_DIR=$(REPORTS)/clock_table THREADS=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -no_splash -exit tools/clock_table.tcl > $(REPORTS)/clock_table.rpt; \
+	  status=$$?; cat $(REPORTS)/clock_table.rpt; exit $$status
+
+check-tm2: finish
+	python3 tools/tm2_spacing.py --gds $(RESULTS)/6_final.gds
+
+check-utilization: finish
+	$(OPENROAD) -python -exit -no_splash tools/utilization.py \
+	  --start $(RESULTS)/2_floorplan.odb --odb $(RESULTS)/6_final.odb
+
+# A bad case must fail: exit 1 and exactly the faults in its expected_faults.txt
+define expect_faults
+	@set +e; mkdir -p $(WORK)/$(1); $(2) > $(WORK)/$(1)/check.log 2>&1; status=$$?; cat $(WORK)/$(1)/check.log; \
+	if [ $$status -ne 1 ]; then echo "$(1): check exit $$status, expected 1"; exit 1; fi; \
+	while read -r fault; do \
+	  grep -qF -- "FAIL $$fault:" $(WORK)/$(1)/check.log || { echo "$(1): no failure '$$fault'"; exit 1; }; \
+	done < tests/cases/$(1)/expected_faults.txt; \
+	found=$$(grep -c '^FAIL ' $(WORK)/$(1)/check.log); expected=$$(grep -c . tests/cases/$(1)/expected_faults.txt); \
+	if [ $$found -ne $$expected ]; then echo "$(1): $$found failures, expected $$expected"; exit 1; fi; \
+	echo "$(1): the check fails as expected"
+endef
+
+check-clock-table-bad:
+	python3 tests/cases/clock_table_bad/make_def.py $(WORK)/clock_table_bad/design.def
+	$(call expect_faults,clock_table_bad,DEF=$(WORK)/clock_table_bad/design.def SDC_DIR=tests/cases/clock_table_bad \
+	  OUT_DIR=$(WORK)/clock_table_bad THREADS=$(NUM_CORES) $(OPENROAD) -no_init -no_splash -exit tools/clock_table.tcl)
+
+check-tm2-bad:
+	python3 tests/cases/tm2_bad/make_gds.py $(WORK)/tm2_bad/tm2_bad.gds
+	$(call expect_faults,tm2_bad,python3 tools/tm2_spacing.py --gds $(WORK)/tm2_bad/tm2_bad.gds)
+
+check-utilization-bad:
+	python3 tests/cases/utilization_bad/make_def.py $(WORK)/utilization_bad/floorplan.def
+	$(call expect_faults,utilization_bad,$(OPENROAD) -python -exit -no_splash tools/utilization.py \
+	  $(foreach lef,$(CHECKER_LEFS),--lef $(lef)) --start $(WORK)/utilization_bad/floorplan.def)
 
 # PLACED LAYOUT IMAGE
 image: runs/img/placed.png

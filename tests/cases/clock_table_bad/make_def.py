@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+# Three clock controllers as in the block, each with one flop on its free
+# clock, and small trees behind them. Planted faults:
+#   core: six delay cells deep, so its insertion is over the cap;
+#   adc: one flop three delay cells behind the other, so its skew is over the cap;
+#   shift: the trees differ, so scan_clk has too much skew over all three;
+#   u_stray: a flop on the free apb clock outside its controller.
+DOMAINS = {"core": 6, "adc": 0, "apb": 0}
+ADC_LATE = 3
+PORTS = ["core_clk", "adc_clk", "apb_clk", "scan_clk", "test_mode", "scan_en"]
+
+
+class Netlist:
+    def __init__(self):
+        self.cells = []
+        self.nets = {}
+
+    def cell(self, name, master, pins):
+        self.cells.append((name, master))
+        for pin, net in pins.items():
+            self.nets.setdefault(net, []).append((name, pin))
+
+    def chain(self, prefix, master, count, net):
+        for index in range(count):
+            out = f"{prefix}_{index}_x"
+            self.cell(f"{prefix}_{index}", master, {"A": net, "X": out})
+            net = out
+        return net
+
+    def flop(self, name, clock, data="test_mode"):
+        self.cell(name, "sg13g2_dfrbpq_1", {"CLK": clock, "D": data, "RESET_B": "tie_hi", "Q": f"{name}_q"})
+
+
+def build():
+    netlist = Netlist()
+    netlist.cell("tie", "sg13g2_tiehi", {"L_HI": "tie_hi"})
+    for domain, depth in DOMAINS.items():
+        ctrl = f"u_clock_ctrl_{domain}"
+        clock = f"{domain}_clk"
+        netlist.flop(f"{ctrl}.window_0", clock)
+        netlist.cell(f"{ctrl}.u_clock_gate.u_cell", "sg13g2_lgcp_1",
+                     {"CLK": clock, "GATE": f"{ctrl}.window_0_q", "GCLK": f"{ctrl}.gated_clk"})
+        netlist.cell(f"{ctrl}.u_clock_mux.u_cell", "sg13g2_mux2_2",
+                     {"A0": f"{ctrl}.gated_clk", "A1": "scan_clk", "S": "scan_en", "X": f"{domain}_tree_clk"})
+        root = netlist.chain(f"{domain}_delay", "sg13g2_dlygate4sd3_1", depth, f"{domain}_tree_clk")
+        leaf = netlist.chain(f"{domain}_buffer", "sg13g2_buf_4", 1, root)
+        netlist.flop(f"u_{domain}.q_0", leaf)
+        if domain == "adc":
+            late = netlist.chain("adc_late", "sg13g2_dlygate4sd3_1", ADC_LATE, root)
+            netlist.flop("u_adc.q_1", late)
+        else:
+            netlist.flop(f"u_{domain}.q_1", leaf)
+    netlist.flop("u_stray.q_0", netlist.chain("stray_buffer", "sg13g2_buf_1", 1, "apb_clk"))
+    return netlist
+
+
+def write_def(netlist, path):
+    lines = [
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN orvieto_bag ;",
+        "UNITS DISTANCE MICRONS 1000 ;",
+        "DIEAREA ( 0 0 ) ( 400000 400000 ) ;",
+        f"COMPONENTS {len(netlist.cells)} ;",
+    ]
+    # Cells in rows 20 um apart, so that the wires are short but not zero
+    for index, (name, master) in enumerate(netlist.cells):
+        x = 20000 + (index % 10) * 20000
+        y = 20000 + (index // 10) * 20000
+        lines.append(f"- {name} {master} + PLACED ( {x} {y} ) N ;")
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(PORTS)} ;")
+    for index, port in enumerate(PORTS):
+        y = 20000 + index * 20000
+        lines.append(f"- {port} + NET {port} + DIRECTION INPUT + USE SIGNAL")
+        lines.append(f"  + LAYER Metal2 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 {y} ) N ;")
+    lines.append("END PINS")
+    lines.append(f"NETS {len(netlist.nets)} ;")
+    for name, pins in netlist.nets.items():
+        terms = " ".join(f"( {cell} {pin} )" for cell, pin in pins)
+        if name in PORTS:
+            terms = f"( PIN {name} ) " + terms
+        lines.append(f"- {name} {terms} ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: make_def.py OUTPUT.def")
+    os.makedirs(os.path.dirname(os.path.abspath(sys.argv[1])), exist_ok=True)
+    write_def(build(), sys.argv[1])
+    print(f"wrote {sys.argv[1]}")
+
+
+if __name__ == "__main__":
+    main()
