@@ -107,7 +107,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 foreach clock {core_clk adc_clk apb_clk} {
-  puts "Mean arrival of $clock at its registers: [format %.3f [mean_clock_arrival $clock]] ns"
+  puts "Mean arrival of $clock at its registers, slow corner: [format %.3f [mean_clock_arrival $clock slow]] ns"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
