@@ -35,7 +35,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -199,6 +199,67 @@ check-utilization-bad:
 	python3 tests/cases/utilization_bad/make_def.py $(WORK)/utilization_bad/floorplan.def
 	$(call expect_faults,utilization_bad,$(OPENROAD) -python -exit -no_splash tools/utilization.py \
 	  $(foreach lef,$(CHECKER_LEFS),--lef $(lef)) --start $(WORK)/utilization_bad/floorplan.def)
+
+# NETLIST SIMULATIONS
+# Icarus runs of the final netlist: scan shift through every chain, four-state
+# reset, and the clock controllers through shift, capture and back.
+SIM := $(WORK)/netlist_sim
+SIM_NETLIST ?= $(RESULTS)/6_final.v
+SIM_SPEF ?= $(RESULTS)/6_final.spef
+
+sim-scan: finish
+	python3 tools/scan_shift_sim.py --netlist $(SIM_NETLIST) --chains $(RESULTS)/scan_chains.json \
+	  --work $(SIM)/scan_shift
+
+sim-xstate: finish
+	python3 tools/xstate_sim.py --netlist $(SIM_NETLIST) --work $(SIM)/xstate
+
+sim-clock-ctrl: finish
+	python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) --work $(SIM)/clock_ctrl
+
+# The synthesized netlist has no clock tree, so its controllers run without
+# delays: an unbuffered tree root would swallow every pulse.
+sim-synth: synth
+	python3 tools/xstate_sim.py --netlist $(RESULTS)/1_2_yosys.v --work $(SIM)/xstate_synth
+	python3 tools/clock_ctrl_sim.py --netlist $(RESULTS)/1_2_yosys.v --delays none --work $(SIM)/clock_ctrl_synth
+
+# A bad case must fail: its run passes only when the script exits 1 and the
+# log matches every line (an extended regular expression) of its expected file.
+define sim_bad_case
+	@set +e; $(3) --work $(SIM)/$(1) > $(SIM)/$(1).log 2>&1; \
+	status=$$?; cat $(SIM)/$(1).log; \
+	if [ $$status -ne 1 ]; then echo "$(1): exit $$status, expected 1"; exit 1; fi; \
+	while read -r fault; do \
+	  grep -qE -- "$$fault" $(SIM)/$(1).log || { echo "$(1): no failure '$$fault'"; exit 1; }; \
+	done < $(2); echo "$(1): the simulation fails as expected"
+endef
+
+SCAN_CASE := tests/cases/scan_shift_bad
+
+# The planted controller faults need only the synthesized netlist in zero
+# delay, so that these cases can run right after synthesis.
+sim-bad: synth
+	mkdir -p $(SIM)
+	python3 tools/scan_shift_sim.py --netlist $(SCAN_CASE)/orvieto_bag.v \
+	  --chains $(SCAN_CASE)/scan_chains.json --work $(SIM)/scan_shift_good
+	$(call sim_bad_case,scan_wrong_length,$(SCAN_CASE)/wrong_length.expected,\
+	  python3 tools/scan_shift_sim.py --netlist $(SCAN_CASE)/orvieto_bag.v \
+	  --chains $(SCAN_CASE)/wrong_length.json)
+	$(call sim_bad_case,scan_swapped_pair,$(SCAN_CASE)/swapped_pair.expected,\
+	  python3 tools/scan_shift_sim.py --netlist $(SCAN_CASE)/orvieto_bag.v \
+	  --chains $(SCAN_CASE)/swapped_pair.json)
+	$(call sim_bad_case,xstate_bad,tests/cases/xstate_bad/expected_faults.txt,\
+	  python3 tools/xstate_sim.py --netlist tests/cases/xstate_bad/orvieto_bag.v)
+	$(call sim_bad_case,clock_ctrl_bad,tests/cases/clock_ctrl_bad/expected_faults.txt,\
+	  python3 tools/clock_ctrl_sim.py --netlist $(RESULTS)/1_2_yosys.v --delays none \
+	  --patch tests/cases/clock_ctrl_bad/patch.json)
+
+# The same faults in the final netlist, with the delays of the tree.
+sim-clock-ctrl-bad: finish
+	mkdir -p $(SIM)
+	$(call sim_bad_case,clock_ctrl_bad_final,tests/cases/clock_ctrl_bad/expected_faults.txt,\
+	  python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) \
+	  --patch tests/cases/clock_ctrl_bad/patch.json)
 
 # PLACED LAYOUT IMAGE
 image: runs/img/placed.png

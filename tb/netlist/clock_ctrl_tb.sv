@@ -1,0 +1,196 @@
+`timescale 1ns/1ps
+
+module clock_ctrl_tb;
+
+  localparam real CORE_PERIOD = 8.333;
+  localparam real ADC_PERIOD = 8.3325;
+  localparam real APB_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam int TRIGGER_CYCLES = 6;    // trigger held high this many cycles of its clock
+  localparam int QUIET_CYCLES = 10;     // trigger low this long before the next domain
+
+  // PORTS
+  logic        adc_clk = 1'b0;
+  logic        adc_rst_n = 1'b1;
+  logic        tnr_valid = 1'b0;
+  logic [1:0]  tnr_tag = '0;
+  logic [11:0] tnr_i = '0;
+  logic [11:0] tnr_q = '0;
+  wire         dmd_valid;
+  wire  [15:0] dmd_i;
+  wire  [15:0] dmd_q;
+  logic        dmd_pilot = 1'b0;
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        apb_clk = 1'b0;
+  logic        apb_rst_n = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [13:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b1;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+  logic        test_mode = 1'b1;
+  logic        test_trig_core = 1'b0;
+  logic        test_trig_adc = 1'b0;
+  logic        test_trig_apb = 1'b0;
+
+  orvieto_bag dut (
+    .adc_clk        (adc_clk),
+    .adc_rst_n      (adc_rst_n),
+    .tnr_valid      (tnr_valid),
+    .tnr_tag        (tnr_tag),
+    .tnr_i          (tnr_i),
+    .tnr_q          (tnr_q),
+    .dmd_valid      (dmd_valid),
+    .dmd_i          (dmd_i),
+    .dmd_q          (dmd_q),
+    .dmd_pilot      (dmd_pilot),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .test_mode      (test_mode),
+    .test_trig_core (test_trig_core),
+    .test_trig_adc  (test_trig_adc),
+    .test_trig_apb  (test_trig_apb)
+  );
+
+  // FREE-RUNNING FUNCTIONAL CLOCKS
+  initial begin
+    #1.3;
+    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.4;
+    forever #(ADC_PERIOD / 2) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(APB_PERIOD / 2) apb_clk = ~apb_clk;
+  end
+
+  // TRACE
+  int trace;
+
+  task automatic mark(input string text);
+    $fdisplay(trace, "M %0.4f %s", $realtime, text);
+  endtask
+
+  always @(scan_clk) $fdisplay(trace, "E %0.4f port.scan_clk %b", $realtime, scan_clk);
+  always @(core_clk) $fdisplay(trace, "E %0.4f port.core_clk %b", $realtime, core_clk);
+  always @(adc_clk)  $fdisplay(trace, "E %0.4f port.adc_clk %b", $realtime, adc_clk);
+  always @(apb_clk)  $fdisplay(trace, "E %0.4f port.apb_clk %b", $realtime, apb_clk);
+
+  // The included block prints every change of the watched tree nodes (gate
+  // output, tree root and some clock pins behind the tree) as E lines.
+  `include "clock_ctrl_watch.svh"
+
+  // SEQUENCE
+  task automatic shift(input int cycles);
+    repeat (cycles) begin
+      #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+    end
+  endtask
+
+  // scan_en changes only in the low phase of scan_clk.
+  task automatic set_scan_en(input logic value);
+    #(SCAN_PERIOD / 4) scan_en = value;
+    mark(value ? "shift" : "capture");
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  task automatic capture(input string domain, input real offset);
+    if (domain == "core") begin
+      @(posedge core_clk) #(offset);
+      test_trig_core = 1'b1;
+      mark("trigger core");
+      repeat (TRIGGER_CYCLES) @(posedge core_clk);
+      #(offset) test_trig_core = 1'b0;
+      repeat (QUIET_CYCLES) @(posedge core_clk);
+    end else if (domain == "adc") begin
+      @(posedge adc_clk) #(offset);
+      test_trig_adc = 1'b1;
+      mark("trigger adc");
+      repeat (TRIGGER_CYCLES) @(posedge adc_clk);
+      #(offset) test_trig_adc = 1'b0;
+      repeat (QUIET_CYCLES) @(posedge adc_clk);
+    end else begin
+      @(posedge apb_clk) #(offset);
+      test_trig_apb = 1'b1;
+      mark("trigger apb");
+      repeat (TRIGGER_CYCLES) @(posedge apb_clk);
+      #(offset) test_trig_apb = 1'b0;
+      repeat (QUIET_CYCLES) @(posedge apb_clk);
+    end
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  initial begin
+    string trace_file;
+    if (!$value$plusargs("trace=%s", trace_file)) begin
+      $display("SETUP ERROR: +trace is required");
+      $finish;
+    end
+    trace = $fopen(trace_file, "w");
+    if (trace == 0) begin
+      $display("SETUP ERROR: cannot write %s", trace_file);
+      $finish;
+    end
+    mark("shift");
+
+    // Shift, capture with triggers at several phases of each clock, shift
+    // again, one more capture per domain and a last shift.
+    shift(8);
+    set_scan_en(1'b0);
+    capture("core", 0.05);
+    capture("adc", 1.1);
+    capture("apb", 0.7);
+    capture("core", 2.5);
+    capture("adc", 5.6);
+    capture("apb", 9.9);
+    capture("core", 4.3);
+    capture("apb", 16.2);
+    capture("core", 7.9);
+    set_scan_en(1'b1);
+    shift(8);
+    set_scan_en(1'b0);
+    capture("adc", 3.3);
+    capture("apb", 4.4);
+    capture("core", 6.1);
+    set_scan_en(1'b1);
+    shift(4);
+
+    // Functional mode last, to measure the free-running clock at every node.
+    set_scan_en(1'b0);
+    test_mode = 1'b0;
+    mark("func");
+    #(24 * APB_PERIOD);
+    mark("end");
+    $fclose(trace);
+    $display("RUN DONE");
+    $finish;
+  end
+
+endmodule
