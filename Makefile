@@ -35,7 +35,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -261,15 +261,45 @@ sim-clock-ctrl-bad: finish
 	  python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) \
 	  --patch tests/cases/clock_ctrl_bad/patch.json)
 
-# PLACED LAYOUT IMAGE
+# SIGN-OFF
+# The signoff command judges the routed block; the project's own checks
+# cover what it does not measure. Every step runs, and the summary lists
+# each step's result. The target fails unless the verdict is SIGNOFF PASS
+# and every own check passes.
+SIGNOFF_OUT := build/signoff/orvieto_bag
+OWN_CHECKS := sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization \
+  check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
+
+signoff: handoff
+	mkdir -p build/logs
+	@set +e; failed=0; summary=build/logs/signoff_summary.txt; : > $$summary; \
+	signoff run signoff/orvieto_bag.toml > build/logs/signoff_run.log 2>&1; \
+	verdict=$$(tail -n 1 build/logs/signoff_run.log); echo "signoff run: $$verdict" >> $$summary; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	$(MAKE) --no-print-directory check-clock-table SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/logs/check-clock-table.log 2>&1; \
+	status=$$?; echo "check-clock-table: exit $$status" >> $$summary; [ $$status -eq 0 ] || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/logs/$$check.log 2>&1; status=$$?; \
+	  echo "$$check: exit $$status" >> $$summary; [ $$status -eq 0 ] || failed=1; \
+	done; \
+	cat $$summary; exit $$failed
+
+# LAYOUT IMAGES
 image: runs/img/placed.png
+
+image-final: runs/img/final.png
+
+runs/img/final.png: $(STAMPS)/finish.$(ROUTE_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
+	mkdir -p $(dir $@)
+	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/6_final.odb $(WORK)/final_shapes.json
+	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/final_shapes.json -rd image=$(CURDIR)/$@
 
 runs/img/placed.png: $(STAMPS)/place.$(PLACE_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
 	mkdir -p $(dir $@)
 	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/3_place.odb $(WORK)/placed_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/placed_shapes.json -rd image=$(CURDIR)/$@
 
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad
 
 clean:
 	rm -rf $(WORK)

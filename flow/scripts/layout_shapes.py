@@ -15,7 +15,7 @@ def um(box):
 
 
 shapes = {"die": [um(block.getDieArea())], "core": [um(block.getCoreArea())],
-          "macro": [], "halo": [], "blockage": [], "cell": [], "scan": [], "pin": [],
+          "macro": [], "halo": [], "blockage": [], "cell": [], "scan": [], "clock": [], "pin": [],
           "TopMetal1": [], "Metal5": []}
 for inst in block.getInsts():
     box = inst.getBBox()
@@ -26,8 +26,10 @@ for inst in block.getInsts():
         if halo is not None:
             shapes["halo"].append([(box.xMin() - halo.xMin()) / dbu, (box.yMin() - halo.yMin()) / dbu,
                                    (box.xMax() + halo.xMax()) / dbu, (box.yMax() + halo.yMax()) / dbu])
-    elif inst.isPlaced():
+    elif inst.isPlaced() and not master.getName().startswith("sg13g2_fill"):
         kind = "scan" if master.findMTerm("SCE") is not None else "cell"
+        if inst.getName().startswith("clkbuf") or inst.getName().startswith("u_clock_ctrl"):
+            kind = "clock"
         shapes[kind].append(um(box))
 for blockage in block.getBlockages():
     shapes["blockage"].append(um(blockage.getBBox()))
