@@ -22,7 +22,8 @@ CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair
 ROUTE_SCRIPTS := route_layers
 hooks = $(foreach name,$(1),flow/$(name).tcl)
 # Synthesis reads flow/config.mk only up to its floorplan section.
-SYNTH_KEY := $(shell (cat design.json $(RTL) $(SDC); sed -n '1,/^\# FLOORPLAN/p' flow/config.mk) | sha256sum | cut -c1-16)
+# Of design.json only the file list counts, so bench settings do not resynthesize.
+SYNTH_KEY := $(shell (echo $(RTL); cat $(RTL) $(SDC); sed -n '1,/^\# FLOORPLAN/p' flow/config.mk) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT); cat $(call hooks,$(FLOORPLAN_SCRIPTS))) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
@@ -35,7 +36,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -156,6 +157,20 @@ handoff: finish
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/orvieto_bag.spef
 	for mode in func shift capture; do cp constraints/$$mode.sdc $(HANDOFF)/orvieto_bag_$$mode.sdc; done
 	ls -l $(HANDOFF)
+
+# ROUTED TIMING
+# A quick look with the flow's own extraction, one session per mode and
+# corner; the sign-off extracts each corner again and is the judge.
+timing-final: finish
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    CORNER=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	      SDC=constraints/$$mode.sdc REPORT=$(REPORTS)/6_timing_$${mode}_$$corner.rpt \
+	      $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/report_routed_timing.tcl || exit 1; \
+	    head -8 $(REPORTS)/6_timing_$${mode}_$$corner.rpt; \
+	  done; \
+	done
 
 # LAYOUT CHECKS OF THE PROJECT
 # Targets that signoff does not measure: insertion delay and skew per

@@ -27,7 +27,7 @@
     {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "adc_clk", "period_ns": 8.3325, "target_ns": 8.3325},
     {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -13,10 +13,10 @@ module orvieto_bag_tb;
   // PORTS
   logic        adc_clk = 1'b0;
   logic        adc_rst_n = 1'b0;
-  logic        tnr_valid = 1'b0;
-  logic [1:0]  tnr_tag = '0;
-  logic [11:0] tnr_i = '0;
-  logic [11:0] tnr_q = '0;
+  logic        tnr_valid;
+  logic [1:0]  tnr_tag;
+  logic [11:0] tnr_i;
+  logic [11:0] tnr_q;
   logic        dmd_valid;
   logic [15:0] dmd_i;
   logic [15:0] dmd_q;
@@ -94,6 +94,11 @@ module orvieto_bag_tb;
   real         adc_reset_ns = 67.0;
   real         apb_reset_ns = 160.0;
 
+  // Test clocks
+  bit          func_clocks_on = 1'b1;              // core_clk, adc_clk and apb_clk toggle
+  bit          scan_clock_on = 1'b0;
+  real         scan_period = 40.0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 60)
@@ -119,7 +124,7 @@ module orvieto_bag_tb;
     edge_time = core_phase;
     forever begin
       #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      core_clk = func_clocks_on ? ~core_clk : 1'b0;
       edge_time = edge_time + core_period / 2.0;
     end
   end
@@ -130,7 +135,7 @@ module orvieto_bag_tb;
     edge_time = adc_phase;
     forever begin
       #(edge_time - $realtime);
-      adc_clk = ~adc_clk;
+      adc_clk = func_clocks_on ? ~adc_clk : 1'b0;
       edge_time = edge_time + adc_period / 2.0;
     end
   end
@@ -141,8 +146,19 @@ module orvieto_bag_tb;
     edge_time = apb_phase;
     forever begin
       #(edge_time - $realtime);
-      apb_clk = ~apb_clk;
+      apb_clk = func_clocks_on ? ~apb_clk : 1'b0;
       edge_time = edge_time + apb_period / 2.0;
+    end
+  end
+
+  // Runs only in shift, and stops low
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2.0);
+      scan_clk = 1'b1;
+      #(scan_period / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -315,13 +331,16 @@ module orvieto_bag_tb;
   int apb_reset_edges = 0;
   int apb_quiet_edges = 0;
   always @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (!apb_rst_n)
       apb_reset_edges <= apb_reset_edges + 1;
-      apb_quiet_edges <= 0;
-    end else begin
+    else
       apb_reset_edges <= 0;
+
+    // In test mode the bridge runs on capture pulses or scan_clk, not on these edges
+    if (!apb_rst_n || test_mode)
+      apb_quiet_edges <= 0;
+    else
       apb_quiet_edges <= apb_quiet_edges + 1;
-    end
     if (clocks_ready) begin
       if (apb_reset_edges >= 3 && apb_pready !== 1'b0)
         fail("apb_pready not low while the bridge is in reset");
@@ -339,6 +358,10 @@ module orvieto_bag_tb;
 
   // TUNER STREAM
   bit          stream_on = 1'b0;
+  logic        stream_valid = 1'b0;
+  logic [1:0]  stream_tag = '0;
+  logic [11:0] stream_i = '0;
+  logic [11:0] stream_q = '0;
   bit          stream_generated = 1'b1;     // generated words (1) or the case file (0)
   int          valid_num = 14;              // tnr_valid high in valid_num of valid_den cycles
   int          valid_den = 15;
@@ -387,9 +410,9 @@ module orvieto_bag_tb;
         if (case_pos < tuner_count) begin
           pin_slice = int'(case_tuner[case_pos][25:24]);
           pin_index = case_index[case_pos];
-          tnr_tag <= case_tuner[case_pos][25:24];
-          tnr_i <= case_tuner[case_pos][23:12];
-          tnr_q <= case_tuner[case_pos][11:0];
+          stream_tag <= case_tuner[case_pos][25:24];
+          stream_i <= case_tuner[case_pos][23:12];
+          stream_q <= case_tuner[case_pos][11:0];
           case_pos++;
         end
       end else begin
@@ -400,9 +423,9 @@ module orvieto_bag_tb;
             pin_slice = s;
             pin_index = sent[s];
             w = stimulus_word(s, sent[s]);
-            tnr_tag <= 2'(s);
-            tnr_i <= w[23:12];
-            tnr_q <= w[11:0];
+            stream_tag <= 2'(s);
+            stream_i <= w[23:12];
+            stream_q <= w[11:0];
             next_slice = (s + 1) % 4;
             break;
           end
@@ -415,11 +438,30 @@ module orvieto_bag_tb;
       if (stream_generated)
         sent[pin_slice]++;
       stream_pos++;
-      tnr_valid <= 1'b1;
+      stream_valid <= 1'b1;
     end else begin
-      tnr_valid <= 1'b0;
+      stream_valid <= 1'b0;
     end
   end
+
+  // Test-mode tasks drive the tuner pins in place of the stream
+  bit          tuner_manual = 1'b0;
+  logic        manual_valid = 1'b0;
+  logic [1:0]  manual_tag = '0;
+  logic [11:0] manual_i = '0;
+  logic [11:0] manual_q = '0;
+
+  assign tnr_valid = tuner_manual ? manual_valid : stream_valid;
+  assign tnr_tag = tuner_manual ? manual_tag : stream_tag;
+  assign tnr_i = tuner_manual ? manual_i : stream_i;
+  assign tnr_q = tuner_manual ? manual_q : stream_q;
+
+  function automatic void drive_tuner(bit valid, int tag, logic [23:0] word);
+    manual_valid = valid;
+    manual_tag = 2'(tag);
+    manual_i = word[23:12];
+    manual_q = word[11:0];
+  endfunction
 
   // OUTPUT CAPTURE
   logic [15:0] out_i [MAX_SAMPLES];
@@ -1293,6 +1335,18 @@ module orvieto_bag_tb;
     @(posedge adc_clk);
   endtask
 
+  function automatic logic [31:0] fill_word(int fill [4]);
+    return {1'b0, 7'(fill[3]), 1'b0, 7'(fill[2]), 1'b0, 7'(fill[1]), 1'b0, 7'(fill[0])};
+  endfunction
+
+  function automatic logic [13:0] tap_window(int m);
+    case (m)
+      0:       return TAP0_ADDR;
+      1:       return TAP1_ADDR;
+      default: return TAP2_ADDR;
+    endcase
+  endfunction
+
   // RESET HELPERS
   task automatic pulse_core_reset(real length);
     run_stopping = 1'b1;
@@ -1339,6 +1393,196 @@ module orvieto_bag_tb;
     length = apb_last_length;
     if (data !== ID_VALUE)
       fail($sformatf("ID reads 0x%08h", data));
+  endtask
+
+  // TEST MODE HELPERS
+  typedef enum int {CORE_DOMAIN, ADC_DOMAIN, APB_DOMAIN} domain_t;
+
+  localparam int CAPTURE_CORE_STEPS = 4;             // core triggers between the apb halves of a stepped access
+  localparam int SHIFT_IDLE = 10;                    // scan_clk cycles of idle bus ahead of a transfer
+
+  function automatic real domain_period(domain_t domain);
+    case (domain)
+      CORE_DOMAIN: return core_period;
+      ADC_DOMAIN:  return adc_period;
+      default:     return apb_period;
+    endcase
+  endfunction
+
+  task automatic domain_edges(domain_t domain, int count);
+    repeat (count)
+      case (domain)
+        CORE_DOMAIN: @(posedge core_clk);
+        ADC_DOMAIN:  @(posedge adc_clk);
+        default:     @(posedge apb_clk);
+      endcase
+  endtask
+
+  function automatic void set_trigger(domain_t domain, bit value);
+    case (domain)
+      CORE_DOMAIN: test_trig_core = value;
+      ADC_DOMAIN:  test_trig_adc = value;
+      default:     test_trig_apb = value;
+    endcase
+  endfunction
+
+  // The trigger stays high for eight cycles, well past the two pulses of a capture, and low for six more
+  task automatic capture_step(domain_t domain);
+    real offset;
+    offset = 0.3 * domain_period(domain);
+    domain_edges(domain, 1);
+    #(offset);
+    set_trigger(domain, 1'b1);
+    domain_edges(domain, 8);
+    #(offset);
+    set_trigger(domain, 1'b0);
+    domain_edges(domain, 6);
+    #(offset);
+  endtask
+
+  // The bus must be idle for eight apb cycles, so the bridge has finished its last handshake
+  task automatic enter_capture();
+    wait_apb(8);
+    @(posedge apb_clk);
+    #(0.3 * apb_period);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    wait_apb(8);
+  endtask
+
+  task automatic leave_capture();
+    @(posedge apb_clk);
+    #(0.3 * apb_period);
+    test_mode = 1'b0;
+    wait_apb(8);
+  endtask
+
+  // APB transfer on capture pulses, one domain at a time. The core gets enough pulses to answer before the
+  // apb side is stepped again. From a steady acknowledge the bridge needs its three synchronizer flops and
+  // its output register, so apb_pready must show after exactly the second pair of apb pulses, and be gone
+  // after the next pair.
+  task automatic capture_access(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit err);
+    string what;
+    what = $sformatf("capture %s 0x%03h", write ? "write" : "read", addr);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    capture_step(APB_DOMAIN);
+    apb_penable = 1'b1;
+    repeat (CAPTURE_CORE_STEPS)
+      capture_step(CORE_DOMAIN);
+
+    capture_step(APB_DOMAIN);
+    if (apb_pready !== 1'b0)
+      fail($sformatf("%s: apb_pready = %b after one pair of apb pulses, expected 0", what, apb_pready));
+    capture_step(APB_DOMAIN);
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    if (apb_pready !== 1'b1)
+      fail($sformatf("%s: apb_pready = %b after two pairs of apb pulses, expected 1", what, apb_pready));
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    capture_step(APB_DOMAIN);
+    if (apb_pready !== 1'b0 || apb_prdata !== 32'h0)
+      fail($sformatf("%s: apb_pready = %b, apb_prdata = 0x%08h one pair after the end", what, apb_pready, apb_prdata));
+
+    // release of the handshake
+    repeat (CAPTURE_CORE_STEPS)
+      capture_step(CORE_DOMAIN);
+    repeat (2)
+      capture_step(APB_DOMAIN);
+  endtask
+
+  task automatic enter_shift();
+    if (!test_mode) begin
+      wait_apb(8);
+      @(posedge apb_clk);
+      #(0.3 * apb_period);
+      test_mode = 1'b1;
+      wait_apb(8);
+    end
+    func_clocks_on = 1'b0;
+    #(2.0 * apb_period);
+    scan_en = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (4)
+      @(posedge scan_clk);
+  endtask
+
+  task automatic leave_shift();
+    @(posedge scan_clk);
+    scan_clock_on = 1'b0;
+    @(negedge scan_clk);
+    #(scan_period / 2.0);
+    scan_en = 1'b0;
+    func_clocks_on = 1'b1;
+    wait_apb(8);
+    test_mode = 1'b0;
+    wait_apb(8);
+  endtask
+
+  // APB transfer in shift, where only scan_clk toggles. Every domain runs on that one clock, so the bridge
+  // needs a few idle cycles to finish the handshake of the transfer before.
+  task automatic shift_access(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit err, output int length);
+    rdata = '0;
+    err = 1'b0;
+    repeat (SHIFT_IDLE)
+      @(posedge scan_clk);
+    #(drive_delay);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge scan_clk);
+    #(drive_delay);
+    apb_penable = 1'b1;
+    length = 0;
+    forever begin
+      @(posedge scan_clk);
+      length++;
+      if (apb_pready === 1'b1)
+        break;
+      if (length > 64) begin
+        fail($sformatf("shift %s 0x%03h: no apb_pready after 64 scan_clk cycles", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    if (length > 16)
+      fail($sformatf("shift %s 0x%03h ended %0d scan_clk cycles after its start, limit 16",
+                     write ? "write" : "read", addr, length));
+    #(drive_delay);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic shift_check(input logic [13:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit          err;
+    int          length;
+    shift_access(1'b0, addr, '0, data, err, length);
+    if (err || data !== expected)
+      fail($sformatf("%s: shift read 0x%03h = 0x%08h (PSLVERR %0d), expected 0x%08h", what, addr, data, err, expected));
+  endtask
+
+  // Each rising edge of scan_clk with tnr_valid high takes one word
+  task automatic shift_words(input int tag, input int count);
+    for (int n = 0; n < count; n++) begin
+      logic [23:0] word;
+      word = stimulus_word(tag, 9000 + n);
+      @(posedge scan_clk);
+      #(drive_delay);
+      drive_tuner(1'b1, tag, word);
+    end
+    @(posedge scan_clk);
+    #(drive_delay);
+    manual_valid = 1'b0;
   endtask
 
   // TESTS
@@ -1616,6 +1860,143 @@ module orvieto_bag_tb;
     wait_core(400);
     stop_stream();
     set_run(32'h0);
+
+    reset_tap_writes();
+    stale_request();
+  endtask
+
+  // Tap word for the reset sweep: version 0 is the load, later versions the writes under reset
+  function automatic logic [31:0] reset_tap_word(int window, int index, int version);
+    logic [15:0] low, high;
+    low = 16'(3001 * window + 17 * index + 4099 * version);
+    high = 16'(-811 * window + 29 * index - 2221 * version);
+    return {high, low};
+  endfunction
+
+  // Core reset in each apb cycle of a pending tap write, in every tap window, with the datapath running. The
+  // written word holds the old or the new value, the new one when the write ended without PSLVERR, and the
+  // other words keep theirs. After each reset the other sets of the slice, the same word of the other windows
+  // and word 0 of every window are read back, and every word of every window after the sweep. Set 0 of every
+  // slice keeps the identity taps.
+  task automatic reset_tap_writes();
+    logic [31:0] shadow [3][256];
+    logic [31:0] data;
+    int          windows;
+    int          length;
+    int          taken;
+    int          refused;
+    bit          err;
+    windows = (taps == 5) ? 3 : 2;
+    track_enable = 1'b0;
+    for (int m = 0; m < windows; m++)
+      for (int n = 0; n < 256; n++) begin
+        if (n % 64 == 0) begin
+          shadow[m][n] = (m == 0) ? 32'h0000_4000 : 32'h0;
+        end else begin
+          shadow[m][n] = reset_tap_word(m, n, 0);
+          reg_write(tap_window(m) + 14'(4 * n), shadow[m][n]);
+        end
+      end
+
+    set_run(RUN);
+    start_stream(14, 15);
+    wait_core(200);
+    apb_access(1'b1, TAP0_ADDR + 14'h4, shadow[0][1], data, err);
+    length = apb_last_length;
+    note($sformatf("a tap write takes %0d apb cycles while running", length));
+
+    taken = 0;
+    refused = 0;
+    for (int it = 0; it < windows * (length + 1); it++) begin
+      int          m, n, offset;
+      logic [31:0] value;
+      m = it % windows;
+      offset = it / windows;
+      n = 64 * (it % 4) + 1 + (7 * it) % 63;
+      value = reset_tap_word(m, n, it + 1);
+      if (it > 0)
+        set_run(RUN);
+      wait_core($urandom_range(20, 60));
+      fork
+        apb_access(1'b1, tap_window(m) + 14'(4 * n), value, data, err);
+        begin
+          @(posedge apb_clk);
+          #(offset * apb_period + (0.1 + 0.8 * ($urandom_range(0, 1000) / 1000.0)) * apb_period);
+          pulse_core_reset(core_reset_ns);
+        end
+      join
+      wait_apb(4);
+
+      reg_read(tap_window(m) + 14'(4 * n), data);
+      if (!err && data !== value)
+        fail($sformatf("tap reset %0d: write to window %0d word %0d ended without PSLVERR, but the word holds 0x%08h, not 0x%08h",
+                       it, m, n, data, value));
+      else if (data !== value && data !== shadow[m][n])
+        fail($sformatf("tap reset %0d: window %0d word %0d holds 0x%08h, neither the old 0x%08h nor the new 0x%08h",
+                       it, m, n, data, shadow[m][n], value));
+      if (data === value)
+        taken++;
+      else
+        refused++;
+      shadow[m][n] = data;
+
+      for (int mm = 0; mm < windows; mm++)
+        for (int nn = 0; nn < 256; nn++)
+          if ((mm == m && nn / 64 == n / 64 && nn != n) || (mm != m && nn == n) || nn == 0)
+            reg_check(tap_window(mm) + 14'(4 * nn), shadow[mm][nn], 32'hFFFF_FFFF,
+                      $sformatf("tap window %0d word %0d after core reset %0d during a write to window %0d word %0d",
+                                mm, nn, it, m, n));
+    end
+    for (int m = 0; m < windows; m++)
+      for (int n = 0; n < 256; n++)
+        reg_check(tap_window(m) + 14'(4 * n), shadow[m][n], 32'hFFFF_FFFF,
+                  $sformatf("tap window %0d word %0d after the core resets", m, n));
+    note($sformatf("tap writes under core reset: %0d written, %0d not written", taken, refused));
+    if (taken == 0 || refused == 0)
+      fail("the core resets did not cross the execution of the tap write");
+    stop_stream();
+    set_run(32'h0);
+  endtask
+
+  // A request left high across a core reset must never be executed. Only capture pulses can hold the
+  // bridge's request while the core resets and restarts, and an apb reset then ends the transfer.
+  task automatic stale_request();
+    logic [31:0] value;
+    value = tloop_value(99);
+    reg_write(TLOOP_ADDR, tloop_value(98));
+    enter_capture();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = TLOOP_ADDR;
+    apb_pwdata = value;
+    capture_step(APB_DOMAIN);
+    apb_penable = 1'b1;
+
+    run_stopping = 1'b1;
+    run_enabled = 1'b0;
+    core_rst_n = 1'b0;
+    capture_step(CORE_DOMAIN);
+    capture_step(ADC_DOMAIN);
+    core_rst_n = 1'b1;
+    capture_step(ADC_DOMAIN);
+    repeat (CAPTURE_CORE_STEPS)
+      capture_step(CORE_DOMAIN);
+    for (int n = 1; n <= 3; n++) begin
+      capture_step(APB_DOMAIN);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("request left high across a core reset was answered (apb_pready %b after %0d pairs of apb pulses)",
+                       apb_pready, n));
+    end
+
+    pulse_apb_reset(apb_reset_ns);
+    capture_step(APB_DOMAIN);
+    repeat (CAPTURE_CORE_STEPS)
+      capture_step(CORE_DOMAIN);
+    leave_capture();
+    reg_check(TLOOP_ADDR, TLOOP_RESET, 32'hFFFF_FFFF, "TLOOP after a request left high across a core reset");
+    reg_write(TLOOP_ADDR, value);
+    reg_check(TLOOP_ADDR, value, 32'hFFFF_FFFF, "TLOOP written after the request left high");
   endtask
 
   // APB reset alone in each apb cycle of a pending read and write; the datapath must not notice
@@ -1875,6 +2256,59 @@ module orvieto_bag_tb;
     if (drops == 0 || keeps == 0)
       fail("the sweep of the 65th word did not cross the first read");
     stream_limit = '{NEVER, NEVER, NEVER, NEVER};
+
+    overflow_clear_stopped_core();
+  endtask
+
+  // Clear with the core stopped in capture: the adc domain carries out the clear while the request is still
+  // high, and words dropped after it must set the flags again
+  task automatic overflow_clear_stopped_core();
+    logic [31:0] data;
+    bit          err;
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(FILL_ADDR, data);
+      if (data == 32'h0)
+        break;
+    end
+    reg_write(RATE_NOM_ADDR, 32'h0);
+    reg_write(STATUS_ADDR, 32'h0000_000F);
+    set_run(RUN);
+    stream_limit = '{sent[0] + 66, sent[1] + 66, sent[2] + 66, sent[3] + 66};
+    start_stream(1, 1);
+    for (int s = 0; s < 4; s++)
+      wait_sent(s, stream_limit[s]);
+    stop_stream();
+    stream_limit = '{NEVER, NEVER, NEVER, NEVER};
+    wait_core(64);
+    reg_check(FILL_ADDR, 32'h4040_4040, 32'hFFFF_FFFF, "FILL before the clear in capture");
+    reg_check(STATUS_ADDR, 32'h0000_000F, 32'h0000_00FF, "OVF before the clear in capture");
+
+    enter_capture();
+    capture_access(1'b1, STATUS_ADDR, 32'h0000_000F, data, err);
+    if (err)
+      fail("clear of STATUS.OVF in capture ended with PSLVERR");
+    repeat (4)
+      capture_step(ADC_DOMAIN);
+    tuner_manual = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      logic [23:0] word;
+      word = stimulus_word(s, 7000);
+      drive_tuner(1'b1, s, word);
+      capture_step(ADC_DOMAIN);
+    end
+    manual_valid = 1'b0;
+    repeat (4)
+      capture_step(ADC_DOMAIN);
+    leave_capture();
+    tuner_manual = 1'b0;
+
+    wait_core(64);
+    reg_check(STATUS_ADDR, 32'h0000_000F, 32'h0000_00FF, "OVF after words dropped behind a clear while the core stood");
+    reg_check(FILL_ADDR, 32'h4040_4040, 32'hFFFF_FFFF, "FILL after the drops in capture");
+    reg_write(STATUS_ADDR, 32'h0000_000F);
+    wait_core(40);
+    reg_check(STATUS_ADDR, 32'h0, 32'h0000_00FF, "OVF after a clear with no drop");
+    set_run(32'h0);
   endtask
 
   // Underflow: slices 0 and 1 stop while 2 and 3 go on, then 2 and 3 slow down
@@ -2059,6 +2493,113 @@ module orvieto_bag_tb;
       fail($sformatf("tracker ended in state %s", track_state.name()));
     stop_stream();
     set_run(32'h0);
+
+    track_enable = 1'b0;
+    shift_tap_timing(sets, shadow0);
+  endtask
+
+  // Tuner words on scan_clk in 14 of 15 cycles, slices in turn
+  bit          shift_stream_on = 1'b0;
+
+  task automatic shift_stream();
+    int gap;
+    int slice;
+    int count [4];
+    gap = 0;
+    slice = 0;
+    count = '{0, 0, 0, 0};
+    while (shift_stream_on) begin
+      @(posedge scan_clk);
+      #(drive_delay);
+      gap = (gap + 1) % 15;
+      if (gap != 0 && shift_stream_on) begin
+        drive_tuner(1'b1, slice, stimulus_word(slice, count[slice]));
+        count[slice]++;
+        slice = (slice + 1) % 4;
+      end else begin
+        manual_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // The datapath runs in shift from tuner words on scan_clk. The equalizer reads the word of slice s once a
+  // frame, so of four writes to it that start in consecutive cycles of a frame exactly one meets the read and
+  // is held one cycle, while writes to a word not in use all take the same time.
+  task automatic shift_tap_timing(input int sets [4], input logic [31:0] shadow0 [256]);
+    int          lengths [4][2][4];        // slice, word in use (0) or not, start cycle in the frame
+    realtime     t0;
+    int          waited;
+    int          held;
+    logic [31:0] data;
+    bit          err;
+
+    set_run(RUN);
+    enter_shift();
+    tuner_manual = 1'b1;
+    shift_stream_on = 1'b1;
+    fork
+      shift_stream();
+    join_none
+    waited = 0;
+    do begin
+      @(posedge scan_clk);
+      waited++;
+    end while (dmd_valid !== 1'b1 && waited < 1000);
+    if (dmd_valid !== 1'b1)
+      fail("no output in shift within 1000 scan_clk cycles");
+    t0 = $realtime;
+
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 2; k++)
+        for (int phase = 0; phase < 4; phase++) begin
+          int index, position;
+          index = 64 * s + (k == 0 ? sets[s] : (sets[s] + 1) % 64);
+          // shift_access samples psel on edge SHIFT_IDLE + 1 after this one
+          do begin
+            @(posedge scan_clk);
+            position = int'(($realtime - t0) / scan_period + 0.5);
+          end while ((position + SHIFT_IDLE + 1) % 4 != phase);
+          shift_access(1'b1, TAP0_ADDR + 14'(4 * index), shadow0[index], data, err, lengths[s][k][phase]);
+          if (err)
+            fail($sformatf("tap write of slice %0d in shift ended with PSLVERR", s));
+        end
+
+    held = 0;
+    for (int s = 0; s < 4; s++) begin
+      int base, longer;
+      base = lengths[s][1][0];
+      longer = 0;
+      note($sformatf("shift tap writes of slice %0d: word in use %0d %0d %0d %0d, set %0d %0d %0d %0d %0d cycles", s,
+                     lengths[s][0][0], lengths[s][0][1], lengths[s][0][2], lengths[s][0][3], (sets[s] + 1) % 64,
+                     lengths[s][1][0], lengths[s][1][1], lengths[s][1][2], lengths[s][1][3]));
+      for (int phase = 0; phase < 4; phase++) begin
+        if (lengths[s][1][phase] != base)
+          fail($sformatf("slice %0d: writes to a tap word not in use take %0d and %0d cycles", s, base,
+                         lengths[s][1][phase]));
+        if (lengths[s][0][phase] == base + 1)
+          longer++;
+        else if (lengths[s][0][phase] != base)
+          fail($sformatf("slice %0d: write to the tap word in use took %0d cycles, %0d for a word not in use", s,
+                         lengths[s][0][phase], base));
+      end
+      if (longer != 1)
+        fail($sformatf("slice %0d: %0d of four writes to the tap word in use were held one cycle, expected exactly one",
+                       s, longer));
+      held += longer;
+    end
+    note($sformatf("%0d tap writes held by a read in shift", held));
+
+    for (int s = 0; s < 4; s++) begin
+      shift_check(TAP0_ADDR + 14'(4 * (64 * s + sets[s])), shadow0[64 * s + sets[s]], "tap word in use after the writes in shift");
+      shift_check(TAP0_ADDR + 14'(4 * (64 * s + (sets[s] + 1) % 64)), shadow0[64 * s + (sets[s] + 1) % 64],
+                  "tap word after the writes in shift");
+    end
+    shift_stream_on = 1'b0;
+    repeat (2)
+      @(posedge scan_clk);
+    leave_shift();
+    tuner_manual = 1'b0;
+    set_run(32'h0);
   endtask
 
   // Register map
@@ -2116,6 +2657,10 @@ module orvieto_bag_tb;
     // CTRL without RUN
     reg_write(CTRL_ADDR, 32'hFFFF_FFFE);
     reg_check(CTRL_ADDR, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after writing all ones but RUN");
+    reg_check(CTRL_ADDR, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL read a second time");
+    reg_write(SINE_ADDR + 14'h4, 32'h0000_0000);
+    reg_write(TAP0_ADDR + 14'h4, 32'h0000_0000);
+    reg_check(CTRL_ADDR, 32'h0000_0006, 32'hFFFF_FFFF, "CTRL after writes to word 1 of the sine table and tap memory 0");
     reg_write(CTRL_ADDR, 32'h0000_0002);
     reg_check(CTRL_ADDR, 32'h0000_0002, 32'hFFFF_FFFF, "CTRL with TLOOP_EN");
     reg_write(CTRL_ADDR, 32'h0000_0000);
@@ -2180,6 +2725,99 @@ module orvieto_bag_tb;
 
     // STARTED needs frame 0, so it is still 0 with no words
     reg_check(STATUS_ADDR, 32'h0, 32'h0000_03FF, "STATUS at the end");
+
+    test_clock_control();
+  endtask
+
+  // Capture pulses counted at the ports, then register and tuner access in shift. With both loop gain shifts
+  // at 0 and a steady fill of 40 words the timing loop adds 8 to RATE in every frame, so RATE counts core
+  // cycles four at a time. RATE_NOM 0 keeps the read position far from wrapping, so no word is consumed.
+  task automatic test_clock_control();
+    logic [31:0] data;
+    logic [31:0] rate [3];
+    bit          err;
+    int          length;
+    int          fill [4];
+    int          pairs [4];
+    int          words [4];
+    int          fill_error;
+
+    reg_write(RATE_NOM_ADDR, 32'h0);
+    reg_write(TLOOP_ADDR, 32'h0);
+    set_run(RUN | TLOOP_EN);
+    stream_limit = '{sent[0] + 40, sent[1] + 40, sent[2] + 40, sent[3] + 40};
+    start_stream(14, 15);
+    for (int s = 0; s < 4; s++)
+      wait_sent(s, stream_limit[s]);
+    stop_stream();
+    stream_limit = '{NEVER, NEVER, NEVER, NEVER};
+    wait_core(64);
+    fill = '{40, 40, 40, 40};
+    reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL before capture");
+    fill_error = 40 - 32;
+
+    // core pulses, from RATE
+    enter_capture();
+    for (int n = 0; n < 3; n++) begin
+      if (n == 1)
+        repeat (2)
+          capture_step(CORE_DOMAIN);
+      capture_access(1'b0, RATE_ADDR, '0, rate[n], err);
+      if (err)
+        fail("read of RATE in capture ended with PSLVERR");
+    end
+    note($sformatf("RATE read in capture: 0x%06h 0x%06h 0x%06h", rate[0], rate[1], rate[2]));
+    for (int n = 0; n < 2; n++) begin
+      int triggers, expected;
+      triggers = 2 * CAPTURE_CORE_STEPS + (n == 0 ? 2 : 0);
+      expected = fill_error * 2 * triggers / 4;
+      if (int'(rate[n + 1] - rate[n]) != expected)
+        fail($sformatf("RATE grew by %0d over %0d core triggers, expected %0d for two pulses a trigger",
+                       int'(rate[n + 1] - rate[n]), triggers, expected));
+    end
+
+    // adc pulses, one word each
+    pairs = '{1, 2, 0, 3};
+    tuner_manual = 1'b1;
+    for (int s = 0; s < 4; s++)
+      for (int n = 0; n < pairs[s]; n++) begin
+        logic [23:0] word;
+        word = stimulus_word(s, 8000 + n);
+        drive_tuner(1'b1, s, word);
+        capture_step(ADC_DOMAIN);
+      end
+    manual_valid = 1'b0;
+    leave_capture();
+    wait_core(64);
+    for (int s = 0; s < 4; s++)
+      fill[s] += 2 * pairs[s];
+    reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL after adc triggers of 1, 2, 0 and 3 for the regions");
+
+    // shift
+    enter_shift();
+    shift_check(ID_ADDR, ID_VALUE, "ID in shift");
+    shift_access(1'b1, PDELAY_ADDR, 32'h0000_002A, data, err, length);
+    if (err)
+      fail("write of PILOT_DELAY in shift ended with PSLVERR");
+    shift_check(PDELAY_ADDR, 32'h0000_002A, "PILOT_DELAY written in shift");
+    shift_check(FILL_ADDR, fill_word(fill), "FILL in shift");
+    words = '{0, 3, 5, 0};
+    shift_words(2, words[2]);
+    shift_words(1, words[1]);
+    repeat (8)
+      @(posedge scan_clk);
+    for (int s = 0; s < 4; s++)
+      fill[s] += words[s];
+    shift_check(FILL_ADDR, fill_word(fill), "FILL after tuner words in shift");
+    leave_shift();
+    tuner_manual = 1'b0;
+
+    reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL after shift");
+    reg_check(STATUS_ADDR, 32'h0000_0100, 32'h0000_03FF, "STATUS after capture and shift");
+    set_run(32'h0);
+    reg_write(TLOOP_ADDR, TLOOP_RESET);
+    reg_write(RATE_NOM_ADDR, {8'h0, RATE_NOM_RESET});
+    reg_write(PDELAY_ADDR, 32'h0);
   endtask
 
   // MAIN
@@ -2230,6 +2868,7 @@ module orvieto_bag_tb;
       "datapath":   watchdog_ns = 200000.0;
       "pilot":      watchdog_ns = 200000.0;
       "tagorder":   watchdog_ns = 200000.0;
+      "reset_core": watchdog_ns = 1500000.0;
       default:      watchdog_ns = 400000.0;
     endcase
     note($sformatf("seed %0d, core %0.4f ns, adc %0.4f ns, apb %0.4f ns, phases %0.3f %0.3f %0.3f",
