@@ -117,7 +117,7 @@ Budgets count from the mean clock arrival at the registers.
      - in
      - ``apb_clk``
      - input 9 ns
-     - APB3 control
+     - APB3 control; a transfer is taken in its first cycle with ``apb_psel`` high, so ``apb_penable`` is not read
    * - ``apb_paddr``
      - 14
      - in

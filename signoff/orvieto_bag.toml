@@ -83,3 +83,9 @@ scheme = "reset"
 from = ["core_rst_n", "adc_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each sampled by a two-flop reset_sync in every domain that observes it"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte-offset address bits are not decoded, and the bridge takes a transfer in its first cycle with psel, so penable is not read (Orvieto-BAG interface specification, Ports)"
