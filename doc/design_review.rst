@@ -4,7 +4,7 @@ Orvieto-BAG design review
 The plan was reviewed against the requirements twice, and every finding was shown with a failing case worked through the plan.
 A serious finding breaks a function or a target, and a moderate one overstates a margin or a size.
 No requirement was eased.
-The results below are those of the bench check of ``signoff run --only lock,design,bench`` on commit 43656c9 (run bench-2, 12 of 12 runs passed) and of the placed run place-3; the runs records give the figures.
+The results below come from the first full pass: run route-1 (the layout to GDS) and run signoff-1 (the whole sign-off on it, with the bench of commit 01136b9, 18 of 18 bench items passed); runs/ gives the figures.
 
 First review of the plan
 ------------------------
@@ -41,31 +41,31 @@ First review of the plan
      - serious
      - Either reset flushes both sides. Every domain synchronizes its peers' resets with two flops and holds its pointers and its copies at zero until both sides are out of reset. Pointer synchronizers have three flops, so the reset flag always arrives first.
      - bench reset runs
-     - passes (reset_adc, reset_core, reset_apb, reset_all)
+     - passes (reset_adc, reset_core, reset_apb, reset_all; signoff-1)
    * - R5
      - The APB synchronizer caught the acknowledge at 2 ns and the core reset fell at 3 ns. At 22 ns the bridge ended the read with ``apb_prdata`` 0 and no error, before it saw the core in reset.
      - serious
      - The bridge answers PSLVERR whenever it sees the core in reset, and a read that ends before the flag arrives returns the correct data. The acknowledge synchronizer has three flops, so the flag arrives first. The core takes a request only on a low-to-high change seen after its own reset.
      - bench reset runs (core reset in every apb cycle of a pending read and write)
-     - passes (reset_core)
+     - passes (reset_core; signoff-1)
    * - R6
      - In shift mode ``scan_clk`` drove three trees of 2.3, 1.5 and about 0.8 ns. The 1.5 ns spread is over the skew cap, and every chain hop between trees was a hold violation.
      - serious
      - The ``scan_clk`` legs into the shorter trees are padded to one arrival within 0.3 ns, and no chain hops between trees. Skew is taken over every sink behind a controller, and in shift over all three trees, with the controller flops tabulated apart.
      - sign-off timing in shift at both corners, insertion and skew table
-     - not yet run (no clock tree)
+     - route-1: the scan_clk legs are padded (one delay cell on adc, two on apb) and the three trees arrive within 0.340 ns at the slow corner and 0.216 ns at the fast corner in shift; chains stay in one tree each. signoff-1: shift setup met; shift hold misses by 0.048 ns at an SRAM data pin, not on a chain
    * - R7
      - Pointer 2 to 3 flips bit 0 and 3 to 4 flips bit 2 one adc cycle later. With 8 ns on bit 0 and 0.6 ns of skew, the core can catch bit 2 alone, which decodes as 5 while 4 words are written.
      - serious
      - ``set_max_delay`` of 5.0 ns on the Gray pointer bits, and at most 8 ns on every other crossing.
      - sign-off timing (max-delay slack) in every mode
-     - placed runs: the 5.0 ns bounds on the Gray pointers met with 4.1 ns to spare (place-1), func, slow corner, ideal clocks; sign-off timing not yet run
+     - signoff-1: the 5.0 ns bounds on the Gray pointers met with 4.09 ns to spare (func, slow corner); every max-delay bound met in every mode
    * - R8
      - At R90 the Metal4 supply stripes of EB run east-west, parallel to Metal5, so no Metal5 strap crossed them and EB was left floating.
      - serious
      - At R90 and R270, TopMetal1 straps are placed over each supply band with stacked vias from Metal4.
      - CI supply check, sign-off grid and IR checks
-     - CI supply check passes on place-3 (every Metal4 stripe of every macro supply pin reached, check_power_grid clean); grid and IR sign-off not yet run
+     - CI supply check passes (every Metal4 stripe of every macro supply pin reached); signoff-1: grid, macros and IR checks pass
    * - R9
      - A tap was counted at 1,000 cells, but its two 16x16 multipliers are about 600 cells each without a full-adder cell. The sizing rule could then pick five taps and a seventh macro that the floorplan did not show.
      - moderate
@@ -77,7 +77,7 @@ First review of the plan
      - moderate
      - The capture flops are placed at the DOUT pins, and the DL clock pins may be clocked up to 0.3 ns early inside the skew cap.
      - placed and routed timing at the slow corner, DL read paths in the run record
-     - placed run place-3: DL1 +0.21 ns, DL0 +0.56 ns with ideal clocks; DL1's capture flops are behind two wire buffers, not at the pins; routed timing not yet run
+     - route-1, routed with the flow's extraction: the DL1 read meets with 0.34 ns (``dl1_word[11]``), and DL0 is not among the ten worst paths; DL1's capture flops are still behind wire buffers, not at the pins
 
 Second review of the plan
 -------------------------
@@ -114,10 +114,10 @@ Second review of the plan
      - serious
      - Fixed in the same reset scheme as case 2.
      - bench reset runs, sign-off timing of the macro pins
-     - passes (reset runs); timing of the macro pins at reset not yet run
+     - passes (reset runs, and the reset_core sweep of a core reset in every apb cycle of a pending tap write); signoff-1: the macro pins meet setup, and hold misses by up to 0.052 ns at SRAM data pins, which is not specific to reset
    * - 5
      - The trees were aimed at 2.3 ns (core) and 1.5 ns (adc), while the neighbours' trees are 2.7 ns from the same roots. A tuner word launched at 2.7 ns and captured on a 1.5 ns tree has 2.68 ns from pin to flop, not the 3.9 ns that the sign-off counts from the mean arrival.
      - serious
      - Both fast trees are aimed at a mean of about 2.5 ns, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
-     - rule in the specification, tree not built yet
+     - open: route-1 has mean arrivals of 2.175 ns (core) and 1.838 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.86 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet

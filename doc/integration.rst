@@ -17,16 +17,16 @@ Hand-off views
    * - LEF
      - outline, pins, routing obstructions on Metal1 to Metal5, and the supply pins on TopMetal1
    * - Liberty
-     - timing model of the top, one file per sign-off corner (slow at 1.08 V and 125 C, fast at 1.32 V)
+     - timing model of the top in func mode, one file per sign-off corner (slow at 1.08 V and 125 C, fast at 1.32 V), each written in a session of its own and without the SDC's driving cell
    * - netlist
      - the final Verilog netlist with scan inserted, for chip simulation and equivalence
    * - SPEF
-     - extracted parasitics, one file per corner
+     - parasitics from the flow's own extraction with the kit's nominal rules, one file; the sign-off extracts each corner again
    * - SDC
      - one file per mode: func, shift, capture
 
+``make handoff`` writes every view to ``build/handoff`` from the routed database.
 Every view is built from the signed-off database, or from the best routed database while the block is not signed off.
-No view has been built yet.
 
 Pins and sides
 --------------

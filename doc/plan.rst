@@ -639,15 +639,15 @@ It has at most twelve runs, under 40 s together.
    * - tagorder
      - the datapath case with another tag order on the tuner stream gives the same output
    * - reset runs
-     - each reset alone and all three together, at minimum length, in mid-traffic, from a random start state and in every cycle of a crossing transfer, with an access in the first cycle after each reset
+     - each reset alone and all three together, at minimum length, in mid-traffic, from a random start state and in every cycle of a crossing transfer, with an access in the first cycle after each reset. A core reset falls in each apb cycle of a pending tap write, and every other tap set is read back
    * - overflow
-     - every dropped word is flagged, no flag is set without a drop, and the clear works
+     - every dropped word is flagged, no flag is set without a drop, and the clear works, also with the core stopped in capture
    * - underflow
      - an empty region repeats the last sample and sets ``UDF``
    * - tapcollide
-     - tap writes that meet the equalizer's reads, and read-back of every tap word
+     - tap writes that meet the equalizer's reads, also stepped on ``scan_clk`` in shift, and read-back of every tap word
    * - regs
-     - the register map, reset values, PSLVERR cases, and sine-table access while running
+     - the register map, reset values, PSLVERR cases, and sine-table access while running. Each clock controller is taken through capture, where every trigger must give exactly two pulses (seen at RATE, FILL and ``apb_pready``), and through shift on ``scan_clk`` alone
 
 The sign-off runs mutants on the bench from the first landing whose testbench passes, and surviving mutants get better tests.
 Coverage is collected from RTL freeze on.
@@ -671,3 +671,10 @@ Our own scripts cover what the sign-off command does not measure:
 CI runs the lock, design and bench checks of the sign-off, then the flow through global placement, then the early sign-off on the placed database and the floorplan and scan check.
 The flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 The full sign-off rebuilds the block from a clean checkout to GDS and runs outside CI.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at commit 15f92b7, which is the RTL of the first full pass to GDS.
+From here on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message quotes the line that asks for it.
+Coverage of the bench is part of CI from the freeze on.

@@ -64,3 +64,24 @@ The control-logic draw passed. The survivors:
 
 Each needs a better test: a bench run of the clock controllers in capture and shift, a collision check that sees the held write, and the two
 reset and clear cases. Mutants are not part of CI yet.
+
+Run mut3 (bench of commit 01136b9) answers every survivor with a better test, and signoff-1 repeats it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - 4, 13, 17, 102
+     - regs: capture with exact pulse counts seen at RATE, FILL and ``apb_pready``, and an APB access on ``scan_clk`` alone in shift
+   * - 8
+     - tapcollide: writes to the tap word in use, in consecutive cycles of a frame in shift, where exactly one takes a cycle longer
+   * - 28
+     - overflow: the flags are cleared with the core stopped in capture, and one dropped word per region must set all four again
+   * - 100
+     - reset_core: a request held across a core reset in capture is never answered
+
+The draw is then caught 30 of 30 over all modules and 20 of 20 in control logic; a second draw (``--seed 2``) 27 of 30 and 17 of 20.
+Its six survivors are an equivalent Booth digit, a half-cycle shift of the gated core clock, a PILOT_DELAY that no run uses, a port-B enable that the kit's RAM model ignores, a bridge register that changes only if the master breaks APB, and a resampler valid that needs RUN cleared and set within 12 cycles.
+Mutants and coverage now run in CI.
+The shift-mode parts of regs and tapcollide hold only for the RTL and the synthesized netlist: in the final netlist ``scan_en`` switches the flops to their chains, and gate-level simulation of those runs fails there (run signoff-1).

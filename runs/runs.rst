@@ -1,8 +1,9 @@
 Runs
 ====
 
-Timing is func mode at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns uncertainty and ideal clocks, on placement parasitics.
-Hold, global-route overflow and DRC have not been measured in any run yet, since no run has reached the clock tree or routing.
+Timing is func mode at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty.
+Up to place-5 it is on placement parasitics with ideal clocks; route-1 gives the flow's own figure after routing (flow extraction, nominal rules), and signoff-1 the sign-off's (its own extraction, max RC at the slow corner).
+Hold is the worst over every mode and corner.
 Area is the flow's design area (cells and macros).
 
 .. list-table::
@@ -148,3 +149,43 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Runs mut1 and mut2: 25 of 30 caught, control passes
+   * - route-1
+     - 905bbe9 (flow), RTL 15f92b7
+     - GDS
+     - 0.282
+     - 0.0
+     - -0.100
+     - 0
+     - 0 (router), 0 antenna
+     - 1,633,272
+     - Runs route-1, signoff-1 and release-1
+   * - signoff-1
+     - route-1 database, bench of 01136b9
+     - ``signoff run`` (whole)
+     - -0.071
+     - -0.242
+     - -0.052
+     - 
+     - see record
+     - 
+     - Runs route-1, signoff-1 and release-1
+   * - release-1
+     - 81815d2, clean checkout
+     - ``make signoff``
+     - -0.071
+     - -0.242
+     - -0.052
+     - 0
+     - see record
+     - 1,633,272
+     - Runs route-1, signoff-1 and release-1
+   * - mut3
+     - 01136b9
+     - ``signoff run --only mutants`` (default draw and --seed 2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30 of 30 and 20 of 20; with --seed 2, 27 of 30 and 17 of 20

@@ -5,42 +5,56 @@ It takes one carrier of up to 90 MHz that the RF side has split over four tuners
 The datapath is an elastic buffer, a cubic Farrow resampler on one shared read position with its timing loop, an alignment delay line, NCOs and a rotator with pilot loops that lock slices 1 to 3 to slice 0, a group-delay equalizer and a four-branch polyphase combiner.
 It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in three modes (func, shift, capture), with six kit SRAMs, in one flat level ``orvieto_bag``.
 
-<img src="runs/img/placed.png" width="480" alt="placed layout: SRAMs in grey, cells in blue, scan flops in green, TopMetal1 straps in red">
+<img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, TopMetal1 straps in red">
 
-The picture is the placed design of run place-3, commit 43656c9 (see runs/).
+The picture is the routed design of run route-1 (see runs/), without its fill cells.
 
 ## State
 
-The design is **not signed off**. It has been taken through detailed placement; clock trees, routing, GDS and the whole sign-off are not run yet.
-Every check that is not met stands in ``signoff/pending`` with its reason.
+The design is **not signed off**.
+It has been taken once through every stage to GDS (run route-1), and the whole sign-off has been run on it (run signoff-1).
+The RTL is frozen at commit 15f92b7 (doc/plan.rst, RTL freeze).
+Every check that is not met stands in ``signoff/pending`` with its figure and reason.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | 12 of 12 pass | bench-2, 43656c9; CI run on 15f92b7 |
-| samples per cycle (workload run) | 1.0 | 1.0 | bench-2, 43656c9 |
-| planned size | about 32,000 cells | 52,870 logic cells at EQ_TAPS 3 (Booth), 61,060 without | synth-3tap-booth, synth-3tap, 645fdbe |
-| EQ_TAPS | 3 to 5, nearest 32,000 cells | 3 (step 4,062 cells per tap) | synth-4tap, synth-3tap, 645fdbe |
-| outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.2% at start | place-5, 15f92b7 |
-| floorplan and scan check | every item | 62 of 62 (chains not stitched yet, not checked) | place-5, 15f92b7 |
-| placed WNS, func, slow corner | no worse than -0.42 ns | -0.045 ns (TNS -0.077 ns) | place-5, 15f92b7 |
-| placed WNS, capture, slow corner | no worse than -0.42 ns | -0.05 ns; shift has no setup violation on place-3 | place-5, 15f92b7 |
-| hold and the fast corner | met | not measured (no clock tree) | |
-| insertion delay, skew, routed timing, IR drop, DRC, LVS | requirements | not run | |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | signoff-1 |
+| samples per cycle (workload run) | 1.0 | 1.0 | signoff-1 |
+| coverage of the bench | 90% of lines and of branches | 100% of 1,130 lines, 100% of 357 branches | signoff-1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-1 |
+| gate-level simulation | every run on both netlists | synthesized netlist passes; final netlist fails runs regs and tapcollide in their shift-mode parts | signoff-1 |
+| planned size | about 32,000 cells | 52,870 logic cells at EQ_TAPS 3 (Booth) | synth-3tap-booth |
+| outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.19% at start, 56.73% routed | route-1 |
+| setup, slow corner, func and capture | met | WNS -0.071 ns, 4 endpoints, TNS -0.242 ns | signoff-1 |
+| hold, every mode and corner | met | worst -0.052 ns (fast corner, 25 endpoints in func) | signoff-1 |
+| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.014 to 2.326 ns, adc 1.739 to 1.917 ns, controller flops 2.479 ns | route-1, flow extraction |
+| skew per domain, every mode | at most 0.6 ns | at most 0.312 ns; shift over all three trees 0.340 ns | route-1, flow extraction |
+| slew, capacitance, fanout | Liberty and SDC limits | 3 slew, 2 capacitance and 1 fanout misses | signoff-1 |
+| static IR drop | at most 3% per rail | passes | signoff-1 |
+| routing, antennas, LVS | clean | clean | signoff-1 |
+| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | route-1 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains of 985 to 986 (core), 191 (adc), 90 (apb); shift simulation passes | route-1 |
+| clock controllers | two full pulses per capture, no runt | 14 of 14 clock nodes pass | route-1 |
 
-The figures of every run are in runs/runs.rst. The early sign-off run (``--early``) on the placed database is part of CI.
+The figures of every run are in runs/runs.rst.
 
 ## Using it
 
-The project needs these installed tools: the ``signoff`` command (sign-off of the block; `signoff help`), OpenROAD-flow-scripts in ``$FLOW_HOME`` with the IHP SG13G2 platform, the IHP SG13G2 PDK in ``$PDK_ROOT``, Yosys with ``read_slang``, Verilator 5, OpenROAD, KLayout and Python 3 with pytest.
+The project needs these installed tools: the ``signoff`` command (sign-off of the block; `signoff help`), OpenROAD-flow-scripts in ``$FLOW_HOME`` with the IHP SG13G2 platform, the IHP SG13G2 PDK in ``$PDK_ROOT``, Yosys with ``read_slang``, Verilator 5, Icarus Verilog, OpenROAD, KLayout and Python 3 with pytest.
+The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| ``bash .ci/run`` | the test command: model tests, `signoff run signoff/orvieto_bag.toml --only lock,design,bench`, the flow through placement with its checks (`make ci-flow`), `signoff run ... --early` on the placed database, and the floorplan check |
-| ``make synth``, ``make floorplan``, ``make place`` | the flow stages; a stage is redone when the content of its inputs changes |
-| ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets |
-| ``make check-floorplan-bad`` | shows the floorplan check failing on ``tests/cases/floorplan_bad`` |
-| ``make timing-place`` | placed timing report, func mode at the slow corner |
-| ``make image`` | the placed picture in ``runs/img/placed.png`` |
+| ``bash .ci/run`` | the test command: model tests, `signoff run ... --only lock,design,bench`, coverage and mutants, the flow through placement with its checks and bad cases (`make ci-flow`), `signoff run ... --early` on the placed database, and the floorplan and scan check |
+| ``make signoff`` | builds everything from the checkout to GDS and the hand-off views, runs `signoff run signoff/orvieto_bag.toml` and every check of the project, and lists the results in ``build/logs/signoff_summary.txt`` |
+| ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``finish`` | the flow stages; a stage is redone when the content of its inputs changes |
+| ``make handoff`` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the three SDCs in ``build/handoff`` |
+| ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
+| ``make check-clock-table``, ``check-tm2``, ``check-utilization`` | insertion and skew per domain, mode and corner; TopMetal2 spacing on the GDS; utilization |
+| ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back |
+| ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``sim-bad`` | each own check failing on its bad case in ``tests/cases`` |
+| ``make timing-final`` | routed timing per mode and corner with the flow's extraction |
+| ``make image-final`` | the routed picture in ``runs/img/final.png`` |
 | ``python3 model/gen_cases.py`` | regenerates the bench's cases in ``tests/cases`` from the reference model |
 
 ## Layout of the repository
@@ -48,19 +62,21 @@ The project needs these installed tools: the ``signoff`` command (sign-off of th
 | folder | contents |
 |---|---|
 | ``rtl/`` | SystemVerilog of the block, one module per file |
-| ``tb/`` | the self-checking testbench |
+| ``tb/`` | the self-checking testbench, and the netlist benches of the project's own simulations |
 | ``model/`` | the bit-exact reference model, its tests and the case generator |
-| ``tests/cases/`` | generated bench cases and the floorplan check's bad input |
+| ``tests/cases/`` | generated bench cases and the bad inputs of the project's checks |
 | ``constraints/`` | one SDC per mode, and the flow's SDC |
-| ``flow/`` | ORFS configuration and hook scripts (floorplan, pins, grid, scan, checks, repair) |
-| ``tools/`` | the floorplan and scan check |
+| ``flow/`` | ORFS configuration and hook scripts (floorplan, pins, grid, scan, clock controllers, tree repair, routing, hand-off) |
+| ``tools/`` | the project's own checks |
 | ``signoff/`` | sign-off configuration, the locked limits and the list of open items |
 | ``doc/`` | the plan (specification with floorplan and clocking), the interface specification, the design review table and the integration notes |
-| ``runs/`` | the table of runs, run records and the layout picture |
+| ``runs/`` | the table of runs, run records and the layout pictures |
 
 ## Open
 
-- Clock trees, scan stitching, routing, GDS and the whole sign-off (issue of the next pass).
-- Mutants: 25 of 30 caught over all modules (at least 85% wanted), control logic passes (run mut2); the survivors need better tests, and mutants are not in CI yet. Coverage and gate-level simulation have not been run.
+- Setup misses by 0.071 ns at four endpoints in regbank, and hold by up to 0.052 ns at SRAM data pins; an ECO on the routed database is the next step.
+- The final netlist fails the shift-mode parts of bench runs regs and tapcollide, because with ``scan_en`` high its flops shift instead of running.
+- signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register.
+- The mean insertion is 2.175 ns on core and 1.838 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
 - The locked planned size (64,000 cells) is twice the specification's 32,000; the row ``lock-cells`` in ``signoff/pending`` says so.
 - The second review of the plan found that the combiner places the slices 30 MHz apart while overlapping 28 Msps slices must be less than 28 MHz apart (doc/design_review.rst, second review, case 1). It is not fixed.
