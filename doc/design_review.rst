@@ -53,7 +53,7 @@ First review of the plan
      - serious
      - The ``scan_clk`` legs into the shorter trees are padded to one arrival within 0.3 ns, and no chain hops between trees. Skew is taken over every sink behind a controller, and in shift over all three trees, with the controller flops tabulated apart.
      - sign-off timing in shift at both corners, insertion and skew table
-     - route-1: the scan_clk legs are padded (one delay cell on adc, two on apb) and the three trees arrive within 0.340 ns at the slow corner and 0.216 ns at the fast corner in shift; chains stay in one tree each. signoff-1: shift setup met; shift hold misses by 0.048 ns at an SRAM data pin, not on a chain
+     - route-1: the scan_clk legs are padded (one delay cell on adc, two on apb) and the three trees arrive within 0.329 ns at the slow corner in shift (parasitics of signoff-1); chains stay in one tree each. signoff-1: shift setup met; shift hold misses by 0.048 ns at an SRAM data pin, not on a chain
    * - R7
      - Pointer 2 to 3 flips bit 0 and 3 to 4 flips bit 2 one adc cycle later. With 8 ns on bit 0 and 0.6 ns of skew, the core can catch bit 2 alone, which decodes as 5 while 4 words are written.
      - serious
@@ -120,4 +120,4 @@ Second review of the plan
      - serious
      - Both fast trees are aimed at a mean of about 2.5 ns, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
-     - open: route-1 has mean arrivals of 2.175 ns (core) and 1.838 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.86 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet
+     - open: route-1 has mean arrivals of 2.223 ns (core) and 1.898 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.80 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet

@@ -48,7 +48,9 @@ The clock-tree stage measures the mean arrival of each tree in shift and pads th
      - 0.560
      - 0.340
 
-The routed figures are min / mean / max from ``tools/clock_table.tcl`` with the flow's own extraction (nominal rules); every target of the table is met, in every mode and at both corners (38 rows, 0 missed).
+The routed figures are min / mean / max from ``tools/clock_table.tcl`` with the flow's own extraction (nominal rules).
+With the parasitics that signoff-1 extracted (max RC at the slow corner) the table gives core 2.058 / 2.223 / 2.385 ns, adc 1.796 / 1.898 / 1.985 ns, the controller flops 2.503 ns (core) and 2.426 ns (adc), and skew of at most 0.328 ns per tree and 0.329 ns over all three trees in shift.
+Every target of the table is met, in every mode and at both corners (38 rows, 0 missed, with either set of parasitics).
 The mean arrival stays below the plan's aim of about 2.5 ns, and the adc tree was not padded towards it.
 
 Routing
@@ -57,7 +59,7 @@ Routing
 Global routing had no overflow (Metal2 50%, Metal3 44%, Metal4 14%, Metal5 7% of the resources).
 Detailed routing went from 11,795 violations after the first pass to none after the sixth.
 Antenna repair took four more rounds of incremental routing (18, 6, 2, 1, then 0 violations).
-The detailed-routing step took 88 minutes on 8 threads, most of it in the antenna rounds.
+The detailed-routing step took 82 minutes on 8 threads in release-1, about half of it in the antenna rounds.
 
 Sign-off
 --------

@@ -27,8 +27,8 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.19% at start, 56.73% routed | route-1 |
 | setup, slow corner, func and capture | met | WNS -0.071 ns, 4 endpoints, TNS -0.242 ns | signoff-1 |
 | hold, every mode and corner | met | worst -0.052 ns (fast corner, 25 endpoints in func) | signoff-1 |
-| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.014 to 2.326 ns, adc 1.739 to 1.917 ns, controller flops 2.479 ns | route-1, flow extraction |
-| skew per domain, every mode | at most 0.6 ns | at most 0.312 ns; shift over all three trees 0.340 ns | route-1, flow extraction |
+| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.058 to 2.385 ns, adc 1.796 to 1.985 ns, controller flops 2.503 ns | route-1, with the parasitics of signoff-1 |
+| skew per domain, every mode | at most 0.6 ns | at most 0.328 ns; shift over all three trees 0.329 ns | route-1, with the parasitics of signoff-1 |
 | slew, capacitance, fanout | Liberty and SDC limits | 3 slew, 2 capacitance and 1 fanout misses | signoff-1 |
 | static IR drop | at most 3% per rail | passes | signoff-1 |
 | routing, antennas, LVS | clean | clean | signoff-1 |
@@ -77,6 +77,6 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 - Setup misses by 0.071 ns at four endpoints in regbank, and hold by up to 0.052 ns at SRAM data pins; an ECO on the routed database is the next step.
 - The final netlist fails the shift-mode parts of bench runs regs and tapcollide, because with ``scan_en`` high its flops shift instead of running.
 - signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register.
-- The mean insertion is 2.175 ns on core and 1.838 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
+- The mean insertion is 2.223 ns on core and 1.898 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
 - The locked planned size (64,000 cells) is twice the specification's 32,000; the row ``lock-cells`` in ``signoff/pending`` says so.
 - The second review of the plan found that the combiner places the slices 30 MHz apart while overlapping 28 Msps slices must be less than 28 MHz apart (doc/design_review.rst, second review, case 1). It is not fixed.
