@@ -61,6 +61,11 @@ set_false_path -hold -from [get_ports {test_trig_core test_trig_adc test_trig_ap
 # The chains carry data only while scan_en is high, which this mode excludes.
 # The tester holds the scan inputs low, and the shift mode times both ends.
 set_case_analysis 0 [get_ports scan_in*]
+# Each scan_out follows the last flop of its chain in this mode too, so it
+# gets an output delay, and the tester ignores it, so its paths are false.
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # CROSSINGS
