@@ -1138,7 +1138,7 @@ module orvieto_bag_tb;
     end
   endfunction
 
-  // STIMULUS AND CONFIGURATION HELPERS
+  // STIMULUS AND CONFIGURATION TASKS
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -1347,7 +1347,7 @@ module orvieto_bag_tb;
     endcase
   endfunction
 
-  // RESET HELPERS
+  // RESET TASKS
   task automatic pulse_core_reset(real length);
     run_stopping = 1'b1;
     run_enabled = 1'b0;
@@ -1395,7 +1395,7 @@ module orvieto_bag_tb;
       fail($sformatf("ID reads 0x%08h", data));
   endtask
 
-  // TEST MODE HELPERS
+  // TEST MODE TASKS
   typedef enum int {CORE_DOMAIN, ADC_DOMAIN, APB_DOMAIN} domain_t;
 
   localparam int CAPTURE_CORE_STEPS = 4;             // core triggers between the apb halves of a stepped access
