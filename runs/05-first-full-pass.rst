@@ -107,4 +107,12 @@ The hold margin of the flow (0.06 ns on placement and global-route parasitics) d
 
 The project's own checks on route-1 all passed: scan shift through 8 of 8 chains, four-state reset (4 of 4 control outputs known after the resets), clock controllers (14 of 14 nodes, two full pulses per capture), TM2.bR (no TopMetal2 shapes), utilization (52.19% at start, 56.73% routed), and the clock table above.
 
-Not run or not complete: the sign-off's ``record`` check (``runs/signoff.csv`` is written only by a run with ``--record``).
+Release-1 ran the same sign-off with the bench and constraints of commit 81815d2 and gave the same slack and electrical figures.
+Its bench of that commit has no test-mode runs, so its gate-level simulation passed every run on both netlists, while its mutants stayed at 25 of 30; with it, constrained and exceptions failed on the stitched ``scan_out`` ports, which had no output delay in func and capture.
+Commit 361226b gives ``scan_out`` an output delay there, and the early sign-off on a stitched placement then passes constrained (26 of 26) and exceptions (3 of 3).
+
+Not complete when this record was written:
+
+- DRC: in both signoff-1 and release-1, two parts of the kit's deck (``extra0.drc`` and ``extra4.drc`` in the check's folder) were still running after more than two hours; the parts that had finished, the front and back end rules and the maximum rule set among them, reported 0 errors.
+- Release-1 therefore had not yet reached the project's own checks that ``make signoff`` runs after the sign-off command.
+- The sign-off's ``record`` check fails (``runs/signoff.csv`` is written only by a run with ``--record``).

@@ -161,22 +161,22 @@ Area is the flow's design area (cells and macros).
      - Runs route-1, signoff-1 and release-1
    * - signoff-1
      - route-1 database, bench of 01136b9
-     - ``signoff run`` (whole)
+     - ``signoff run`` (whole), DRC not finished
      - -0.071
      - -0.242
      - -0.052
      - 
-     - see record
+     - 0 in the finished parts of the deck
      - 
      - Runs route-1, signoff-1 and release-1
    * - release-1
      - 81815d2, clean checkout
-     - ``make signoff``
+     - ``make signoff``: GDS, hand-off views, sign-off up to DRC
      - -0.071
      - -0.242
      - -0.052
      - 0
-     - see record
+     - DRC not finished
      - 1,633,272
      - Runs route-1, signoff-1 and release-1
    * - mut3
