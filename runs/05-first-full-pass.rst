@@ -113,6 +113,6 @@ Commit 361226b gives ``scan_out`` an output delay there, and the early sign-off 
 
 Not complete when this record was written:
 
-- DRC: in both signoff-1 and release-1, two parts of the kit's deck (``extra0.drc`` and ``extra4.drc`` in the check's folder) were still running after more than two hours; the parts that had finished, the front and back end rules and the maximum rule set among them, reported 0 errors.
+- DRC: in signoff-1 every part of the kit's deck but one reported 0 errors, ``extra0.drc`` (the maximum rule set) after 2 h 8 min; ``extra4.drc`` was still running after 2 h 25 min, and release-1 was at the same point.
 - Release-1 therefore had not yet reached the project's own checks that ``make signoff`` runs after the sign-off command.
 - The sign-off's ``record`` check fails (``runs/signoff.csv`` is written only by a run with ``--record``).

@@ -33,7 +33,7 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | slew, capacitance, fanout | Liberty and SDC limits | 3 slew, 2 capacitance and 1 fanout misses | signoff-1 |
 | static IR drop | at most 3% per rail | passes | signoff-1 |
 | routing, antennas, LVS | clean | clean | signoff-1 |
-| DRC | clean, no waiver | 0 errors in the finished parts of the kit's deck; two parts not finished | signoff-1 |
+| DRC | clean, no waiver | 0 errors in every finished part of the kit's deck; one part not finished after 2 h 25 min | signoff-1 |
 | TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | route-1 |
 | scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains of 985 to 986 (core), 191 (adc), 90 (apb); shift simulation passes | route-1 |
 | clock controllers | two full pulses per capture, no runt | 14 of 14 clock nodes pass | route-1 |
