@@ -20,6 +20,7 @@ FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place 
 PLACE_SCRIPTS := global_place_post scan_stitch place_repair check_supplies
 CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair
 ROUTE_SCRIPTS := route_layers
+FINISH_SCRIPTS := cut_resistance
 hooks = $(foreach name,$(1),flow/$(name).tcl)
 # Synthesis reads flow/config.mk only up to its floorplan section.
 # Of design.json only the file list counts, so bench settings do not resynthesize.
@@ -28,6 +29,7 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT)
 PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call section,ROUTING,RUN TIME); cat $(call hooks,$(ROUTE_SCRIPTS))) | sha256sum | cut -c1-16)
+FINISH_KEY := $(shell (echo $(ROUTE_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
 
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -95,14 +97,14 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(ROUTE_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
 # METAL FILL, FINAL REPORT, GDS
-$(STAMPS)/finish.$(ROUTE_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/finish.*
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
 
-finish: $(STAMPS)/finish.$(ROUTE_KEY)
+finish: $(STAMPS)/finish.$(FINISH_KEY)
 
 # CHECKS
 check-floorplan: place
@@ -282,13 +284,15 @@ sim-clock-ctrl-bad: finish
 # each step's result. The target fails unless the verdict is SIGNOFF PASS
 # and every own check passes.
 SIGNOFF_OUT := build/signoff/orvieto_bag
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
 OWN_CHECKS := sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization \
   check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
 
 signoff: handoff
 	mkdir -p build/logs
 	@set +e; failed=0; summary=build/logs/signoff_summary.txt; : > $$summary; \
-	signoff run signoff/orvieto_bag.toml > build/logs/signoff_run.log 2>&1; \
+	signoff run signoff/orvieto_bag.toml $(SIGNOFF_ARGS) > build/logs/signoff_run.log 2>&1; \
 	verdict=$$(tail -n 1 build/logs/signoff_run.log); echo "signoff run: $$verdict" >> $$summary; \
 	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
 	$(MAKE) --no-print-directory check-clock-table SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/logs/check-clock-table.log 2>&1; \
@@ -304,7 +308,7 @@ image: runs/img/placed.png
 
 image-final: runs/img/final.png
 
-runs/img/final.png: $(STAMPS)/finish.$(ROUTE_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
+runs/img/final.png: $(STAMPS)/finish.$(FINISH_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
 	mkdir -p $(dir $@)
 	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/6_final.odb $(WORK)/final_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/final_shapes.json -rd image=$(CURDIR)/$@

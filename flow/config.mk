@@ -81,3 +81,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # RUN TIME
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
+
+# FINISH
+# Extraction for the final report and the hand-off SPEF counts each via at
+# the technology LEF's resistance (flow/cut_resistance.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cut_resistance.tcl

@@ -7,6 +7,23 @@ synth = "build/flow/results/ihp-sg13g2/orvieto_bag/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/orvieto_bag/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/orvieto_bag/base/6_final.gds"
 
+# BENCHES
+# The shift-mode parts of runs regs and tapcollide run the functional logic on scan_clk with scan_en high.
+# That holds for the RTL only: in the netlists with scan the flops then shift, so gatesim would judge the
+# chains against the RTL. They run here, on the RTL, for bench, coverage and mutants; the chains of the
+# final netlist are flushed by the project's scan shift simulation (make sim-scan).
+[[extra_bench]]
+top = "orvieto_bag_tb"
+files = ["tb/bag_model_pkg.sv", "tb/orvieto_bag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tapcollide +seed=11 +shift", "+test=regs +seed=12 +shift"]
+
+# DECKS
+# Over 10,000 cells the kit's extra rule decks are left out, as at a release: on this die they ran for
+# over 2 h 25 min without finishing. The front-end, back-end and well parts run.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

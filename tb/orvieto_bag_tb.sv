@@ -151,7 +151,7 @@ module orvieto_bag_tb;
     end
   end
 
-  // Runs only in shift, and stops low
+  // Runs in shift and through the workload run, and stops low
   initial begin : scan_clock
     forever begin
       wait (scan_clock_on);
@@ -1496,6 +1496,10 @@ module orvieto_bag_tb;
       capture_step(APB_DOMAIN);
   endtask
 
+  // Shift-mode runs of the functional logic hold only for the RTL, where scan_en selects scan_clk and nothing
+  // else: +shift turns them on (the RTL-only bench of signoff/orvieto_bag.toml)
+  bit with_shift = 1'b0;
+
   task automatic enter_shift();
     if (!test_mode) begin
       wait_apb(8);
@@ -1633,6 +1637,9 @@ module orvieto_bag_tb;
     logic [31:0] ctrl;
     int          window;
     real         figure;
+    // scan_clk runs at its own period through the whole workload: with test_mode low the block must not
+    // notice it, in the RTL and in the netlists alike
+    scan_clock_on = 1'b1;
     load_case("workload", 1'b0);
     stream_generated = 1'b0;
     for (int n = 0; n < regs_count; n++) begin
@@ -2495,7 +2502,10 @@ module orvieto_bag_tb;
     set_run(32'h0);
 
     track_enable = 1'b0;
-    shift_tap_timing(sets, shadow0);
+    if (with_shift)
+      shift_tap_timing(sets, shadow0);
+    else
+      note("shift part left out: run with +shift on the RTL");
   endtask
 
   // Tuner words on scan_clk in 14 of 15 cycles, slices in turn
@@ -2793,23 +2803,27 @@ module orvieto_bag_tb;
       fill[s] += 2 * pairs[s];
     reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL after adc triggers of 1, 2, 0 and 3 for the regions");
 
-    // shift
-    enter_shift();
-    shift_check(ID_ADDR, ID_VALUE, "ID in shift");
-    shift_access(1'b1, PDELAY_ADDR, 32'h0000_002A, data, err, length);
-    if (err)
-      fail("write of PILOT_DELAY in shift ended with PSLVERR");
-    shift_check(PDELAY_ADDR, 32'h0000_002A, "PILOT_DELAY written in shift");
-    shift_check(FILL_ADDR, fill_word(fill), "FILL in shift");
-    words = '{0, 3, 5, 0};
-    shift_words(2, words[2]);
-    shift_words(1, words[1]);
-    repeat (8)
-      @(posedge scan_clk);
-    for (int s = 0; s < 4; s++)
-      fill[s] += words[s];
-    shift_check(FILL_ADDR, fill_word(fill), "FILL after tuner words in shift");
-    leave_shift();
+    // shift: the RTL's registers run on scan_clk while scan_en is high; in a netlist with scan they shift,
+    // so this part runs only with +shift, in the RTL-only bench
+    if (with_shift) begin
+      enter_shift();
+      shift_check(ID_ADDR, ID_VALUE, "ID in shift");
+      shift_access(1'b1, PDELAY_ADDR, 32'h0000_002A, data, err, length);
+      if (err)
+        fail("write of PILOT_DELAY in shift ended with PSLVERR");
+      shift_check(PDELAY_ADDR, 32'h0000_002A, "PILOT_DELAY written in shift");
+      shift_check(FILL_ADDR, fill_word(fill), "FILL in shift");
+      words = '{0, 3, 5, 0};
+      shift_words(2, words[2]);
+      shift_words(1, words[1]);
+      repeat (8)
+        @(posedge scan_clk);
+      for (int s = 0; s < 4; s++)
+        fill[s] += words[s];
+      shift_check(FILL_ADDR, fill_word(fill), "FILL after tuner words in shift");
+      leave_shift();
+    end else
+      note("shift part left out: run with +shift on the RTL");
     tuner_manual = 1'b0;
 
     reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL after shift");
@@ -2855,6 +2869,7 @@ module orvieto_bag_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    with_shift = $test$plusargs("shift");
     if ($value$plusargs("period_ns=%f", period)) begin
       adc_period = period * 8.3325 / 8.333;
       core_period = period;
