@@ -29,7 +29,8 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT)
 PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call section,ROUTING,RUN TIME); cat $(call hooks,$(ROUTE_SCRIPTS))) | sha256sum | cut -c1-16)
-FINISH_KEY := $(shell (echo $(ROUTE_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell (echo $(ROUTE_KEY); cat flow/eco.tcl flow/cut_resistance.tcl) | sha256sum | cut -c1-16)
+FINISH_KEY := $(shell (echo $(ECO_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
 
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -38,7 +39,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: all synth floorplan place cts grt route finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -53,7 +54,7 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 
 # FLOORPLAN, MACROS, PINS AND GRID
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
@@ -62,7 +63,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 
 # GLOBAL AND DETAILED PLACEMENT
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	touch $@
@@ -71,7 +72,7 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 
 # CLOCK TREE AND REPAIR
 $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
@@ -80,7 +81,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 
 # GLOBAL ROUTE, ANTENNAS
 $(STAMPS)/grt.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_route
 	$(ORFS) do-grt
 	touch $@
@@ -89,15 +90,35 @@ grt: $(STAMPS)/grt.$(ROUTE_KEY)
 
 # DETAILED ROUTE, FILL CELLS
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(ROUTE_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl reads the routed, filled database (5_3_fillcell.odb, which no
+# later step writes) and replaces 5_route.odb, which the finish stage reads.
+orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/finish.*
+	mkdir -p $(REPORTS)/eco $(LOGS)
+	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb FLOW_SDC=$(CURDIR)/$(SDC) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF="$(call orfs_value,TECH_LEF)" \
+	  RCX_RULES="$(call orfs_value,RCX_RULES)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+	  FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(REPORTS)/eco THREADS=$(NUM_CORES) \
+	  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)" \
+	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
+	  $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep -A12 "^== " $(LOGS)/5_4_eco.log | grep -E "^== |worst slack|tns" 
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+eco: $(STAMPS)/eco.$(ECO_KEY)
+
 # METAL FILL, FINAL REPORT, GDS
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/finish.*
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
@@ -129,6 +150,26 @@ check-floorplan-bad:
 	mkdir -p $(WORK)
 	$(call bad_case,floorplan_bad,)
 	$(call bad_case,scan_bad,--require-chains)
+
+# SHIFT-MODE PROOF
+# A flop is clocked by scan_clk only while its SCE is 1 (tools/shift_proof.py),
+# which makes the hold false paths of constraints/shift.sdc false.
+SHIFT_PROOF = $(OPENROAD) -python -exit -no_splash tools/shift_proof.py
+
+check-shift-proof: finish
+	$(SHIFT_PROOF) --odb $(RESULTS)/6_final.odb
+
+check-shift-proof-place: place
+	$(SHIFT_PROOF) --odb $(RESULTS)/3_place.odb
+
+check-shift-proof-bad:
+	mkdir -p $(WORK)
+	@set +e; $(SHIFT_PROOF) $(foreach lef,$(CHECKER_LEFS),--lef $(lef)) --def tests/cases/shift_bad/floorplan.def \
+	  > $(WORK)/shift_bad.log 2>&1; status=$$?; cat $(WORK)/shift_bad.log; \
+	if [ $$status -ne 1 ]; then echo "shift_bad: exit $$status, expected 1"; exit 1; fi; \
+	while read -r fault; do \
+	  grep -qF "FAIL $$fault:" $(WORK)/shift_bad.log || { echo "shift_bad: no failure '$$fault'"; exit 1; }; \
+	done < tests/cases/shift_bad/expected_faults.txt; echo "shift_bad: the proof fails as expected"
 
 # PLACED TIMING
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -286,7 +327,7 @@ sim-clock-ctrl-bad: finish
 SIGNOFF_OUT := build/signoff/orvieto_bag
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-OWN_CHECKS := sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization \
+OWN_CHECKS := sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
   check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
 
 signoff: handoff
@@ -318,7 +359,7 @@ runs/img/placed.png: $(STAMPS)/place.$(PLACE_KEY) flow/scripts/layout_shapes.py 
 	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/3_place.odb $(WORK)/placed_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/placed_shapes.json -rd image=$(CURDIR)/$@
 
-ci-flow: place check-floorplan check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad
+ci-flow: place check-floorplan check-shift-proof-place check-shift-proof-bad check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad
 
 clean:
 	rm -rf $(WORK)

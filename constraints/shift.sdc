@@ -42,32 +42,36 @@ set_output_delay {*}$outside -max 16.0 [get_ports {dmd_valid dmd_i* dmd_q* apb_p
 set_output_delay {*}$outside -min 0.0 [get_ports {dmd_valid dmd_i* dmd_q* apb_prdata* apb_pready apb_pslverr}]
 
 # CROSSINGS
+# In shift the crossings lie inside scan_clk. Their hold false paths end on D
+# pins only: a flop is clocked by scan_clk only while scan_en, and so its SCE,
+# is 1, when it captures SCD and never D (proof: make check-shift-proof, by
+# tools/shift_proof.py on the final database). Paths into SCD stay timed.
 # Gray write pointers, adc to core. The bound keeps the skew between bits
 # below one adc period, so the synchronized pointer stays in Gray order.
 # Synthesis merges a Gray MSB with the equal binary MSB, so the binary
 # pointer flops are named as launch points too.
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_tuner_if.wptr_gray* u_tuner_if.wptr[*}] -to [get_cells u_ebuf_rd.u_wptr_sync.stage*]
-set_false_path -hold -from [get_cells {u_tuner_if.wptr_gray* u_tuner_if.wptr[*}] -to [get_cells u_ebuf_rd.u_wptr_sync.stage*]
+set_false_path -hold -from [get_cells {u_tuner_if.wptr_gray* u_tuner_if.wptr[*}] -to [get_pins {u_ebuf_rd.u_wptr_sync.stage*/D}]
 
 # Gray read pointers, core to adc, bounded as the write pointers.
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_ebuf_rd.rptr_gray* u_ebuf_rd.rbin[*}] -to [get_cells u_tuner_if.u_rptr_sync.stage*]
-set_false_path -hold -from [get_cells {u_ebuf_rd.rptr_gray* u_ebuf_rd.rbin[*}] -to [get_cells u_tuner_if.u_rptr_sync.stage*]
+set_false_path -hold -from [get_cells {u_ebuf_rd.rptr_gray* u_ebuf_rd.rbin[*}] -to [get_pins {u_tuner_if.u_rptr_sync.stage*/D}]
 
 # Sticky overflow flags, adc to core, synchronized as levels.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_tuner_if.ovf[*}] -to [get_cells u_regbank.u_ovf_sync.stage*]
-set_false_path -hold -from [get_cells {u_tuner_if.ovf[*}] -to [get_cells u_regbank.u_ovf_sync.stage*]
+set_false_path -hold -from [get_cells {u_tuner_if.ovf[*}] -to [get_pins {u_regbank.u_ovf_sync.stage*/D}]
 
 # Overflow clear request, core to adc, and its acknowledge back.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_regbank.ovf_clr_req*] -to [get_cells u_tuner_if.u_clr_req_sync.stage*]
-set_false_path -hold -from [get_cells u_regbank.ovf_clr_req*] -to [get_cells u_tuner_if.u_clr_req_sync.stage*]
+set_false_path -hold -from [get_cells u_regbank.ovf_clr_req*] -to [get_pins {u_tuner_if.u_clr_req_sync.stage*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_tuner_if.ovf_clr_ack*] -to [get_cells u_regbank.u_clr_ack_sync.stage*]
-set_false_path -hold -from [get_cells u_tuner_if.ovf_clr_ack*] -to [get_cells u_regbank.u_clr_ack_sync.stage*]
+set_false_path -hold -from [get_cells u_tuner_if.ovf_clr_ack*] -to [get_pins {u_regbank.u_clr_ack_sync.stage*/D}]
 
 # APB request, apb to core, and its acknowledge back.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_apb_bridge.req$*}] -to [get_cells u_regbank.u_req_sync.stage*]
-set_false_path -hold -from [get_cells {u_apb_bridge.req$*}] -to [get_cells u_regbank.u_req_sync.stage*]
+set_false_path -hold -from [get_cells {u_apb_bridge.req$*}] -to [get_pins {u_regbank.u_req_sync.stage*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_regbank.ack$*}] -to [get_cells u_apb_bridge.u_ack_sync.stage*]
-set_false_path -hold -from [get_cells {u_regbank.ack$*}] -to [get_cells u_apb_bridge.u_ack_sync.stage*]
+set_false_path -hold -from [get_cells {u_regbank.ack$*}] -to [get_pins {u_apb_bridge.u_ack_sync.stage*/D}]
 
 # Address, write data and direction are held while the request is high and are
 # taken by the core only after it has seen the synchronized request. The bound

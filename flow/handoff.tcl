@@ -7,7 +7,9 @@ read_db $::env(ODB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_spef $::env(SPEF)
+# maximum RC at the slow corner, minimum at the fast one (flow/rc_corner.tcl)
+source [file join [file dirname [info script]] rc_corner.tcl]
+read_rc_corner_spef $::env(SPEF) $corner $out/$corner.spef
 
 set ::clock_tree_built 1
 set ::timing_model_view 1

@@ -3,12 +3,14 @@ foreach lib [split $::env(LIBS)] {
   read_liberty $lib
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] rc_corner.tcl]
+set scale [rc_corner_scale $::env(CORNER)]
+read_rc_corner_spef $::env(SPEF) $::env(CORNER) $::env(REPORT).spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 set report [open $::env(REPORT) w]
-puts $report "Routed timing, $::env(CORNER) corner, $::env(SDC), flow extraction (nominal rules)"
+puts $report "Routed timing, $::env(CORNER) corner, $::env(SDC), flow extraction (kit rules, LEF via resistance, capacitance x$scale)"
 close $report
 report_worst_slack -max -digits 3 >> $::env(REPORT)
 report_worst_slack -min -digits 3 >> $::env(REPORT)
