@@ -16,9 +16,9 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SDC := constraints/flow.sdc
 # Each stage hashes its own section of flow/config.mk and its own hooks.
 section = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
-FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place check_macros tapcell pdn check_supplies tracks fastroute
+FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place check_macros tapcell pdn check_supplies tracks fastroute layer_rc rc_corner
 PLACE_SCRIPTS := global_place_post scan_stitch place_repair check_supplies
-CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair
+CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair clock_fanout
 ROUTE_SCRIPTS := route_layers
 FINISH_SCRIPTS := cut_resistance
 hooks = $(foreach name,$(1),flow/$(name).tcl)
@@ -29,8 +29,7 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT)
 PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call section,ROUTING,RUN TIME); cat $(call hooks,$(ROUTE_SCRIPTS))) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell (echo $(ROUTE_KEY); cat flow/eco.tcl flow/cut_resistance.tcl) | sha256sum | cut -c1-16)
-FINISH_KEY := $(shell (echo $(ECO_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
+FINISH_KEY := $(shell (echo $(ROUTE_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
 
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -54,7 +53,7 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 
 # FLOORPLAN, MACROS, PINS AND GRID
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
@@ -63,7 +62,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 
 # GLOBAL AND DETAILED PLACEMENT
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	touch $@
@@ -72,7 +71,7 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 
 # CLOCK TREE AND REPAIR
 $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
@@ -81,7 +80,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 
 # GLOBAL ROUTE, ANTENNAS
 $(STAMPS)/grt.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
 	$(ORFS) clean_route
 	$(ORFS) do-grt
 	touch $@
@@ -90,19 +89,21 @@ grt: $(STAMPS)/grt.$(ROUTE_KEY)
 
 # DETAILED ROUTE, FILL CELLS
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(ROUTE_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
-# ECO ON THE ROUTED DATABASE
-# flow/eco.tcl reads the routed, filled database (5_3_fillcell.odb, which no
-# later step writes) and replaces 5_route.odb, which the finish stage reads.
+# ECO ON THE ROUTED DATABASE (NOT IN THE CHAIN)
+# flow/eco.tcl reads the routed, filled database (5_3_fillcell.odb), mends
+# timing, slew, capacitance and clock fanout at the sign-off's RC corners, and
+# writes 5_4_eco.odb. It is not in the chain: its detailed route on the
+# re-read database did not converge (run eco-1: 374,663 violations after two
+# passes), so the finish stage reads the routed database as before.
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
-$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	rm -f $(STAMPS)/eco.* $(STAMPS)/finish.*
+eco: route
 	mkdir -p $(REPORTS)/eco $(LOGS)
 	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb FLOW_SDC=$(CURDIR)/$(SDC) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF="$(call orfs_value,TECH_LEF)" \
@@ -111,14 +112,10 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)" \
 	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
 	  $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	grep -A12 "^== " $(LOGS)/5_4_eco.log | grep -E "^== |worst slack|tns" 
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	touch $@
-
-eco: $(STAMPS)/eco.$(ECO_KEY)
+	grep -A12 "^== " $(LOGS)/5_4_eco.log | grep -E "^== |worst slack|tns"
 
 # METAL FILL, FINAL REPORT, GDS
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY)
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/finish.*
 	$(ORFS) clean_finish
 	$(ORFS) do-finish

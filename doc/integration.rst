@@ -17,11 +17,11 @@ Hand-off views
    * - LEF
      - outline, pins, routing obstructions on Metal1 to Metal5, and the supply pins on TopMetal1
    * - Liberty
-     - timing model of the top in func mode, one file per sign-off corner (slow at 1.08 V and 125 C, fast at 1.32 V), each written in a session of its own and without the SDC's driving cell
+     - timing model of the top in func mode, one file per sign-off corner (slow at 1.08 V and 125 C with maximum RC, fast at 1.32 V with minimum RC), each written in a session of its own and without the SDC's driving cell
    * - netlist
      - the final Verilog netlist with scan inserted, for chip simulation and equivalence
    * - SPEF
-     - parasitics from the flow's own extraction with the kit's nominal rules, one file; the sign-off extracts each corner again
+     - parasitics from the flow's own extraction with the kit's rules and the technology LEF's via resistance, at nominal capacitance, one file; the Liberty views and the flow's timing reports read it at maximum RC for the slow corner (capacitance x1.12) and minimum RC for the fast corner (x0.88), as the sign-off does
    * - SDC
      - one file per mode: func, shift, capture
 

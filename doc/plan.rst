@@ -448,6 +448,8 @@ Crossings
      - synchronizer, two flops
 
 Every crossing is bounded by a ``set_max_delay -ignore_clock_latency`` with a false path for hold, in every mode.
+In shift every domain runs on ``scan_clk``, so these hold false paths lie inside one clock; there they end on the capture flops' D pins only.
+They are false because a flop is clocked by ``scan_clk`` only while its scan enable is 1, when it captures its scan input and never D: ``tools/shift_proof.py`` proves this on the final database (``make check-shift-proof``), and its bad case ``tests/cases/shift_bad`` fails on four planted faults.
 The Gray pointer bits get 5.0 ns, so that the delay plus 0.6 ns of launch and capture skew stays below one adc period and the pointer keeps its Gray order.
 Every other crossing gets at most 8 ns.
 No combinational path runs from an APB input to an APB output.

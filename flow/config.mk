@@ -52,6 +52,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 export FLOW_SDC = $(SDC_FILE)
+# Estimates at the sign-off's RC corners in every stage (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

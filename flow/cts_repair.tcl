@@ -1,3 +1,7 @@
+# CLOCK FANOUT (flow/clock_fanout.tcl)
+source [file join [file dirname [info script]] clock_fanout.tcl]
+puts "Clock buffers added for fanout: [split_clock_fanout 8 cts]"
+
 # SCAN CLOCK LEGS
 # In shift, scan_clk enters every tree at its controller's mux, and the core
 # tree is far deeper than the adc and apb trees. The legs into the shallower

@@ -117,65 +117,9 @@ source $::env(FLOW_DIR)/route_layers.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# 1. CLOCK FANOUT
-# A clock net whose driver has more than eight loads (antenna diodes aside,
-# as Liberty's limit is read at sign-off) gets one buffer of the driver's
-# cell for each group of up to eight loads, the groups taken in order of x,
-# then y, and each buffer at the centre of its group.
-set fanout_limit 8
-set clock_buffers 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
-      # antenna diodes stay where they are, on the net whose gates they guard
-      lappend loads $iterm
-    }
-  }
-  if { $driver eq "" || [llength $loads] <= $fanout_limit } {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  if { ![regexp {^sg13g2_buf_} [$master getName]] } {
-    utl::warn FLW 9901 "Clock net [$net getName] has [llength $loads] loads on [$master getName], not a buffer: left as it is."
-    continue
-  }
-  set placed {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend placed [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
-  }
-  set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
-  set placed [lsort -integer -index 0 $placed]
-  set groups [expr { ([llength $placed] + $fanout_limit - 1) / $fanout_limit }]
-  set size [expr { ([llength $placed] + $groups - 1) / $groups }]
-  set dbu [$block getDbUnitsPerMicron]
-  for { set g 0 } { $g < $groups } { incr g } {
-    set members [lrange $placed [expr { $g * $size }] [expr { ($g + 1) * $size - 1 }]]
-    set x 0
-    set y 0
-    set pins {}
-    foreach member $members {
-      set x [expr { $x + [lindex $member 0] }]
-      set y [expr { $y + [lindex $member 1] }]
-      set iterm [lindex $member 2]
-      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set x [expr { double($x) / [llength $members] / $dbu }]
-    set y [expr { double($y) / [llength $members] / $dbu }]
-    set name eco_clkbuf_${clock_buffers}
-    insert_buffer -buffer_cell [$master getName] -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name eco_clknet_${clock_buffers}
-    incr clock_buffers
-  }
-  puts "Clock net [$net getName]: [llength $loads] loads split over $groups buffers ([$master getName])"
-}
+# 1. CLOCK FANOUT (flow/clock_fanout.tcl)
+source $::env(FLOW_DIR)/clock_fanout.tcl
+set clock_buffers [split_clock_fanout 8 eco]
 puts "Clock buffers added: $clock_buffers"
 if { $clock_buffers > 0 } {
   # Port budgets count from the mean arrival: read the SDC again on the new tree
@@ -251,6 +195,36 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets routed again: $rerouted"
+
+# The router cannot read back some wires that it wrote itself: a path that
+# starts or ends on an extended point (off-grid port and macro pins) is read
+# as a diagonal (DRT-1010, which stops it), on nets that the ECO never
+# touched. Every net whose wire holds an extended point is routed again.
+proc has_extended_point { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      return 0
+    }
+    if { $op == $odb::dbWireDecoder_POINT_EXT } {
+      return 1
+    }
+  }
+}
+set extended 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && [has_extended_point $wire] } {
+    odb::dbWire_destroy $wire
+    incr extended
+  }
+}
+puts "Nets with extended points, routed again: $extended"
 global_route -end_incremental -congestion_report_file $::eco_reports/eco_congestion.rpt
 
 set drt_args [list -output_drc $::eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -50,12 +50,14 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``bash .ci/run`` | the test command: model tests, `signoff run ... --only lock,design,bench`, coverage and mutants, the flow through placement with its checks and bad cases (`make ci-flow`), `signoff run ... --early` on the placed database, and the floorplan and scan check |
 | ``make signoff`` | builds everything from the checkout to GDS and the hand-off views, runs `signoff run signoff/orvieto_bag.toml` and every check of the project, and lists the results in ``build/logs/signoff_summary.txt`` |
 | ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``finish`` | the flow stages; a stage is redone when the content of its inputs changes |
+| ``make eco`` | outside the chain: mends timing, slew, capacitance and clock fanout on the routed database at the sign-off's RC corners (``flow/eco.tcl``) into ``5_4_eco.odb``; its detailed route does not converge yet (run eco-1) |
 | ``make handoff`` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the three SDCs in ``build/handoff`` |
 | ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
 | ``make check-clock-table``, ``check-tm2``, ``check-utilization`` | insertion and skew per domain, mode and corner; TopMetal2 spacing on the GDS; utilization |
 | ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back |
-| ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``sim-bad`` | each own check failing on its bad case in ``tests/cases`` |
-| ``make timing-final`` | routed timing per mode and corner with the flow's extraction |
+| ``make check-shift-proof`` | proves on the final database that no flop captures D on ``scan_clk`` (so the hold false paths of ``constraints/shift.sdc`` are false); ``check-shift-proof-place`` does it on the placed database in CI |
+| ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
+| ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
 | ``make image-final`` | the routed picture in ``runs/img/final.png`` |
 | ``python3 model/gen_cases.py`` | regenerates the bench's cases in ``tests/cases`` from the reference model |
 
