@@ -66,10 +66,25 @@ set_false_path -hold -from [get_ports {test_trig_core test_trig_adc test_trig_ap
 # The tester holds the scan inputs low, and the shift mode times both ends.
 set_case_analysis 0 [get_ports scan_in*]
 # Each scan_out follows the last flop of its chain in this mode too, so it
-# gets an output delay, and the tester ignores it, so its paths are false.
-set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# gets an output delay from the clock of that flop (the chains of the adc and
+# apb trees end on their own domains' flops), and the tester ignores it, so
+# its paths are false. A scan_out that no flop drives yet (the netlist before
+# stitching ties it low) takes core_clk.
+foreach port [get_ports scan_out*] {
+  set chain_clocks {}
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    foreach clock [get_property $start clocks] {
+      lappend chain_clocks [get_name $clock]
+    }
+  }
+  set chain_clocks [lsort -unique $chain_clocks]
+  if { [llength $chain_clocks] > 1 } {
+    error "[get_name $port] follows flops of [join $chain_clocks {, }]: a chain must stay on one tree"
+  }
+  set outside [at_mean_arrival [expr { [llength $chain_clocks] ? [lindex $chain_clocks 0] : "core_clk" }]]
+  set_output_delay {*}$outside -max 0.0 $port
+  set_output_delay {*}$outside -min 0.0 $port
+}
 set_false_path -to [get_ports scan_out*]
 
 # CROSSINGS

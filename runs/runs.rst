@@ -189,3 +189,33 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 30 of 30 and 20 of 20; with --seed 2, 27 of 30 and 17 of 20
+   * - bench-3
+     - 85531e6
+     - ``signoff run --only bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 18 of 18 items, 222 s; runs bench-3, eco-1, release-2 and route-2
+   * - function-3
+     - baa5248
+     - ``signoff run --only coverage,mutants -j 4``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 100% of lines and branches; mutants pass (the design's own bench alone: 29 of 30, 19 of 20)
+   * - eco-1
+     - route-1 database, flow/eco.tcl of cefdb75 with the extended-point removal of baa5248
+     - ECO repairs; detailed route stopped
+     - -0.071 before
+     - -0.242 before
+     - -0.052 before
+     - 
+     - 374,663 after two router passes
+     - 
+     - Runs bench-3, eco-1, release-2 and route-2
