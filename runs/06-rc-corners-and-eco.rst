@@ -38,9 +38,83 @@ Route-2: estimates at the sign-off's RC corners
 Commit baa5248 gives every stage the platform's RC values with the capacitance scaled per corner (``flow/layer_rc.tcl`` as ``LAYER_PARASITICS_FILE``: x1.12 slow, x0.88 fast), and splits clock nets over the fanout limit right after the tree (``flow/clock_fanout.tcl``), before the tree stage's repair.
 The flow's final report and the hand-off Liberty read the flow's SPEF at the same corners (``flow/rc_corner.tcl``).
 
-RESULTS OF ROUTE-2
+Run route-2 is that flow in the working checkout (8 threads), from the floorplan on (the synthesis key did not change); run signoff-2 is ``make signoff SIGNOFF_ARGS=--record`` on it, the whole sign-off and every own check.
+
+- Placement: -0.022 ns setup at the slow corner on the scaled estimates. After the tree: -0.459 ns before and -0.218 ns after repair (41 buffers, 142 hold buffers); the mean arrival read 2.501 ns (core) and 2.516 ns (adc) on those estimates. At global route: -0.766 ns before repair, +0.033 ns after (139 buffers inserted, 133 cells resized, 14 buffers removed), hold +0.062 ns after 14 hold buffers; no overflow.
+- The tree stage split ``clknet_0_apb_tree_clk`` (16 loads) over two buffers.
+- Detailed routing: 11,762, 2,786, 2,156, 20 and 0 violations, then one antenna round (358, 19, 10, 0); 43 minutes. Design area 1,634,600 um2, 57% utilization. Floorplan to GDS took 80 minutes.
+
+Sign-off (signoff-2), against release-2 on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2 (nominal estimates)
+     - signoff-2 on route-2 (estimates at the RC corners)
+   * - setup WNS, slow
+     - -0.071 ns, 4 endpoints
+     - +0.194 ns, met in every mode
+   * - hold WNS, slow / typical / fast
+     - -0.048 / -0.038 / -0.052 ns
+     - -0.103 / -0.074 / -0.060 ns (8, 8 and 29 endpoints in func)
+   * - slew
+     - 3 pins over (3.042 ns)
+     - 2 pins over (``_200691_/A`` 2.785 ns, ``_200681_/Y`` 2.780 ns, against 2.507 ns)
+   * - capacitance, fanout
+     - 2 and 1 pins over
+     - pass
+   * - crossings
+     - func: ``scan_out[2]``; shift: tool
+     - func and capture pass; shift: tool
+   * - cell area (sign-off)
+     - 993,683 um2
+     - 995,010 um2
+   * - power (sign-off's workload)
+     - 90.71 mW
+     - 90.76 mW
+
+Every hold miss is at an SRAM data pin, such as ``u_align_delay.u_dl0.g_512.u_macro/A_DIN[14]`` from ``u_resampler.r_q[14]`` and ``u_eb.g_256.u_macro/A_DIN[17]`` from ``u_tuner_if.word_i[5]``.
+The SRAMs' Liberty asks for 0.88 ns of hold at the slow corner (``u_eb``, A_DIN[17]: data 0.65 ns after its flop's clock edge, the SRAM's clock 0.08 ns earlier than the flop's); the repair at global route had estimated these paths at +0.062 ns or better.
+So routing and extraction cost those paths up to 0.17 ns against the estimate.
+Signoff-2 passed everything else: lock, design, size, structure, equiv, placement, bench, antenna, grid, parasitics, corners, coverage, clocks, constrained, exceptions, sdc, routing, macros, gatesim (24 of 24), rtl, mutants, power, ir, lvs, drc (0 errors, extra rules not run, density not checked) and goals; drc and record failed only on their stale pending rows, which are now removed, and ``runs/signoff.csv`` holds signoff-2's figures.
+
+Own checks on route-2 (in signoff-2): the clock table passes (38 rows, 0 missed): core 2.088 / 2.239 / 2.381 ns and adc 1.763 / 1.989 / 2.052 ns at the slow corner in func, controller flops 2.504 ns (core) and 2.546 ns (adc), skew at most 0.293 ns per tree and 0.343 ns over all three trees in shift.
+Scan shift, four-state reset, clock controllers, TM2.bR, utilization and every bad case passed.
+The shift-mode proof first failed: the tree builder had hung a dummy load (``clkload517``, whose output drives nothing) on ``scan_clk``, which the proof counted as a stray load. It now accepts a load that drives nothing, and its bad case gained a flop on ``scan_clk`` that does drive a net, which it still catches; on route-2 it passes 9 of 9.
 
 Release-2: make signoff from a clean checkout
 ---------------------------------------------
 
-RESULTS OF RELEASE-2
+Run release-2 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 85531e6 (8 threads), started with an empty build folder.
+Its flow repeated route-1 stage by stage: the same stage keys, the same router counts (11,795, 2,817 and 2,335 violations after the first three passes), 0 violations at the end, the same design area of 1,633,272 um2 (57% utilization) and the same timing.
+Detailed routing took 68 minutes; synthesis to GDS about 1 h 40 min; the whole sign-off command 27 minutes (1,636 s), now that the kit's extra rule decks are left out (``[decks] extra_rules = false``, as a release does above 10,000 cells, and printed on every run).
+
+The sign-off ran whole, in func, shift and capture at the slow, typical and fast corners.
+It passed lock, design, size, structure, equiv, placement, bench (18 of 18), antenna, grid, parasitics, corners, coverage, clocks (27 of 27), constrained (26 of 26), exceptions, sdc (35 of 35), routing, macros, rtl, mutants, power, ir and lvs (12 of 12).
+Three checks failed only because a pending row had nothing left under it, and each of those rows is now gone:
+
+- gatesim: every run on the synthesized and the final netlist, from three random starts and from all ones (the shift-mode parts now run on the RTL only, bench-3 above);
+- drc: 0 errors in the kit's main, front-end, back-end and well rules; the extra rules were not run, and density was not checked;
+- record: the 14 main figures were written to ``runs/signoff.csv`` of that checkout.
+
+Open, under their rows in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack, setup, func and capture, slow
+     - -0.071 ns, ``u_regbank.cmd_addr[4]`` to ``u_regbank.freq[112]``, 4 of 12,704 endpoints, -0.242 ns in all
+   * - slack, hold
+     - -0.048 ns slow, -0.038 ns typical, -0.052 ns fast (25 endpoints in func, 30 in shift), at ``u_rotator.u_sin.u_macro/A_DIN[16]`` and other SRAM data pins
+   * - electrical
+     - 3 slew pins (worst ``_204275_/A`` 3.042 ns against 2.507 ns), ``u_align_delay.u_dl1.g_512.u_macro/B_DOUT[11]`` at 66.54 fF and ``u_eb.g_256.u_macro/B_DOUT[5]`` at 66.35 fF against 64 fF, ``clkbuf_0_apb_tree_clk`` with a fanout of 16 against 8
+   * - crossings, func
+     - ``u_tuner_if.u_rptr_sync.q[0]`` (adc_clk) to ``scan_out[2]`` (core_clk): the adc chain's ``scan_out`` had its output delay from core_clk (fixed in c527ca0: each ``scan_out`` takes its own chain's clock)
+   * - crossings, shift
+     - "mode shift: no clock of the SDC reaches a register", as in signoff-1 (signoff 1.6d); a ``tool:`` row
+
+Every own check that ``make signoff`` runs passed: the clock table (38 rows, 0 missed; core 2.058 / 2.223 / 2.385 ns and adc 1.796 / 1.898 / 1.985 ns at the slow corner in func, skew at most 0.328 ns per tree and 0.329 ns over all three trees in shift), scan shift through 8 of 8 chains, four-state reset, the clock controllers (14 of 14 nodes), TM2.bR (no TopMetal2 shapes), utilization (52.19% at start), and every bad case.
+``make signoff`` exits 1, since the verdict is SIGNOFF FAIL and not SIGNOFF PASS.

@@ -219,3 +219,33 @@ Area is the flow's design area (cells and macros).
      - 374,663 after two router passes
      - 
      - Runs bench-3, eco-1, release-2 and route-2
+   * - release-2
+     - 85531e6, clean checkout
+     - ``make signoff``: GDS, hand-off views, whole sign-off, own checks
+     - -0.071
+     - -0.242
+     - -0.052
+     - 0
+     - 0 (main, front-end, back-end and well rules; extra rules not run)
+     - 1,633,272
+     - Runs bench-3, eco-1, release-2 and route-2
+   * - route-2
+     - baa5248 (flow), RTL 15f92b7
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router), 0 antenna
+     - 1,634,600
+     - Runs bench-3, eco-1, release-2 and route-2
+   * - signoff-2
+     - route-2 database, c527ca0 (bench, SDCs)
+     - ``make signoff`` (whole sign-off with --record, own checks)
+     - 0.194
+     - 0.0
+     - -0.103
+     - 
+     - 0 (main, front-end, back-end and well rules; extra rules not run)
+     - 
+     - Runs bench-3, eco-1, release-2 and route-2

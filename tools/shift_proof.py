@@ -10,7 +10,8 @@ input. This script proves that on a netlist database:
      through buffers) only while scan_en is 1: its select input is evaluated
      over every value of the ports in its cone, and must be 1 at test_mode = 1,
      scan_en = 1 and 0 whenever scan_en = 0;
-  2. scan_clk reaches nothing but those A1 pins, through buffers;
+  2. scan_clk reaches nothing but those A1 pins, through buffers, and
+     the tree builder's dummy loads, whose outputs drive nothing;
   3. every scan flop's SCE comes from the scan_en port through buffers and
      inverters with an even number of inversions, so SCE = scan_en.
 
@@ -177,6 +178,7 @@ def main():
     scan_clk = block.findBTerm("scan_clk")
     loads = []
     stray = []
+    dummies = []
     if scan_clk is not None and scan_clk.getNet() is not None:
         pending = [scan_clk.getNet()]
         while pending:
@@ -190,10 +192,16 @@ def main():
                 elif re.match(r"^sg13g2_(buf|dlygate)", inst.getMaster().getName()):
                     pending.extend(item.getNet() for item in inst.getITerms()
                                    if item.isOutputSignal() and item.getNet() is not None)
+                elif not any(item.isOutputSignal() and item.getNet() is not None
+                             and any(load.isInputSignal() for load in item.getNet().getITerms())
+                             for item in inst.getITerms()):
+                    # a dummy load of the tree builder: its output drives nothing
+                    dummies.append(inst.getName())
                 else:
                     stray.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     check("scan_clk loads", len(loads) == len(muxes) > 0 and not stray,
-          f"{len(loads)} mux A1 pins" + (f"; also {', '.join(stray[:5])}" if stray else ""))
+          f"{len(loads)} mux A1 pins" + (f", {len(dummies)} dummy loads that drive nothing" if dummies else "")
+          + (f"; also {', '.join(stray[:5])}" if stray else ""))
 
     flops = 0
     bad = []

@@ -36,7 +36,7 @@ PINS 6 ;
   + PORT + LAYER Metal2 ( -100 -400 ) ( 100 400 ) + FIXED ( 112080 400 ) N ;
 END PINS
 
-NETS 11 ;
+NETS 12 ;
 - core_clk ( PIN core_clk ) ( u_clock_ctrl_core.u_clock_mux.u_cell A0 ) + USE SIGNAL ;
 - adc_clk ( PIN adc_clk ) ( u_clock_ctrl_adc.u_clock_mux.u_cell A0 ) ( u_clock_ctrl_apb.u_clock_mux.u_cell A1 ) + USE SIGNAL ;
 - apb_clk ( PIN apb_clk ) ( u_clock_ctrl_apb.u_clock_mux.u_cell A0 ) + USE SIGNAL ;
@@ -48,6 +48,7 @@ NETS 11 ;
 - core_select ( core_select_inv Y ) ( u_clock_ctrl_core.u_clock_mux.u_cell S ) + USE SIGNAL ;
 - sce_n ( sce_inv Y ) ( u_core.inverted SCE ) + USE SIGNAL ;
 - sce ( sce_buf X ) ( u_core.good SCE ) + USE SIGNAL ;
+- inverted_q ( u_core.inverted Q ) ( u_core.good D ) + USE SIGNAL ;
 END NETS
 
 END DESIGN

@@ -7,37 +7,39 @@ It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in
 
 <img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, TopMetal1 straps in red">
 
-The picture is the routed design of run route-1 (see runs/), without its fill cells.
+The picture is the routed design of run route-2 (see runs/), without its fill cells.
 
 ## State
 
 The design is **not signed off**.
-It has been taken once through every stage to GDS (run route-1), and the whole sign-off has been run on it (run signoff-1), except that the DRC had not finished.
-``make signoff`` from a clean checkout (run release-1) repeated the flow exactly and reached the same sign-off figures.
+``make signoff`` from a clean checkout of commit 85531e6 (run release-2) rebuilt every result to GDS and the hand-off views, ran the whole sign-off in func, shift and capture at the slow, typical and fast corners, and ran every own check; it reproduced the first pass (route-1) stage by stage.
+The flow has since been given estimates at the sign-off's RC corners and a clock-fanout split after the tree (commit baa5248); run route-2 is that flow in the working checkout, and run signoff-2 the whole ``make signoff`` on it.
+Route-2's flow has not been run from a clean checkout.
 The RTL is frozen at commit 15f92b7 (doc/plan.rst, RTL freeze).
 Every check that is not met stands in ``signoff/pending`` with its figure and reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | signoff-1 |
-| samples per cycle (workload run) | 1.0 | 1.0 | signoff-1 |
-| coverage of the bench | 90% of lines and of branches | 100% of 1,130 lines, 100% of 357 branches | signoff-1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-1 |
-| gate-level simulation | every run on both netlists | synthesized netlist passes; final netlist fails runs regs and tapcollide in their shift-mode parts | signoff-1 |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | signoff-2 |
+| samples per cycle (workload run) | 1.0 | 1.0 | signoff-2 |
+| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | signoff-2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass; 29 of 30 and 19 of 20 with the main bench alone | function-3, signoff-2 |
+| gate-level simulation | every run on both netlists | 24 of 24 items pass | signoff-2 |
 | planned size | about 32,000 cells | 52,870 logic cells at EQ_TAPS 3 (Booth) | synth-3tap-booth |
-| outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.19% at start, 56.73% routed | route-1 |
-| setup, slow corner, func and capture | met | WNS -0.071 ns, 4 endpoints, TNS -0.242 ns | signoff-1 |
-| hold, every mode and corner | met | worst -0.052 ns (fast corner, 25 endpoints in func) | signoff-1 |
-| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.058 to 2.385 ns, adc 1.796 to 1.985 ns, controller flops 2.503 ns | route-1, with the parasitics of signoff-1 |
-| skew per domain, every mode | at most 0.6 ns | at most 0.328 ns; shift over all three trees 0.329 ns | route-1, with the parasitics of signoff-1 |
-| slew, capacitance, fanout | Liberty and SDC limits | 3 slew, 2 capacitance and 1 fanout misses | signoff-1 |
-| static IR drop | at most 3% per rail | passes | signoff-1 |
-| routing, antennas, LVS | clean | clean | signoff-1 |
-| DRC | clean, no waiver | 0 errors in every finished part of the kit's deck; one part not finished after 2 h 25 min | signoff-1 |
-| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | route-1 |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains of 985 to 986 (core), 191 (adc), 90 (apb); shift simulation passes | route-1 |
-| clock controllers | two full pulses per capture, no runt | 14 of 14 clock nodes pass | route-1 |
+| outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.19% at start, 57% routed | route-2 |
+| setup, slow corner, every mode | met | WNS +0.194 ns | signoff-2 |
+| hold, every mode and corner | met | -0.103 ns slow (8 endpoints), -0.074 ns typical, -0.060 ns fast (29 endpoints), all at SRAM data pins | signoff-2 |
+| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.088 to 2.381 ns, adc 1.763 to 2.052 ns, controller flops up to 2.546 ns | route-2, with the parasitics of signoff-2 |
+| skew per domain, every mode | at most 0.6 ns | at most 0.293 ns; shift over all three trees 0.343 ns | route-2, with the parasitics of signoff-2 |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 slew pins over (2.785 ns against 2.507 ns); capacitance and fanout pass | signoff-2 |
+| static IR drop | at most 3% per rail | passes | signoff-2 |
+| routing, antennas, LVS | clean | clean | signoff-2 |
+| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | signoff-2 |
+| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | signoff-2 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | signoff-2 |
+| clock controllers | two full pulses per capture, no runt | 14 of 14 clock nodes pass | signoff-2 |
 
+Release-2 gave setup -0.071 ns (4 endpoints), hold -0.052 ns, 3 slew, 2 capacitance and 1 fanout misses on the first pass's layout; runs/06-rc-corners-and-eco.rst compares the two.
 The figures of every run are in runs/runs.rst.
 
 ## Using it
@@ -78,9 +80,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- Setup misses by 0.071 ns at four endpoints in regbank, and hold by up to 0.052 ns at SRAM data pins; an ECO on the routed database is the next step.
-- The final netlist fails the shift-mode parts of bench runs regs and tapcollide, because with ``scan_en`` high its flops shift instead of running.
-- signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register.
-- The mean insertion is 2.223 ns on core and 1.898 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
+- Hold misses by up to 0.103 ns at SRAM data pins (signoff-2). An ECO on the routed database (``make eco``) reproduces the sign-off's figures and makes the repairs, but its detailed route does not converge (run eco-1), so it is not in the chain.
+- Two nets are 11% over the slew limit at the slow corner.
+- signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register (a ``tool:`` row); the clock table and the shift-mode proof stand in.
+- The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
+- The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; route-2's chains have none (read from its scan_chains.json), and the sign-off's shift SDC ends them on D pins.
+- The mean insertion is 2.239 ns on core and 1.989 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
+- The DL1 read capture flops sit behind wire buffers, not at the DOUT pins as the plan says.
 - The locked planned size (64,000 cells) is twice the specification's 32,000; the row ``lock-cells`` in ``signoff/pending`` says so.
 - The second review of the plan found that the combiner places the slices 30 MHz apart while overlapping 28 Msps slices must be less than 28 MHz apart (doc/design_review.rst, second review, case 1). It is not fixed.
