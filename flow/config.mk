@@ -63,6 +63,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Sign-off read two-pin nets 11% over the slew limit where the flow's
+# estimate met it (run route-2: _200691_/A 2.785 ns against 2.507 ns):
+# repair_design aims 20% under the limit.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the
