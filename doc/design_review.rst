@@ -114,10 +114,10 @@ Second review of the plan
      - serious
      - Fixed in the same reset scheme as case 2.
      - bench reset runs, sign-off timing of the macro pins
-     - passes (reset runs, and the reset_core sweep of a core reset in every apb cycle of a pending tap write); signoff-1: the macro pins meet setup, and hold misses by up to 0.052 ns at SRAM data pins, which is not specific to reset; signoff-2 (route-2): setup met, hold misses by up to 0.103 ns at SRAM data pins
+     - passes (reset runs, and the reset_core sweep of a core reset in every apb cycle of a pending tap write); signoff-1: the macro pins meet setup, and hold misses by up to 0.052 ns at SRAM data pins, which is not specific to reset; signoff-2 (route-2): setup met, hold misses by up to 0.103 ns at SRAM data pins; signoff-3 (route-3): setup and hold met at every corner
    * - 5
      - The trees were aimed at 2.3 ns (core) and 1.5 ns (adc), while the neighbours' trees are 2.7 ns from the same roots. A tuner word launched at 2.7 ns and captured on a 1.5 ns tree has 2.68 ns from pin to flop, not the 3.9 ns that the sign-off counts from the mean arrival.
      - serious
      - Both fast trees are aimed at a mean of about 2.5 ns, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
-     - open: route-1 has mean arrivals of 2.223 ns (core) and 1.898 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.80 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet; route-2 (parasitics of signoff-2) has 2.239 ns (core) and 1.989 ns (adc)
+     - open: route-1 has mean arrivals of 2.223 ns (core) and 1.898 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.80 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet; route-2 (parasitics of signoff-2) has 2.239 ns (core) and 1.989 ns (adc), route-3 (signoff-3) 2.250 ns and 2.012 ns

@@ -1,5 +1,5 @@
-Runs bench-3, eco-1, release-2 and route-2: the sign-off's RC corners, an ECO that did not route, a second clean-checkout run
-=========================================================================================================================
+Runs bench-3, eco-1, release-2, route-2 and route-3: the sign-off's RC corners, an ECO that did not route, timing met
+=====================================================================================================================
 
 Bench-3: the shift-mode parts of the bench
 ------------------------------------------
@@ -118,3 +118,20 @@ Open, under their rows in ``signoff/pending``:
 
 Every own check that ``make signoff`` runs passed: the clock table (38 rows, 0 missed; core 2.058 / 2.223 / 2.385 ns and adc 1.796 / 1.898 / 1.985 ns at the slow corner in func, skew at most 0.328 ns per tree and 0.329 ns over all three trees in shift), scan shift through 8 of 8 chains, four-state reset, the clock controllers (14 of 14 nodes), TM2.bR (no TopMetal2 shapes), utilization (52.19% at start), and every bad case.
 ``make signoff`` exits 1, since the verdict is SIGNOFF FAIL and not SIGNOFF PASS.
+
+Route-3: more hold at the SRAMs' data pins, a slew margin
+---------------------------------------------------------
+
+Route-2 left two kinds of miss, and each fix follows from its paths:
+
+- Hold at SRAM data pins: sign-off read them up to 0.17 ns worse than the repair's estimate at global route. ``constraints/flow.sdc`` (the flow's SDC alone) now gives the SRAMs' clock pins 0.2 ns of hold uncertainty, 0.15 ns over the specification's 0.05 ns, which the sign-off SDCs keep.
+- Slew: two two-pin nets read 11% over the limit. ``SLEW_MARGIN = 20`` makes ``repair_design`` aim 20% under it.
+
+Run route-3 is ``make finish`` in a clean checkout of commit 9402350 (an empty build folder, 8 threads); the checkout was then rebased onto the later commits of records and tools (the stage keys did not change) and ``make signoff SIGNOFF_ARGS=--record`` ran in it (run signoff-3).
+
+- After the tree: 332 hold endpoints, 93 hold buffers. At global route: setup -0.034 ns estimated after repair (144 buffers), hold +0.064 ns after 18 hold buffers; no overflow.
+- Detailed routing: 12,047, 2,768, 2,312, 22 and 0 violations, two antenna rounds; 46 minutes. Design area 1,638,046 um2 (57%).
+
+Signoff-3 met every timing and electrical limit: setup WNS +0.190 ns and hold WNS +0.004 ns (shift, fast corner) over every mode and corner, and slew, capacitance and fanout pass.
+It passed 26 checks: lock, design, size, structure, equiv, placement, bench, antenna, parasitics, electrical, slack, corners, grid, coverage, constrained, clocks, sdc, exceptions, routing, macros, gatesim, rtl, power, mutants, ir, drc (0 errors in the main, front-end, back-end and well rules; the extra rules not run, density not checked), lvs and goals; slack and electrical failed only on their pending rows, which had nothing left under them and are removed.
+Still open: crossings in shift mode (the ``tool:`` row). ``runs/signoff.csv`` holds signoff-3's figures, and the picture in the README is route-3's.

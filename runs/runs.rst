@@ -218,7 +218,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 374,663 after two router passes
      - 
-     - Runs bench-3, eco-1, release-2 and route-2
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
    * - release-2
      - 85531e6, clean checkout
      - ``make signoff``: GDS, hand-off views, whole sign-off, own checks
@@ -228,7 +228,7 @@ Area is the flow's design area (cells and macros).
      - 0
      - 0 (main, front-end, back-end and well rules; extra rules not run)
      - 1,633,272
-     - Runs bench-3, eco-1, release-2 and route-2
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
    * - route-2
      - baa5248 (flow), RTL 15f92b7
      - GDS
@@ -238,7 +238,7 @@ Area is the flow's design area (cells and macros).
      - 0
      - 0 (router), 0 antenna
      - 1,634,600
-     - Runs bench-3, eco-1, release-2 and route-2
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
    * - signoff-2
      - route-2 database, c527ca0 (bench, SDCs)
      - ``make signoff`` (whole sign-off with --record, own checks)
@@ -248,4 +248,24 @@ Area is the flow's design area (cells and macros).
      - 
      - 0 (main, front-end, back-end and well rules; extra rules not run)
      - 
-     - Runs bench-3, eco-1, release-2 and route-2
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
+   * - route-3
+     - 17ad131 (flow of 9402350), clean checkout
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router), 0 antenna
+     - 1,638,046
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
+   * - signoff-3
+     - route-3, same checkout
+     - ``make signoff`` (whole sign-off with --record, own checks)
+     - 0.190
+     - 0.0
+     - 0.004
+     - 
+     - 0 (main, front-end, back-end and well rules; extra rules not run)
+     - 
+     - Runs bench-3, eco-1, release-2, route-2 and route-3
