@@ -219,6 +219,81 @@ A word is taken on each rising edge of ``adc_clk`` with ``tnr_valid`` high.
 Each region is a first-in first-out buffer of 64 words, so the order of tags between slices is free and each slice keeps the order of its own words.
 The card delivers 28 Msps per slice, 112 Mwords/s in all, and the tuners sample the four slices at the same instants.
 
+Tuner plan
+~~~~~~~~~~
+
+The output is only right for this tuner plan:
+
+- slice ``s`` is centred at ``(s - 1.5) x 24`` MHz from the carrier centre, that is -36, -12, +12 and +36 MHz, so the spacing is exactly one fifth of the output rate;
+- each slice carries content to +-14 MHz of its centre and nothing beyond, so neighbours overlap from 10 to 14 MHz off each centre and cross over at 12 MHz;
+- the four slices together cover +-50 MHz, which holds a carrier of up to 90 MHz;
+- a tuner's residual offset from its nominal centre is removed by the NCO of that slice, and the phase of slices 1 to 3 against slice 0 by the pilot loops.
+
+With the timing loop, the NCOs and the pilot loops open, equal ``DELAY`` values that are a multiple of 5 frames, and every tap set at the reference tap (tap 1 at 16384, the others 0), the block passes a tone of the carrier as in the table below.
+The figures were measured in the reference model with tones of 256 LSB on the tuner words (4096 at the output for a gain of 0 dB), slice phases aligned at the rotator, and a window of 2,400 output samples.
+Gains are within 0.3 dB of the table, and every other component of the output (images of the cubic resampler and of the interpolation, and aliases) is at least 20 dB below the output level of a tone of 0 dB gain, for any tone between -46 and +46 MHz.
+The gain dips near the crossovers because the cubic Farrow resampler falls by 2.3 dB at 10 MHz and by 4.3 dB at 12 MHz in a 28 Msps slice, and its own images there lie 14 and 7 dB below the tone (see the plan, section "Combiner").
+
+.. list-table:: Tone gains of the tuner plan
+   :header-rows: 1
+
+   * - tone (MHz)
+     - position
+     - gain (dB)
+   * - -49.60
+     - 13.6 MHz outside slice 0's centre, beyond the carrier
+     - -23.95
+   * - -46.10
+     - 10.1 MHz outside slice 0's centre
+     - -3.20
+   * - -36.20
+     - near the centre of slice 0
+     - +0.50
+   * - -25.95
+     - overlap of slices 0 and 1
+     - -2.69
+   * - -24.00
+     - crossover of slices 0 and 1
+     - -4.71
+   * - -22.40
+     - overlap of slices 0 and 1
+     - -3.22
+   * - -11.75
+     - near the centre of slice 1
+     - +0.50
+   * - -2.30
+     - overlap of slices 1 and 2
+     - -2.29
+   * - 0.00
+     - crossover of slices 1 and 2
+     - -4.71
+   * - +2.15
+     - overlap of slices 1 and 2
+     - -2.61
+   * - +12.30
+     - near the centre of slice 2
+     - +0.49
+   * - +21.65
+     - overlap of slices 2 and 3
+     - -2.19
+   * - +24.00
+     - crossover of slices 2 and 3
+     - -4.71
+   * - +26.20
+     - overlap of slices 2 and 3
+     - -2.50
+   * - +36.35
+     - near the centre of slice 3
+     - +0.49
+   * - +45.95
+     - 9.95 MHz outside slice 3's centre
+     - -2.84
+   * - +49.85
+     - 13.85 MHz outside slice 3's centre, beyond the carrier
+     - -27.59
+
+The tones lie on the 0.05 MHz grid of the window, and no two of them are an even number of MHz apart except the three crossovers, so the images of one tone (at even offsets of 2, 4 and 26 to 34 MHz) never fall on another tone.
+
 A word that arrives while its region is full is dropped, and the slice's overflow flag (``STATUS.OVF``) is set.
 Words are neither written nor flagged while the adc domain is in reset or sees the core domain in reset, and while ``CTRL.RUN`` is 0 every written word is discarded by the core, so the buffer cannot overflow then.
 
@@ -231,14 +306,14 @@ It then starts at the next frame boundary, and from there it processes one frame
 Output sample ``4g + m`` (frame ``g``, branch ``m`` from 0 to 3) is on ``dmd_i`` and ``dmd_q`` in the ``m``-th cycle of output frame ``g``, so the first cycle with ``dmd_valid`` high carries branch 0 of frame 0.
 After ``CTRL.RUN`` is cleared, ``dmd_valid`` falls within 4 core cycles and the samples in flight are discarded.
 
-The rotator-to-output latency L_RO is 16 core cycles: output sample ``4g`` is on the ports 16 cycles after the cycle in which the rotator output register holds slice 0 of frame ``g``.
+The rotator-to-output latency L_RO is 19 core cycles: output sample ``4g`` is on the ports 19 cycles after the cycle in which the rotator output register holds slice 0 of frame ``g``.
 ``dmd_pilot`` is registered at the east edge (one cycle), then delayed by ``PILOT_DELAY`` cycles.
 The phase detector uses frame ``g`` when the delayed strobe is high in the cycle in which the rotator output register holds slice 0 of frame ``g``.
 The back end holds ``dmd_pilot`` high for the four cycles of every output frame that carries pilots, PILOT_LEAD cycles before that frame leaves the ports, and software sets
 
-    ``PILOT_DELAY = PILOT_LEAD - L_RO - 1 = PILOT_LEAD - 17``.
+    ``PILOT_DELAY = PILOT_LEAD - L_RO - 1 = PILOT_LEAD - 20``.
 
-The least PILOT_LEAD that the block accepts is therefore 17 cycles, and the largest is 80 (``PILOT_DELAY`` is 6 bits).
+The least PILOT_LEAD that the block accepts is therefore 20 cycles, and the largest is 83 (``PILOT_DELAY`` is 6 bits).
 
 APB
 ---
@@ -359,6 +434,7 @@ Fields not listed read 0 and ignore writes.
      - present only with five taps: [15:0] tap 4
 
 Taps are signed with 14 fraction bits (16384 is 1.0).
+Tap 1 is the reference tap of every tap set: the combiner's modulation counts the delay of one frame from it (constant ``D`` in the plan, section "Combiner"), so a tap set that delays a slice by other than one frame turns it against its neighbours by 72 degrees per frame.
 The sine table and the tap memories are not initialized by any reset, so software loads the table and every tap set in use before ``RUN`` is set.
 With three taps, bits [31:16] of tap memory 1 are stored and not used.
 

@@ -77,10 +77,10 @@ Units and pipeline
      - 8,000
    * - combiner
      - core
-     - 4-point inverse DFT across the slices of a frame, four polyphase branches of four fixed taps, one branch per cycle
+     - 5-point inverse DFT per frame (bin 4 empty, the -36 MHz shift folded into its twiddles), four polyphase branches of eight fixed taps over the last eight frames, one output sample per cycle
      - none
-     - constants only
-     - 4,000
+     - 16 (19 x 12 bits), plus constant twiddles
+     - 20,000
    * - regbank
      - core
      - control and status registers, sine-table and tap-memory access
@@ -110,8 +110,62 @@ Pipeline rules:
 - The delay line comes before the rotator, so every rotator frame holds one instant of all four slices and the phase detector compares like with like.
 - The four slices share one read position, with one consume decision per frame and the timing loop on the fill of region 0. The slices therefore stay aligned by sample index whatever the tag order on the tuner stream.
 - The pilot phase loop is exactly 8 core cycles from a rotator output to the rotator output that carries its correction, inside the required 10. Four stages run from the rotator output to the NCO (multiply, error, loop filter, NCO add) and four back (table read with the fold ahead of the address pins, table output register, multiply, unfold and rounding). The loop gains are designed for this latency and for the one-cycle NCO add.
-- The rotator-to-output latency L_RO is 16 core cycles and the strobe path is one register, so ``PILOT_DELAY = PILOT_LEAD - 17`` and the least PILOT_LEAD is 17 cycles.
+- The rotator-to-output latency L_RO is 19 core cycles and the strobe path is one register, so ``PILOT_DELAY = PILOT_LEAD - 20`` and the least PILOT_LEAD is 20 cycles.
 - While ``CTRL.RUN`` is 0 the core discards every arriving word (its read pointers follow the synchronized write pointers). A stopped core therefore never overflows the buffer, and every run starts from an empty buffer.
+
+Tuner plan and combiner
+-----------------------
+
+The tuners centre slice ``s`` at ``(s - 1.5) x 24`` MHz, and each slice carries content to +-14 MHz of its centre (interface specification, section "Tuner plan").
+Slices of 28 Msps that overlap must lie less than 28 MHz apart, and a spacing of 24 MHz is one fifth of the output rate, so the synthesis is a 5-point inverse DFT with bin 4 empty.
+Bin ``s`` of that transform lies at ``s x 24`` MHz, and a shift of -36 MHz moves it to ``(s - 1.5) x 24`` MHz.
+The shift needs no multiplier: ``exp(j pi (2 s - 3)(r + 5) / 5) = -exp(j pi (2 s - 3) r / 5)``, so the modulation is a bin index ``k mod 5`` and a sign that changes every five samples.
+
+We index the modulation by ``k = n - D``, where ``D`` counts every output sample from the rotator output, where the pilot loops align the slices, to the centre of the prototype.
+A delay of ``t`` samples that the modulation does not count turns neighbouring slices ``2 pi t / 5`` apart, so ``D`` must be exact.
+It holds the equalizer's reference tap (tap 1, one frame of four samples) and the prototype's centre (15 samples), so ``D = 19``.
+
+The prototype is real, of odd length 31 with its centre on a tap, and a Nyquist(5) filter, so the responses of neighbouring slices add to a flat gain wherever both carry content.
+Its transition must lie inside the overlap (10 to 14 MHz, -6 dB at 12 MHz), because a slice has no content beyond 14 MHz for its neighbour to complement.
+Eight taps per branch with a Kaiser window (beta 0.5) give 22.8 dB of stopband from 14 MHz, which also takes the images of the 30 Msps slices from 16 MHz on.
+A longer prototype buys little, because near the slice edges the cubic Farrow resampler's own images are only 7 to 14 dB down.
+We scale the taps by 2048, so the largest is 1638 and 12-bit coefficients hold them.
+
+Figures of the chain, measured in the reference model (``model/test_model.py``, tuner-built slices, 2,400-sample windows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cubic Farrow in a 28 Msps slice: gain at 8, 10, 12, 14 MHz
+     - -1.06, -2.32, -4.32, -7.22 dB
+   * - cubic Farrow: largest image for a tone at 8, 10, 12 MHz
+     - -22.7 dBc (at 10 MHz), -14.3 dBc (at 12 MHz), -6.9 dBc (at 14 MHz)
+   * - prototype alone: crossover sum of two slices, 0 to 12 MHz off a centre
+     - -0.60 to +0.83 dB (-0.24 dB at 12 MHz)
+   * - prototype stopband from 14 MHz
+     - 22.8 dB
+   * - block: tone near a slice centre
+     - +0.49 to +0.50 dB
+   * - block: tone in an overlap, 10 MHz off one centre and 14 off the other
+     - -3.22 to -2.19 dB
+   * - block: tone at a crossover (-24, 0, +24 MHz)
+     - -4.71 dB
+   * - block: largest image or alias, tones from -46 to +46 MHz
+     - -21.2 dB below a tone of 0 dB gain
+
+The dip at the crossovers is the Farrow's droop and not the prototype's.
+The requirements fix a cubic Farrow resampler, so the specification states these figures and the test holds the design to them.
+
+The transform needs ``v`` of 19 bits: four full-scale slices reach ``4 x 32767 x 1.25`` on one component (for example ``z = (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)`` gives ``vQ[1] = -163,989``), above the 18-bit limit of 131,071, and no input exceeds 185,364.
+Per cycle the combiner makes eight real-by-complex products, 16 multipliers of 19 by 12 bits whose coefficient the branch chooses from four constants.
+The transform runs once per frame with constant twiddles, spread over the frame's four cycles as the slices arrive.
+The combiner holds eight frames of five complex words of ``v`` (1,520 flops).
+
+Latency: the transform of frame ``g`` is complete once slice 3 of that frame has left the equalizer, and the first output sample of frame ``g`` then takes a bin select, a product stage, a sum and rounding stage and the output register.
+That makes L_RO 19 cycles, three more than the 4-point combiner, and the least PILOT_LEAD 20 cycles.
+The pilot phase loop ends at the rotator and is not affected.
 
 Datapath arithmetic
 -------------------
@@ -232,18 +286,21 @@ With ``T`` taps (``EQ_TAPS``, 4 by default), the tap set ``TAPSET_s`` of slice `
 Combiner
 ~~~~~~~~
 
-A 4-point inverse DFT across the slices of frame ``g`` (``j`` is the imaginary unit)::
+Let ``z_s[g]`` be the equalizer output of slice ``s`` in frame ``g``, ``n = 4 g + m`` the output index with ``m`` the branch, and ``k = n - D``.
+Once per frame the combiner forms a 5-point inverse DFT with bin 4 empty, on each of ``r = 0 .. 4`` (``a = ((2 s - 3) r) mod 10``)::
 
-    u_0 = z_0 + z_1 + z_2 + z_3
-    u_1 = z_0 + j z_1 - z_2 - j z_3
-    u_2 = z_0 - z_1 + z_2 - z_3
-    u_3 = z_0 - j z_1 - z_2 + j z_3
+    vI_g[r] = (sum over s < 4 of (zI_s[g] * C[a] - zQ_s[g] * S[a]) + 8192) >>> 14     (19 bits)
+    vQ_g[r] = (sum over s < 4 of (zI_s[g] * S[a] + zQ_s[g] * C[a]) + 8192) >>> 14
 
-Branch ``m`` filters ``u_m`` with four taps of the prototype ``h``, with ``u_m[g] = 0`` for ``g < 0``, on each component::
+with ``C[a] = round(16384 cos(36 a degrees))`` and ``S[a] = round(16384 sin(36 a degrees))``, so ``C[1] = 13255``, ``C[2] = 5063``, ``S[1] = 9630`` and ``S[2] = 15582``, and ``v_g[0]`` is the plain sum.
+With ``v_g = 0`` for ``g < 0``, each output sample is, on each component::
 
-    out[4 g + m] = sat16((sum over i < 4 of h[4 i + m] * u_m[g - i] + 32768) >>> 16)
+    acc[n]  = sum over i < 8 of p[m + 4 i] * v_(g-i)[k mod 5]        (34 bits)
+    out[n]  = sat16((sign(k) * acc[n] + 1024) >>> 11),   sign(k) = -1 where k mod 10 >= 5, else +1
 
-The prototype is a Hamming-windowed sinc of 16 taps with its cut-off at one eighth of the output rate, scaled to a sum of 131072, so that each branch has a gain near one half:
+``mod`` is the non-negative remainder.
+``D = 4 R + 15`` is the delay in output samples from the rotator output to the centre of the prototype, where ``R = (EQ_TAPS - 1) / 2`` (rounded down) is the equalizer's reference tap, so ``D = 19`` at three taps.
+The prototype ``p`` has 31 taps and ``p[31] = 0``:
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +314,34 @@ The prototype is a Hamming-windowed sinc of 16 taps with its cut-off at one eigh
      - 5
      - 6
      - 7
-   * - h[n]
-     - -170
-     - -709
-     - -1624
-     - -1408
-     - 2677
-     - 11845
-     - 23386
-     - 31539
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - p[n]
+     - 0
+     - 104
+     - 182
+     - 199
+     - 135
+     - 0
+     - -167
+     - -305
+     - -350
+     - -253
+     - 0
+     - 382
+     - 825
+     - 1239
+     - 1532
+     - 1638
 
-``h[15 - n] = h[n]``.
+``p[30 - n] = p[n]``.
+It is ``round(2048 x 0.8 sinc(0.2 (n - 15)) w[n])`` with ``w`` a Kaiser window of beta 0.5 over 31 taps, so its zeros at ``n = 15 +- 5 j`` are exact.
 
 Memories
 --------

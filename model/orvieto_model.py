@@ -12,8 +12,17 @@ FILL_SETPOINT = 32
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
 
-PROTOTYPE_HALF = (-170, -709, -1624, -1408, 2677, 11845, 23386, 31539)
-PROTOTYPE = PROTOTYPE_HALF + tuple(reversed(PROTOTYPE_HALF))
+# Combiner prototype: taps 0 to 15 of the 31, then the mirror image, then a zero that pads it to four
+# branches of eight taps
+PROTOTYPE_HALF = (0, 104, 182, 199, 135, 0, -167, -305, -350, -253, 0, 382, 825, 1239, 1532, 1638)
+PROTOTYPE = PROTOTYPE_HALF + tuple(reversed(PROTOTYPE_HALF[:15])) + (0,)
+BRANCH_TAPS = 8
+EQ_REFERENCE = (EQ_TAPS - 1) // 2
+COMBINER_DELAY = 4 * EQ_REFERENCE + 2 * BRANCH_TAPS - 1
+
+# Twiddles at multiples of 36 degrees, scaled by 2^14
+TWIDDLE_COS = tuple(round(16384 * math.cos(math.pi * a / 5)) for a in range(10))
+TWIDDLE_SIN = tuple(round(16384 * math.sin(math.pi * a / 5)) for a in range(10))
 
 
 # FIXED-POINT HELPERS
@@ -246,21 +255,28 @@ def equalize(history, taps):
 
 
 def inverse_dft(z):
-    (a_i, a_q), (b_i, b_q), (c_i, c_q), (d_i, d_q) = z
-    return [
-        (a_i + b_i + c_i + d_i, a_q + b_q + c_q + d_q),
-        (a_i - b_q - c_i + d_q, a_q + b_i - c_q - d_i),
-        (a_i - b_i + c_i - d_i, a_q - b_q + c_q - d_q),
-        (a_i + b_q - c_i - d_q, a_q - b_i - c_q + d_i),
-    ]
+    """5-point inverse DFT of the slices of one frame, bin 4 empty, with the -36 MHz shift folded in."""
+    v = []
+    for r in range(5):
+        total_i = 0
+        total_q = 0
+        for s, (z_i, z_q) in enumerate(z):
+            angle = ((2 * s - 3) * r) % 10
+            total_i += z_i * TWIDDLE_COS[angle] - z_q * TWIDDLE_SIN[angle]
+            total_q += z_i * TWIDDLE_SIN[angle] + z_q * TWIDDLE_COS[angle]
+        v.append(((total_i + 8192) >> 14, (total_q + 8192) >> 14))
+    return v
 
 
-def combine(branch_history, branch):
-    """branch_history[i] is u_m[g - i] of branch m."""
+def combine(transforms, n):
+    """transforms[i] is v[g - i], the transform of frame g - i; n = 4 g + m is the output index."""
+    m = n % 4
+    k = n - COMBINER_DELAY
+    sign = -1 if k % 10 >= 5 else 1
     result = []
     for component in (0, 1):
-        total = sum(PROTOTYPE[4 * i + branch] * u[component] for i, u in enumerate(branch_history))
-        result.append(sat16((total + 32768) >> 16))
+        total = sum(PROTOTYPE[m + 4 * i] * v[k % 5][component] for i, v in enumerate(transforms))
+        result.append(sat16((sign * total + 1024) >> 11))
     return tuple(result)
 
 
@@ -307,7 +323,7 @@ def simulate(registers, inputs, frames, pilot=None, fill=None, taps=EQ_TAPS):
     read_index = [0] * SLICES
     phases = [0] * SLICES
     loop_acc = [0] * SLICES
-    branch_history = [[(0, 0)] * 4 for _ in range(4)]
+    transforms = [[(0, 0)] * 5 for _ in range(BRANCH_TAPS)]
 
     for g in range(frames):
         # read position and resampler
@@ -356,9 +372,8 @@ def simulate(registers, inputs, frames, pilot=None, fill=None, taps=EQ_TAPS):
             trace.equalized[s].append(z[s])
 
         # combiner
-        u = inverse_dft(z)
+        transforms = [inverse_dft(z)] + transforms[:-1]
         for m in range(4):
-            branch_history[m] = [u[m]] + branch_history[m][:3]
-            trace.output.append(combine(branch_history[m], m))
+            trace.output.append(combine(transforms, 4 * g + m))
 
     return trace
