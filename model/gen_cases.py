@@ -29,6 +29,8 @@ MIN_OUTPUT_SAMPLES = 4400
 INPUT_MARGIN = 48
 LOCK_TOLERANCE = 0.05
 LOCK_MAGNITUDE = 4096
+# PILOT_LEAD - PILOT_DELAY: the rotator-to-output latency L_RO of 19 cycles and the strobe register
+STROBE_LEAD = 20
 
 
 # STIMULUS
@@ -114,7 +116,7 @@ def setting_writes(settings, tap_table):
 
 
 def pilot_frames(frames, pilot_delay, first, period):
-    lead = pilot_delay + 17
+    lead = pilot_delay + STROBE_LEAD
     flags = []
     for g in range(frames):
         carries = g >= first and (g - first) % period == 0
@@ -126,32 +128,47 @@ def pilot_frames(frames, pilot_delay, first, period):
 
 # CASES
 
+# Tones of the tuner plan (interface specification, section "Tuner plan") in MHz from the carrier centre
+PLAN_TONES = (-49.60, -46.10, -36.20, -25.95, -24.00, -22.40, -11.75, -2.30, 0.00, 2.15, 12.30, 21.65, 24.00,
+              26.20, 36.35, 45.95, 49.85)
+PLAN_CENTRES = (-36.0, -12.0, 12.0, 36.0)
+PLAN_CONTENT = 14.0
+PLAN_AMPLITUDE = 256
+# The resampler's output of frame g interpolates input sample 28 g / 30 - 2, so the tuners' samples are
+# taken 2 samples late to put every slice in phase at the rotator.
+RESAMPLER_DELAY = -2.0
+# Words at the four full-scale corners, which drive the transform's v to 19 bits
+FULL_SCALE_WORDS = ((2047, 0), (2047, -2047), (-2047, -2047), (-2047, 2047))
+FULL_SCALE_COUNT = 200
+
+
+def tuner_slices(count, tones, amplitude, seed):
+    """Four slices of one carrier of tones: shift by each centre, keep +-14 MHz, sample at 28 Msps."""
+    phases = random.Random(seed)
+    carrier = [(amplitude, frequency, phases.uniform(-math.pi, math.pi)) for frequency in tones]
+    inputs = []
+    for centre in PLAN_CENTRES:
+        content = [(a, (frequency - centre) / 28.0, phase) for a, frequency, phase in carrier
+                   if abs(frequency - centre) <= PLAN_CONTENT]
+        inputs.append(tone_words(count, content, delay=RESAMPLER_DELAY))
+    return inputs
+
+
 def datapath_case():
+    """The tuner plan's tones after a stretch of all four slices at full scale."""
     frames = 1200
     rate = 0xEEEEEF
     count = input_length(frames, rate)
-    # Slice 0 peaks just above full scale and is clipped in the tuner words. A tone below full scale never
-    # drives the cubic interpolator past full scale, because its gain is at most one.
-    inputs = [
-        tone_words(count, [(2060, 0.31, 0.4)], skew=0.5),
-        tone_words(count, [(1300, -0.17, 1.1), (120, 0.05, -2.0)]),
-        tone_words(count, [(900, 0.07, -0.6)], skew=-0.2),
-        tone_words(count, [(700, -0.36, 2.5)]),
-    ]
-    tap_table = {
-        (0, 5): [15400, 2600, -1700, 600],
-        (0, 6): [-9000, 4000, 4000, -9000],
-        (1, 17): [-1200, 16800, 2100, -900],
-        (1, 16): [16384, 0, 0, 0],
-        (2, 42): [9200, 8800, -2300, 700],
-        (2, 43): [0, 0, 16384, -16384],
-        (3, 63): [21000, -5200, 2900, -1300],
-        (3, 62): [-32768, 32767, -32768, 32767],
-    }
+    inputs = tuner_slices(count, PLAN_TONES, PLAN_AMPLITUDE, 2412)
+    for s in range(model.SLICES):
+        inputs[s][:FULL_SCALE_COUNT] = [FULL_SCALE_WORDS[s]] * FULL_SCALE_COUNT
+    reference = [0] * model.EQ_TAPS
+    reference[model.EQ_REFERENCE] = 16384
+    tap_table = {(s, 7 + 9 * s): reference for s in range(model.SLICES)}
     settings = dict(
-        freq=[0x12345679, 0xF0E1D2C3, 0x04000ABC, 0x9ABCDEF1],
-        delay=[3, 17, 40, 101],
-        tapset=[5, 17, 42, 63],
+        freq=[0, 0, 0, 0],
+        delay=[5, 5, 5, 5],
+        tapset=[7 + 9 * s for s in range(model.SLICES)],
         rate_nom=rate,
         ploop_kp=15, ploop_ki=10, ploop_en=False,
         tloop_kp=10, tloop_ki=3, tloop_en=False,

@@ -1,9 +1,12 @@
 import cmath
 import filecmp
+import itertools
 import math
 import os
+import random
 import sys
 
+import numpy
 import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -221,41 +224,171 @@ def test_wrong_tap_table_fails_known_answer():
 
 # COMBINER
 
-def test_prototype_is_the_windowed_sinc():
-    assert sum(model.PROTOTYPE) == 131072
-    values = []
-    for n in range(16):
-        x = (n - 7.5) / 4
-        window = 0.54 - 0.46 * math.cos(2 * math.pi * n / 15)
-        values.append(math.sin(math.pi * x) / (math.pi * x) * window)
-    scale = 131072 / sum(values)
-    assert [math.floor(v * scale + 0.5) for v in values] == list(model.PROTOTYPE)
+def kaiser(n, length, beta):
+    def bessel_i0(x):
+        total, term, k = 1.0, 1.0, 1
+        while term > 1e-12 * total:
+            term *= (x / (2 * k)) ** 2
+            total += term
+            k += 1
+        return total
+    ratio = 2 * n / (length - 1) - 1
+    return bessel_i0(beta * math.sqrt(1 - ratio * ratio)) / bessel_i0(beta)
 
 
-def test_combiner_known_values():
-    z = [(1000, 0), (0, 0), (0, 0), (0, 0)]
-    u = model.inverse_dft(z)
-    assert u == [(1000, 0)] * 4
-    first = [model.combine([u[m]] + [(0, 0)] * 3, m) for m in range(4)]
-    assert first == [(-3, 0), (-11, 0), (-25, 0), (-21, 0)]
-    steady = [model.combine([u[m]] * 4, m) for m in range(4)]
-    assert steady == [(498, 0), (502, 0), (502, 0), (498, 0)]
+def prototype_response(frequency):
+    """Gain of one slice through the prototype at frequency MHz off its centre (1.0 at unity)."""
+    return sum(p * cmath.exp(-2j * math.pi * frequency / 120 * (n - 15))
+               for n, p in enumerate(model.PROTOTYPE)).real / 8192
 
 
-def test_inverse_dft_known_value():
-    z = [(1, 2), (10, 20), (100, 200), (1000, 2000)]
-    assert model.inverse_dft(z) == [(1111, 2222), (1881, -1188), (-909, -1818), (-2079, 792)]
+def test_prototype_is_the_kaiser_windowed_sinc():
+    assert len(model.PROTOTYPE) == 32 and model.PROTOTYPE[31] == 0
+    for n in range(31):
+        x = 0.2 * (n - 15)
+        sinc = math.sin(math.pi * x) / (math.pi * x) if n != 15 else 1.0
+        assert model.PROTOTYPE[n] == math.floor(2048 * 0.8 * sinc * kaiser(n, 31, 0.5) + 0.5)
+    assert all(model.PROTOTYPE[15 + 5 * j] == 0 for j in (-3, -2, -1, 1, 2, 3))
+    assert all(-2048 <= p < 2048 for p in model.PROTOTYPE)
 
 
-def test_combiner_places_slice_1_at_plus_30_mhz():
-    registers = loaded_registers(CTRL=model.CTRL_RUN)
-    words = [[(0, 0)] * 64, [(500, 0)] * 64, [(0, 0)] * 64, [(0, 0)] * 64]
-    output = model.simulate(registers, words, 40, None).output
-    samples = [complex(*sample) for sample in output[80:160]]
-    turn = sum(b * a.conjugate() for a, b in zip(samples, samples[1:]))
-    frequency = 120e6 * cmath.phase(turn) / (2 * math.pi)
-    assert abs(frequency - 30e6) < 0.1e6
-    assert all(abs(abs(sample) - 4000) < 40 for sample in samples)
+def test_prototype_stopband_and_crossover():
+    stopband = max(abs(prototype_response(14 + 0.05 * i)) for i in range(921))
+    assert -23.0 < 20 * math.log10(stopband) < -22.5
+    crossover = 20 * math.log10(2 * prototype_response(12.0))
+    assert -0.3 < crossover < -0.2
+    pair = [20 * math.log10(prototype_response(x) + prototype_response(x - 24)) for x in (10, 11, 12)]
+    assert all(-0.7 < gain < 0.1 for gain in pair)
+
+
+def test_transform_matches_the_complex_inverse_dft():
+    rng = random.Random(7)
+    for _ in range(200):
+        z = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(model.SLICES)]
+        v = model.inverse_dft(z)
+        for r in range(5):
+            exact = sum(complex(*z[s]) * cmath.exp(1j * math.pi * (2 * s - 3) * r / 5) for s in range(model.SLICES))
+            assert abs(v[r][0] - exact.real) <= 3 and abs(v[r][1] - exact.imag) <= 3
+    assert model.inverse_dft([(5, -7), (11, 13), (-17, 19), (23, -29)])[0] == (22, -4)
+
+
+def test_transform_holds_four_full_scale_slices_in_19_bits():
+    corners = [(i, q) for i in (-32768, 32767) for q in (-32768, 32767)] + [(32767, 0), (0, -32768)]
+    largest = 0
+    for z in itertools.product(corners, repeat=model.SLICES):
+        for v_i, v_q in model.inverse_dft(list(z)):
+            largest = max(largest, abs(v_i), abs(v_q))
+    assert 131071 < largest < 262144
+    v = model.inverse_dft([(32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)])
+    assert v[1] == (-31163, -163989)
+
+
+def test_combiner_delay_counts_the_reference_tap():
+    assert model.EQ_REFERENCE == (model.EQ_TAPS - 1) // 2
+    assert model.COMBINER_DELAY == 4 * model.EQ_REFERENCE + 15
+    if model.EQ_TAPS == 3:
+        assert model.COMBINER_DELAY == 19
+
+
+def test_combiner_puts_a_constant_slice_2_at_plus_12_mhz():
+    z = [(0, 0), (0, 0), (4000, 0), (0, 0)]
+    transforms = [model.inverse_dft(z)] * model.BRANCH_TAPS
+    out = [complex(*model.combine(transforms, n)) for n in range(200, 240)]
+    # The four branches differ slightly in gain, so the pattern repeats every 20 samples.
+    for n in range(20):
+        assert out[n + 20] == out[n]
+    turn = sum(b * a.conjugate() for a, b in zip(out, out[1:]))
+    assert abs(120 * cmath.phase(turn) / (2 * math.pi) - 12.0) < 0.01
+
+
+# TUNER PLAN
+
+# Tone gains of the tuner plan in dB (interface specification, section "Tuner plan")
+PLAN_GAINS = {
+    -49.60: -23.95, -46.10: -3.20, -36.20: 0.50, -25.95: -2.69, -24.00: -4.71, -22.40: -3.22, -11.75: 0.50,
+    -2.30: -2.29, 0.00: -4.71, 2.15: -2.61, 12.30: 0.49, 21.65: -2.19, 24.00: -4.71, 26.20: -2.50,
+    36.35: 0.49, 45.95: -2.84, 49.85: -27.59,
+}
+WINDOW = 2400
+FULL_GAIN = 16 * gen_cases.PLAN_AMPLITUDE
+
+
+def measured_spectrum(output):
+    """Amplitude per 0.05 MHz bin of the last WINDOW output samples, bin 0 at 0 MHz."""
+    samples = numpy.array([complex(*x) for x in output[-WINDOW:]])
+    return numpy.abs(numpy.fft.fft(samples)) / WINDOW
+
+
+def tone_bin(frequency):
+    return round(frequency / 120 * WINDOW) % WINDOW
+
+
+def check_tuner_plan(output):
+    """Per-tone gain errors in dB and the largest other component in dB re a tone of 0 dB gain."""
+    amplitude = measured_spectrum(output)
+    errors = {}
+    for frequency, gain in PLAN_GAINS.items():
+        errors[frequency] = 20 * math.log10(amplitude[tone_bin(frequency)] / FULL_GAIN) - gain
+    others = [a for b, a in enumerate(amplitude) if b not in {tone_bin(f) for f in PLAN_GAINS}]
+    return errors, 20 * math.log10(max(others) / FULL_GAIN)
+
+
+def test_tuner_plan_tones_leave_at_the_stated_gain():
+    case, _, _, trace = gen_cases.build("datapath")
+    assert tuple(PLAN_GAINS) == gen_cases.PLAN_TONES
+    errors, worst = check_tuner_plan(trace.output)
+    assert all(abs(error) < 0.3 for error in errors.values()), errors
+    assert worst < -20.0
+
+
+@pytest.mark.parametrize("shift", [-1, 1])
+def test_tuner_plan_fails_with_a_delay_that_the_modulation_does_not_count(shift):
+    case = gen_cases.datapath_case()
+    moved = [0] * model.EQ_TAPS
+    moved[model.EQ_REFERENCE + shift] = 16384
+    tap_table = {key: moved for key in case["tap_table"]}
+    registers = model.registers_from_writes(gen_cases.setting_writes(case["settings"], tap_table))
+    trace = model.simulate(registers, case["inputs"], case["frames"])
+    errors, _ = check_tuner_plan(trace.output)
+    assert all(errors[crossover] < -0.5 for crossover in (-24.0, 0.0, 24.0)), errors
+
+
+def test_tuner_plan_case_reaches_19_bits():
+    _, _, _, trace = gen_cases.build("datapath")
+    largest = 0
+    for g in range(gen_cases.FULL_SCALE_COUNT):
+        z = [trace.equalized[s][g] for s in range(model.SLICES)]
+        largest = max(largest, max(abs(c) for v in model.inverse_dft(z) for c in v))
+    assert largest > 131071
+
+
+def farrow_tone(offset, frames=700):
+    count = gen_cases.input_length(frames, RATE_NOM)
+    words = gen_cases.tone_words(count, [(2000, offset / 28.0, 0.2)])
+    history = [(0, 0)] * 4
+    position = 0
+    index = 0
+    out = []
+    for _ in range(frames):
+        position, consume, mu = model.read_position(position, RATE_NOM)
+        word = None
+        if consume:
+            word = words[index]
+            index += 1
+        history, sample = model.resample(history, consume, word, mu)
+        out.append(complex(*sample))
+    amplitude = numpy.abs(numpy.fft.fft(numpy.array(out[-600:]))) / 600
+    tone = round(offset / 30 * 600) % 600
+    gain = 20 * math.log10(amplitude[tone] / 32000)
+    amplitude[tone] = 0
+    return gain, 20 * math.log10(amplitude.max() / 32000) - gain
+
+
+@pytest.mark.parametrize("offset, gain, image", [(8, -1.06, -22.7), (10, -2.32, -14.3), (12, -4.32, -6.9)])
+def test_farrow_droop_and_images_near_the_slice_edge(offset, gain, image):
+    measured_gain, measured_image = farrow_tone(offset)
+    assert abs(measured_gain - gain) < 0.05
+    assert abs(measured_image - image) < 0.2
 
 
 # REGISTERS
@@ -321,7 +454,7 @@ def test_case_file_format(name):
     pilot, end = read_case_file(os.path.join(directory, "pilot.hex"))
     assert end == "F" and set(pilot) <= {"0", "1"}
     assert len(pilot) == len(expect) // 4
-    lead = registers.pilot_delay + 17
+    lead = registers.pilot_delay + gen_cases.STROBE_LEAD
     assert all(4 * g - lead >= 16 for g, flag in enumerate(pilot) if flag == "1")
     assert ("1" in pilot) == registers.ploop_en
 
