@@ -17,7 +17,7 @@ SDC := constraints/flow.sdc
 # Each stage hashes its own section of flow/config.mk and its own hooks.
 section = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
 FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place check_macros tapcell pdn check_supplies tracks fastroute layer_rc rc_corner
-PLACE_SCRIPTS := global_place_post scan_stitch place_repair check_supplies
+PLACE_SCRIPTS := global_place_post capture_flops scan_stitch place_repair check_supplies
 CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair clock_fanout
 ROUTE_SCRIPTS := route_layers
 FINISH_SCRIPTS := cut_resistance

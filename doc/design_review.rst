@@ -1,7 +1,7 @@
 Orvieto-BAG design review
 =========================
 
-The plan was reviewed against the requirements twice, and every finding was shown with a failing case worked through the plan.
+The plan was reviewed against the requirements twice, and the combiner of the 24 MHz tuner plan once more on its own, and every finding was shown with a failing case worked through the plan.
 A serious finding breaks a function or a target, and a moderate one overstates a margin or a size.
 No requirement was eased.
 The results below come from the first full pass: run route-1 (the layout to GDS) and run signoff-1 (the whole sign-off on it, with the bench of commit 01136b9, 18 of 18 bench items passed); runs/ gives the figures.
@@ -27,7 +27,7 @@ First review of the plan
    * - R2
      - ``PILOT_DELAY`` can only delay the strobe, but a frame leaves the rotator L_RO cycles before it reaches the back end. With any delay of 0 or more the detector ran on the frames after the pilots.
      - serious
-     - ``dmd_pilot`` leads the pilot frames by PILOT_LEAD cycles. L_RO is 16 cycles and the strobe path one, so ``PILOT_DELAY = PILOT_LEAD - 17`` and the least PILOT_LEAD is 17.
+     - ``dmd_pilot`` leads the pilot frames by PILOT_LEAD cycles. L_RO is 19 cycles with the 5-point combiner (16 before it) and the strobe path one, so ``PILOT_DELAY = PILOT_LEAD - 20`` and the least PILOT_LEAD is 20.
      - bench run pilot
      - passes (pilot, bit-exact)
    * - R3
@@ -121,3 +121,51 @@ Second review of the plan
      - Both fast trees are aimed at a mean of about 2.5 ns, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
      - open: route-1 has mean arrivals of 2.223 ns (core) and 1.898 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.80 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet; route-2 (parasitics of signoff-2) has 2.239 ns (core) and 1.989 ns (adc), route-3 (signoff-3) 2.250 ns and 2.012 ns
+
+Review of the 5-point combiner
+------------------------------
+
+The combiner was rewritten for the 24 MHz tuner plan (second review, case 1) and reviewed once against the requirements, the plan and the interface specification.
+The bin and rotation arithmetic, the indexing by ``n mod 5`` and ``n mod 10`` across frames and the throughput were found right.
+Model figures come from ``python3 -m pytest model`` at commit COMMIT_MODEL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - C1
+     - The modulation counted output samples from the frame instant, while the content reaches the output ``t`` samples later, so neighbours differed by ``2 pi t / 5``. A 32-tap prototype (``t = 15.5``) gave 36 degrees and -0.56 dB at a crossover, and a 3-tap equalizer centred on tap 1 added 4 samples, 288 degrees and -2.0 dB.
+     - serious
+     - The prototype has 31 taps with its centre on a tap, and the modulation is indexed by ``k = n - D``, where ``D = 19`` counts the equalizer's reference tap (tap 1) and the prototype's centre. The specification fixes both.
+     - model tests of the tuner plan (crossover tones, and the same case with the reference tap moved one frame either way, which must fail); bench run datapath (spectrum of the RTL output)
+     - RESULT_C1
+   * - C2
+     - A stopband from 16 MHz put the transition from 8 to 16 MHz. A tone at -3 MHz lies at +9 MHz in slice 1 and at -15 MHz in slice 2, outside that slice's content, and left at -0.79 dB.
+     - serious
+     - The transition lies inside the overlap, 10 to 14 MHz. Eight taps per branch give 22.8 dB of stopband from 14 MHz and a crossover sum between -0.60 and +0.83 dB.
+     - model tests of the prototype and of the tuner plan (tones near 10 and 14 MHz off each centre); bench run datapath
+     - RESULT_C2
+   * - C3
+     - The cubic Farrow's images lie in the overlaps: a 10 MHz tone in a 28 Msps slice leaves it at -2.3 dB with an image at 12 MHz at -14.3 dBc, a 12 MHz tone at -4.3 dB with an image at -6.9 dBc.
+     - serious
+     - None in the design, because the requirements fix a cubic Farrow resampler. The specification states its droop and images near the slice edges and the block's figures that follow (crossover -4.71 dB, every image and alias at least 20 dB below a tone of 0 dB gain), and the prototype is sized to match them.
+     - model test of the Farrow at 8, 10 and 12 MHz; bench run datapath
+     - RESULT_C3
+   * - C4
+     - The plan costed the combiner at 10,000 cells, while a trial-synthesis tap costs about 4,000 cells for two multipliers, so the combiner would be about 40,000 cells and utilization on the present core 71%.
+     - serious
+     - The output rotation folds into the transform (no multiplier), and the taps have 12-bit coefficients, so the combiner has 16 multipliers of 19 by 12 bits. The planned size and the outline follow the trial synthesis.
+     - trial synthesis record (runs), outline check at 53% starting utilization
+     - RESULT_C4
+   * - C5
+     - Four full-scale slices (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767) give a transform component of 165,594, above the 18-bit limit of 131,071.
+     - minor
+     - ``v`` is kept at 19 bits (largest component of any input 185,364).
+     - model test at the full-scale corners (the example gives -163,989 with the project's twiddles); bench run datapath, whose case opens with 200 words of every slice at those corners
+     - RESULT_C5
+

@@ -1,1 +1,2 @@
+source [file join [file dirname [info script]] capture_flops.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
