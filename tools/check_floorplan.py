@@ -142,11 +142,12 @@ def find_macros(block, report):
 def check_outline(block, report):
     die = block.getDieArea()
     core = block.getCoreArea()
-    width = microns(block, core.dx())
-    height = microns(block, core.dy())
+    width = microns(block, die.dx())
+    height = microns(block, die.dy())
     ratio = width / height
     report.check("outline aspect", abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
-                 f"core {width:.2f} x {height:.2f} um, {ratio:.3f}:1, target {ASPECT_RATIO}:1 east-west")
+                 f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1, target {ASPECT_RATIO}:1 east-west; "
+                 f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um")
     margins = [core.xMin() - die.xMin(), core.yMin() - die.yMin(),
                die.xMax() - core.xMax(), die.yMax() - core.yMax()]
     margin = min(microns(block, value) for value in margins)
