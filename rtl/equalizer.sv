@@ -284,8 +284,11 @@ module equalizer
   logic [11:0][33:0] terms_q;
   carry_save_t       total_i;
   carry_save_t       total_q;
+  // Bits below the rounding point only carry.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0]       rounded_i;
   logic [33:0]       rounded_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [19:0]       sum_i;
   logic [19:0]       sum_q;
   logic              sum_valid;
