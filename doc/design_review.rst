@@ -165,7 +165,7 @@ Model figures come from ``python3 -m pytest model`` at commit COMMIT_MODEL.
    * - C5
      - Four full-scale slices (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767) give a transform component of 165,594, above the 18-bit limit of 131,071.
      - minor
-     - ``v`` is kept at 19 bits (largest component of any input 185,364).
+     - ``v`` is kept at 19 bits (largest component of any input 174,120).
      - model test at the full-scale corners (the example gives -163,989 with the project's twiddles); bench run datapath, whose case opens with 200 words of every slice at those corners
      - RESULT_C5
 

@@ -229,7 +229,7 @@ The output is only right for this tuner plan:
 - the four slices together cover +-50 MHz, which holds a carrier of up to 90 MHz;
 - a tuner's residual offset from its nominal centre is removed by the NCO of that slice, and the phase of slices 1 to 3 against slice 0 by the pilot loops.
 
-With the timing loop, the NCOs and the pilot loops open, equal ``DELAY`` values that are a multiple of 5 frames, and every tap set at the reference tap (tap 1 at 16384, the others 0), the block passes a tone of the carrier as in the table below.
+With the timing loop, the NCOs and the pilot loops open, equal ``DELAY`` values that are a multiple of 5 frames, and every tap set at the reference tap (16384 there, the others 0), the block passes a tone of the carrier as in the table below.
 The figures were measured in the reference model with tones of 256 LSB on the tuner words (4096 at the output for a gain of 0 dB), slice phases aligned at the rotator, and a window of 2,400 output samples.
 Gains are within 0.3 dB of the table, and every other component of the output (images of the cubic resampler and of the interpolation, and aliases) is at least 20 dB below the output level of a tone of 0 dB gain, for any tone between -46 and +46 MHz.
 The gain dips near the crossovers because the cubic Farrow resampler falls by 2.3 dB at 10 MHz and by 4.3 dB at 12 MHz in a 28 Msps slice, and its own images there lie 14 and 7 dB below the tone (see the plan, section "Combiner").
@@ -434,7 +434,7 @@ Fields not listed read 0 and ignore writes.
      - present only with five taps: [15:0] tap 4
 
 Taps are signed with 14 fraction bits (16384 is 1.0).
-Tap 1 is the reference tap of every tap set: the combiner's modulation counts the delay of one frame from it (constant ``D`` in the plan, section "Combiner"), so a tap set that delays a slice by other than one frame turns it against its neighbours by 72 degrees per frame.
+Tap ``(EQ_TAPS - 1) / 2``, rounded down, is the reference tap of every tap set (tap 1 with three taps): the combiner's modulation counts the delay of that tap (constant ``D`` in the plan, section "Combiner"), so a tap set whose main tap lies elsewhere turns its slice against the neighbours by 72 degrees per frame of difference.
 The sine table and the tap memories are not initialized by any reset, so software loads the table and every tap set in use before ``RUN`` is set.
 With three taps, bits [31:16] of tap memory 1 are stored and not used.
 

@@ -158,12 +158,13 @@ Figures of the chain, measured in the reference model (``model/test_model.py``, 
 The dip at the crossovers is the Farrow's droop and not the prototype's.
 The requirements fix a cubic Farrow resampler, so the specification states these figures and the test holds the design to them.
 
-The transform needs ``v`` of 19 bits: four full-scale slices reach ``4 x 32767 x 1.25`` on one component (for example ``z = (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)`` gives ``vQ[1] = -163,989``), above the 18-bit limit of 131,071, and no input exceeds 185,364.
+The transform needs ``v`` of 19 bits: four full-scale slices reach ``4 x 32767 x 1.25`` on one component (for example ``z = (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)`` gives ``vQ[1] = -163,989``), above the 18-bit limit of 131,071, and no input exceeds 174,120.
 Per cycle the combiner makes eight real-by-complex products, 16 multipliers of 19 by 12 bits whose coefficient the branch chooses from four constants.
 The transform runs once per frame with constant twiddles, spread over the frame's four cycles as the slices arrive.
 The combiner holds eight frames of five complex words of ``v`` (1,520 flops).
 
-Latency: the transform of frame ``g`` is complete once slice 3 of that frame has left the equalizer, and the first output sample of frame ``g`` then takes a bin select, a product stage, a sum and rounding stage and the output register.
+Latency: the equalizer holds slice 0 of frame ``g`` 9 cycles after the rotator output and slice 3 three cycles later.
+The combiner then takes seven stages to the first output sample of the frame: the twiddle products of slice 3, the last accumulation, the write into the history, the bin select, the multipliers, the sum with its rounding, and the output register.
 That makes L_RO 19 cycles, three more than the 4-point combiner, and the least PILOT_LEAD 20 cycles.
 The pilot phase loop ends at the rotator and is not affected.
 
@@ -279,7 +280,7 @@ The loop from a rotator output to the rotator output that carries its correction
 Equalizer
 ~~~~~~~~~
 
-With ``T`` taps (``EQ_TAPS``, 4 by default), the tap set ``TAPSET_s`` of slice ``s``, and ``y_s[g] = 0`` for ``g < 0``, on each component::
+With ``T`` taps (``EQ_TAPS``, 3 in this design), the tap set ``TAPSET_s`` of slice ``s``, and ``y_s[g] = 0`` for ``g < 0``, on each component::
 
     z_s[g] = sat16((sum over j < T of tap_j * y_s[g - j] + 8192) >>> 14)
 

@@ -278,7 +278,7 @@ def test_transform_holds_four_full_scale_slices_in_19_bits():
     for z in itertools.product(corners, repeat=model.SLICES):
         for v_i, v_q in model.inverse_dft(list(z)):
             largest = max(largest, abs(v_i), abs(v_q))
-    assert 131071 < largest < 262144
+    assert 131071 < largest <= 174120 < 262144
     v = model.inverse_dft([(32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)])
     assert v[1] == (-31163, -163989)
 
