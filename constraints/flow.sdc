@@ -8,12 +8,13 @@ set_clock_uncertainty -setup 0.25 [get_clocks {core_clk adc_clk}]
 set_clock_uncertainty -setup 0.6 [get_clocks apb_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk adc_clk apb_clk scan_clk}]
-# After routing, sign-off read hold at the SRAMs' data pins up to 0.17 ns
-# worse than the flow's estimate at global route (run route-2: +0.062 ns
-# estimated, -0.103 ns signed off, at u_align_delay.u_dl0 A_DIN[14]). The
-# flow alone holds the paths into the SRAMs to 0.15 ns more; the sign-off
-# SDCs keep the specification's 0.05 ns.
-set_clock_uncertainty -hold 0.2 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+# With the extraction's layer values (flow/layer_rc.tcl), the estimate at
+# global route still read hold at the SRAMs' input pins up to 0.115 ns better
+# than the routed block at the slow corner and 0.062 ns at the fast one (run
+# cts-2, long data nets). The repair margin covers 0.06 ns of that, so the
+# flow alone holds the paths into the SRAMs to 0.06 ns more; the sign-off SDCs
+# keep the specification's 0.05 ns.
+set_clock_uncertainty -hold 0.11 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
 
 # scan_en and test_mode are left free here so that shift paths are repaired
 # together with the functional ones. Every clock_ctrl mux then passes scan_clk
