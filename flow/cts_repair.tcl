@@ -110,6 +110,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# FUNCTIONAL CLOCK LEGS (flow/clock_latency.tcl)
+# The SDC is read once more afterwards, so that the port delays count from
+# the new mean arrival.
+source [file join [file dirname [info script]] clock_latency.tcl]
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
 foreach clock {core_clk adc_clk apb_clk} {
   puts "Mean arrival of $clock at its registers, slow corner: [format %.3f [mean_clock_arrival $clock slow]] ns"
 }
