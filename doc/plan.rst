@@ -626,13 +626,15 @@ The core area is derived from the first synthesis of the full RTL:
 The macros take 0.640 mm2 (3 x 96,267 + 49,488 + 2 x 150,650 um2).
 With our estimate of 0.60 to 0.75 mm2 of cells the core is 2.34 to 2.62 mm2, which at 1.6:1 is 1,935 x 1,209 um to 2,048 x 1,280 um.
 The outline is the die, a rectangle of 1.6:1 with the long side east-west, and the core is inset by the ring margin.
-The numbers are fixed from the three-tap synthesis:
+The numbers are fixed from the synthesis of the 5-point combiner at three taps (run synth-6, Booth multipliers, as the flow maps them): 74,684 logic cells, 1,059,662 um2 of cells without the synthesis buffers, and 1,182,925 um2 once the 8,492 flops are replaced by scan flops.
+``tools/outline.py`` gives:
 
-- core area = (885,483 + 639,589) / 0.53 = 2,877,494 um2,
-- core 2,145.60 x 1,341.90 um (4,470 sites by 355 rows, 1.599:1), with its origin at (20.16, 22.68) on the site, row and track grids,
-- die 2,185.92 x 1,387.26 um, so the ring has the 20 um margin.
+- core area = (1,182,925 + 639,589) / 0.53 = 3,438,706 um2,
+- die 2,400.96 x 1,500.66 um (1.600:1), the outline,
+- core 2,360.64 x 1,455.30 um (4,918 sites by 385 rows), inset by 20.16 um east and west and 22.68 um north and south, with its origin at (20.16, 22.68) on the site, row and track grids, so the ring has its 20 um margin.
 
-The synthesis now maps multipliers by Booth, which is smaller. The start utilization of the placed design is held to 53 +- 3 % by the floorplan check.
+The outline of the 4-point combiner was a core of 2,145.60 x 1,341.90 um, so the core grew by 19%.
+The start utilization of the placed design is held to 53 +- 3 % by the floorplan check.
 
 The coordinates below are for the plan's example core of about 1,996 x 1,248 um, with the origin at the south-west corner of the core. The scripts scale them to the real core.
 

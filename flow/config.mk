@@ -34,12 +34,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core (885,483 um2 of cells after scan replacement + 639,589 um2 of macros)
-# / 0.53 = 2,877,494 um2 at 1.6:1, so 2145.60 x 1341.90 um (4470 sites by 355
-# rows). Its origin (20.16, 22.68) is on the site and row grid and on both
-# track pitches, and the ring sits in the margin.
-export CORE_AREA = 20.16 22.68 2165.76 1364.58
-export DIE_AREA = 0 0 2185.92 1387.26
+# Core (1,182,925 um2 of cells after scan replacement + 639,589 um2 of macros)
+# / 0.53 = 3,438,706 um2, die 1.6:1 (tools/outline.py): core 2360.64 x
+# 1455.30 um (4918 sites by 385 rows). Its origin (20.16, 22.68) is on the
+# site and row grid and on both track pitches, and the ring sits in the margin.
+export CORE_AREA = 20.16 22.68 2380.80 1477.98
+export DIE_AREA = 0 0 2400.96 1500.66
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/check_constraints.tcl
