@@ -1,7 +1,26 @@
 package bag_model_pkg;
 
-  localparam int PROTOTYPE [16] = '{-170, -709, -1624, -1408, 2677, 11845, 23386, 31539,
-                                    31539, 23386, 11845, 2677, -1408, -1624, -709, -170};
+  // COMBINER
+  localparam int PROTOTYPE [32] = '{   0,  104,  182,  199,  135,    0, -167, -305,
+                                    -350, -253,    0,  382,  825, 1239, 1532, 1638,
+                                    1532, 1239,  825,  382,    0, -253, -350, -305,
+                                    -167,    0,  135,  199,  182,  104,    0,    0};
+  localparam int TWIDDLE_COS [10] = '{16384, 13255,  5063,  -5063, -13255,
+                                      -16384, -13255, -5063,  5063,  13255};
+  localparam int TWIDDLE_SIN [10] = '{    0,  9630, 15582,  15582,   9630,
+                                          0,  -9630, -15582, -15582, -9630};
+
+  // TUNER PLAN TONES
+  localparam int  PLAN_TONES = 17;
+  localparam real TONE_MHZ [PLAN_TONES] = '{-49.60, -46.10, -36.20, -25.95, -24.00, -22.40, -11.75, -2.30, 0.00,
+                                            2.15, 12.30, 21.65, 24.00, 26.20, 36.35, 45.95, 49.85};
+  localparam real TONE_GAIN_DB [PLAN_TONES] = '{-23.95, -3.20, 0.50, -2.69, -4.71, -3.22, 0.50, -2.29, -4.71,
+                                                -2.61, 0.49, -2.19, -4.71, -2.50, 0.49, -2.84, -27.59};
+  localparam int  SPECTRUM_POINTS = 2400;
+  localparam real SPECTRUM_BIN_MHZ = 0.05;
+  localparam real TONE_0DB = 4096.0;                  // output of a 256 LSB tuner tone at 0 dB
+  localparam real TONE_TOLERANCE_DB = 0.3;
+  localparam real SPUR_LIMIT_DB = -20.0;
 
   // REGISTER MAP
   localparam logic [13:0] ID_ADDR       = 14'h000;
@@ -70,6 +89,17 @@ package bag_model_pkg;
     endcase
     yi = sat16((sum_i + 16384) >>> 15);
     yq = sat16((sum_q + 16384) >>> 15);
+  endfunction
+
+  function automatic int modulo(int value, int base);
+    int r;
+    r = value % base;
+    return (r < 0) ? r + base : r;
+  endfunction
+
+  // Output samples from the rotator output to the prototype centre
+  function automatic int combiner_delay(int taps);
+    return 4 * ((taps - 1) / 2) + 15;
   endfunction
 
   function automatic int tap_of(logic [31:0] word0, logic [31:0] word1, logic [31:0] word2, int j);

@@ -9,6 +9,8 @@ module orvieto_bag_tb;
   localparam int MAX_CASE    = 65536;
   localparam int NEVER       = 32'h3FFF_FFFF;
   localparam int START_FRAMES = 24;                   // frames seen before the start search
+  localparam int L_RO        = 19;                    // rotator to output, core cycles
+  localparam int LEAST_LEAD  = L_RO + 1;              // PILOT_LEAD at PILOT_DELAY 0
 
   // PORTS
   logic        adc_clk = 1'b0;
@@ -489,7 +491,7 @@ module orvieto_bag_tb;
 
   // Pilot strobe
   bit          pilot_drive = 1'b0;
-  int          pilot_lead = 17;
+  int          pilot_lead = LEAST_LEAD;
 
   always @(posedge core_clk) begin
     int rel;
@@ -618,31 +620,44 @@ module orvieto_bag_tb;
     wq = sign12(w[11:0]);
   endfunction
 
+  // Frames of history behind one output frame: eight of the combiner, four more of the equalizer
+  localparam int COMBINER_FRAMES = 8;
+  localparam int MODEL_FRAMES = COMBINER_FRAMES + 4;
+
+  // Loop bounds of the model are variables. Verilator inlines the model at each of its calls and unrolls
+  // every loop of constant bound there, which multiplies the size and build time of the bench.
+  int model_slices = 4;
+  int model_branches = 4;
+  int model_history_words = 4;
+  int model_points = 5;
+  int model_span = COMBINER_FRAMES;
+  int model_history = MODEL_FRAMES;
+
   function automatic void model_resampled(int s, int f, output int ri, output int rq);
     int hi [4];
     int hq [4];
     int j;
     j = m_consumed[f] - 1;
-    for (int a = 0; a < 4; a++)
+    for (int a = 0; a < model_history_words; a++)
       word_iq(s, consumed_word(s, j - 3 + a), hi[a], hq[a]);
     ri = farrow(hi[0], hi[1], hi[2], hi[3], m_mu[f]);
     rq = farrow(hq[0], hq[1], hq[2], hq[3], m_mu[f]);
   endfunction
 
   function automatic void model_frame(int g, output int oi [4], output int oq [4]);
-    int     yi [4][8];
-    int     yq [4][8];
-    int     zi [4][4];
-    int     zq [4][4];
-    int     ui [4][4];
-    int     uq [4][4];
-    int     xi, xq, n;
+    int     yi [4][MODEL_FRAMES];
+    int     yq [4][MODEL_FRAMES];
+    int     zi [4][COMBINER_FRAMES];
+    int     zq [4][COMBINER_FRAMES];
+    longint vi [COMBINER_FRAMES][5];
+    longint vq [COMBINER_FRAMES][5];
+    int     xi, xq, n, centre;
     logic [31:0] phase, w0, w1, w2;
     longint acc_i, acc_q;
 
-    for (int s = 0; s < 4; s++)
-      for (int a = 0; a < 8; a++) begin
-        n = g - 7 + a;
+    for (int s = 0; s < model_slices; s++)
+      for (int a = 0; a < model_history; a++) begin
+        n = g - MODEL_FRAMES + 1 + a;
         yi[s][a] = 0;
         yq[s][a] = 0;
         if (n >= 0) begin
@@ -655,9 +670,10 @@ module orvieto_bag_tb;
         end
       end
 
-    for (int s = 0; s < 4; s++)
-      for (int a = 0; a < 4; a++) begin
-        n = g - 3 + a;
+    // equalizer
+    for (int s = 0; s < model_slices; s++)
+      for (int a = 0; a < model_span; a++) begin
+        n = g - COMBINER_FRAMES + 1 + a;
         zi[s][a] = 0;
         zq[s][a] = 0;
         if (n >= 0) begin
@@ -675,28 +691,39 @@ module orvieto_bag_tb;
         end
       end
 
-    // inverse DFT
-    for (int a = 0; a < 4; a++) begin
-      ui[0][a] = zi[0][a] + zi[1][a] + zi[2][a] + zi[3][a];
-      uq[0][a] = zq[0][a] + zq[1][a] + zq[2][a] + zq[3][a];
-      ui[1][a] = zi[0][a] - zq[1][a] - zi[2][a] + zq[3][a];
-      uq[1][a] = zq[0][a] + zi[1][a] - zq[2][a] - zi[3][a];
-      ui[2][a] = zi[0][a] - zi[1][a] + zi[2][a] - zi[3][a];
-      uq[2][a] = zq[0][a] - zq[1][a] + zq[2][a] - zq[3][a];
-      ui[3][a] = zi[0][a] + zq[1][a] - zi[2][a] - zq[3][a];
-      uq[3][a] = zq[0][a] - zi[1][a] - zq[2][a] + zi[3][a];
-    end
+    // 5-point inverse DFT, bin 4 empty
+    for (int a = 0; a < model_span; a++)
+      for (int r = 0; r < model_points; r++) begin
+        acc_i = 0;
+        acc_q = 0;
+        for (int s = 0; s < model_slices; s++) begin
+          int t;
+          t = modulo((2 * s - 3) * r, 10);
+          acc_i += longint'(zi[s][a]) * TWIDDLE_COS[t] - longint'(zq[s][a]) * TWIDDLE_SIN[t];
+          acc_q += longint'(zi[s][a]) * TWIDDLE_SIN[t] + longint'(zq[s][a]) * TWIDDLE_COS[t];
+        end
+        vi[a][r] = (acc_i + 8192) >>> 14;
+        vq[a][r] = (acc_q + 8192) >>> 14;
+      end
 
     // polyphase branches
-    for (int m = 0; m < 4; m++) begin
+    centre = combiner_delay(taps);
+    for (int m = 0; m < model_branches; m++) begin
+      int k, r;
+      k = 4 * g + m - centre;
+      r = modulo(k, 5);
       acc_i = 0;
       acc_q = 0;
-      for (int i = 0; i < 4; i++) begin
-        acc_i += longint'(PROTOTYPE[4 * i + m]) * longint'(ui[m][3 - i]);
-        acc_q += longint'(PROTOTYPE[4 * i + m]) * longint'(uq[m][3 - i]);
+      for (int i = 0; i < model_span; i++) begin
+        acc_i += longint'(PROTOTYPE[m + 4 * i]) * vi[COMBINER_FRAMES - 1 - i][r];
+        acc_q += longint'(PROTOTYPE[m + 4 * i]) * vq[COMBINER_FRAMES - 1 - i][r];
       end
-      oi[m] = sat16((acc_i + 32768) >>> 16);
-      oq[m] = sat16((acc_q + 32768) >>> 16);
+      if (modulo(k, 10) >= 5) begin
+        acc_i = -acc_i;
+        acc_q = -acc_q;
+      end
+      oi[m] = sat16((acc_i + 1024) >>> 11);
+      oq[m] = sat16((acc_q + 1024) >>> 11);
     end
   endfunction
 
@@ -729,7 +756,7 @@ module orvieto_bag_tb;
     int oldest;
     oldest = NEVER;
     for (int s = 0; s < 4; s++) begin
-      f = g - 7 - m_delay[s];
+      f = g - MODEL_FRAMES + 1 - m_delay[s];
       if (f < 0)
         return -4;
       if (m_consumed[f] - 4 < oldest)
@@ -817,7 +844,7 @@ module orvieto_bag_tb;
   // The 32 words of every region were in the buffer before the frame that read first from them
   function automatic void check_start_fill(int first [4], int frame, string what);
     realtime limit;
-    limit = segment_t0_time + (4.0 * frame - 16.0) * core_period;
+    limit = segment_t0_time + (4.0 * frame - real'(L_RO)) * core_period;
     for (int s = 0; s < 4; s++)
       if (first[s] + 31 >= sampled[s] || word_time[s][first[s] + 31] >= limit)
         fail($sformatf("%s: slice %0d read before 32 words were in its region (word %0d)", what, s, first[s] + 31));
@@ -1275,24 +1302,30 @@ module orvieto_bag_tb;
     return mismatches;
   endfunction
 
-  // The tap count is the one for which the bench model gives the datapath case
+  // The tap count is the one for which the bench model gives the datapath case. With the reference tap alone
+  // in every set, 3 and 4 taps give the same output, so the bench takes 3, the count of the sizing. A design
+  // with 4 taps then fails tapcollide, whose sets load tap 3.
   task automatic find_taps();
     int found;
+    int fits;
     load_case("datapath", 1'b0);
     stream_generated = 1'b0;
     model_from_case();
     found = 0;
-    for (int t = 3; t <= 5 && found == 0; t++) begin
+    fits = 0;
+    for (int t = 5; t >= 3; t--) begin
       taps = t;
-      if (model_check_case(800, 1'b0) == 0)
+      if (model_check_case(800, 1'b0) == 0) begin
         found = t;
+        fits++;
+      end
     end
     if (found == 0) begin
       fail("the bench model gives the datapath case with no tap count from 3 to 5");
-      taps = 4;
+      taps = 3;
     end else begin
       taps = found;
-      note($sformatf("equalizer with %0d taps", taps));
+      note($sformatf("equalizer with %0d taps (%0d tap counts fit the datapath case)", taps, fits));
     end
     stream_generated = 1'b1;
   endtask
@@ -1589,16 +1622,108 @@ module orvieto_bag_tb;
     manual_valid = 1'b0;
   endtask
 
+  // SPECTRUM OF THE TUNER PLAN
+  real spectrum_i [SPECTRUM_POINTS];
+  real spectrum_q [SPECTRUM_POINTS];
+  real spectrum_cos [SPECTRUM_POINTS];
+  real spectrum_sin [SPECTRUM_POINTS];
+  real spectrum_db [SPECTRUM_POINTS];           // bin amplitude against TONE_0DB
+  bit  spectrum_tone [SPECTRUM_POINTS];
+
+  function automatic real bin_mhz(int b);
+    return SPECTRUM_BIN_MHZ * real'((b < SPECTRUM_POINTS / 2) ? b : b - SPECTRUM_POINTS);
+  endfunction
+
+  function automatic int tone_bin(int t);
+    real place;
+    place = TONE_MHZ[t] / SPECTRUM_BIN_MHZ;
+    return modulo($rtoi(place + ((place < 0.0) ? -0.5 : 0.5)), SPECTRUM_POINTS);
+  endfunction
+
+  // Every bin of the DFT of the last SPECTRUM_POINTS output samples of the case. The twiddles come from a
+  // table indexed by n * b mod SPECTRUM_POINTS, so the 5.76 M products need no trigonometry.
+  function automatic void check_spectrum();
+    int  first, worst, above;
+    real pi;
+    pi = 3.14159265358979323846;
+    first = expect_count - SPECTRUM_POINTS;
+    if (first < 0 || sample_count < expect_count) begin
+      fail($sformatf("spectrum: %0d output samples of the %0d expected, %0d needed for the window",
+                     sample_count, expect_count, SPECTRUM_POINTS));
+      return;
+    end
+    for (int n = 0; n < SPECTRUM_POINTS; n++) begin
+      spectrum_i[n] = real'(sign16(out_i[first + n]));
+      spectrum_q[n] = real'(sign16(out_q[first + n]));
+      spectrum_cos[n] = $cos(2.0 * pi * real'(n) / real'(SPECTRUM_POINTS));
+      spectrum_sin[n] = $sin(2.0 * pi * real'(n) / real'(SPECTRUM_POINTS));
+      spectrum_tone[n] = 1'b0;
+    end
+
+    for (int b = 0; b < SPECTRUM_POINTS; b++) begin
+      real sum_i, sum_q, amplitude;
+      int  index;
+      sum_i = 0.0;
+      sum_q = 0.0;
+      index = 0;
+      for (int n = 0; n < SPECTRUM_POINTS; n++) begin
+        sum_i += spectrum_i[n] * spectrum_cos[index] + spectrum_q[n] * spectrum_sin[index];
+        sum_q += spectrum_q[n] * spectrum_cos[index] - spectrum_i[n] * spectrum_sin[index];
+        index += b;
+        if (index >= SPECTRUM_POINTS)
+          index -= SPECTRUM_POINTS;
+      end
+      amplitude = $sqrt(sum_i * sum_i + sum_q * sum_q) / real'(SPECTRUM_POINTS);
+      spectrum_db[b] = (amplitude > 1.0e-3) ? 20.0 * $log10(amplitude / TONE_0DB) : -200.0;
+    end
+    note($sformatf("spectrum of output samples %0d to %0d, %0d bins of %0.2f MHz", first, expect_count - 1,
+                   SPECTRUM_POINTS, SPECTRUM_BIN_MHZ));
+
+    // tones at their own frequency
+    for (int t = 0; t < PLAN_TONES; t++) begin
+      int  b;
+      real error;
+      b = tone_bin(t);
+      if (spectrum_tone[b])
+        fail($sformatf("spectrum: tone table has two tones in the bin of %0.2f MHz", TONE_MHZ[t]));
+      spectrum_tone[b] = 1'b1;
+      error = spectrum_db[b] - TONE_GAIN_DB[t];
+      note($sformatf("tone %7.2f MHz: gain %7.2f dB, table %7.2f dB, off by %5.2f dB", TONE_MHZ[t],
+                     spectrum_db[b], TONE_GAIN_DB[t], error));
+      if (error > TONE_TOLERANCE_DB || error < -TONE_TOLERANCE_DB)
+        fail($sformatf("spectrum: tone at %0.2f MHz leaves its own frequency at %0.2f dB, the tone table gives %0.2f dB +- %0.1f dB",
+                       TONE_MHZ[t], spectrum_db[b], TONE_GAIN_DB[t], TONE_TOLERANCE_DB));
+    end
+
+    // images and aliases
+    worst = -1;
+    above = 0;
+    for (int b = 0; b < SPECTRUM_POINTS; b++)
+      if (!spectrum_tone[b]) begin
+        if (worst < 0 || spectrum_db[b] > spectrum_db[worst])
+          worst = b;
+        if (spectrum_db[b] > SPUR_LIMIT_DB) begin
+          above++;
+          if (above <= 8)
+            fail($sformatf("spectrum: %0.2f MHz, where no tone is, at %0.2f dB, above the limit of %0.1f dB",
+                           bin_mhz(b), spectrum_db[b], SPUR_LIMIT_DB));
+        end
+      end
+    note($sformatf("largest bin other than a tone: %0.2f MHz at %0.2f dB, %0d bins above %0.1f dB", bin_mhz(worst),
+                   spectrum_db[worst], above, SPUR_LIMIT_DB));
+  endfunction
+
   // TESTS
-  task automatic test_case_run(input string name, input bit reverse_tags, input bit use_pilot, input bit exact);
+  task automatic test_case_run(input string name, input bit reverse_tags, input bit use_pilot, input bit exact,
+                               input bit spectrum = 1'b0);
     logic [31:0] data;
     int          lead;
     load_case(name, reverse_tags);
     stream_generated = 1'b0;
-    lead = 17;
+    lead = LEAST_LEAD;
     for (int n = 0; n < regs_count; n++)
       if ({case_regs[n][45:34], 2'b00} == PDELAY_ADDR)
-        lead = 17 + int'(case_regs[n][5:0]);
+        lead = LEAST_LEAD + int'(case_regs[n][5:0]);
     pilot_lead = lead;
     pilot_drive = use_pilot;
     if (exact && !use_pilot) begin
@@ -1613,6 +1738,8 @@ module orvieto_bag_tb;
     wait_samples(expect_count, 4 * expect_count + 2000, "expected output");
     compare_case = 1'b0;
     note($sformatf("%0d samples compared, %0d differ", expect_count, compare_errors));
+    if (spectrum)
+      check_spectrum();
     reg_read(STATUS_ADDR, data);
     if (data[7:0] !== 8'h00)
       fail($sformatf("STATUS = 0x%08h: OVF or UDF set within the compared output", data));
@@ -1644,7 +1771,7 @@ module orvieto_bag_tb;
     stream_generated = 1'b0;
     for (int n = 0; n < regs_count; n++) begin
       if ({case_regs[n][45:34], 2'b00} == PDELAY_ADDR)
-        pilot_lead = 17 + int'(case_regs[n][5:0]);
+        pilot_lead = LEAST_LEAD + int'(case_regs[n][5:0]);
       if ({case_regs[n][45:34], 2'b00} == CTRL_ADDR)
         ctrl = case_regs[n][31:0];
       if ({case_regs[n][45:34], 2'b00} == RATE_NOM_ADDR)
@@ -2893,7 +3020,7 @@ module orvieto_bag_tb;
     initial_reset();
     case (test_name)
       "workload":   test_workload();
-      "datapath":   test_case_run("datapath", 1'b0, 1'b0, 1'b1);
+      "datapath":   test_case_run("datapath", 1'b0, 1'b0, 1'b1, 1'b1);
       "pilot":      test_case_run("pilot", 1'b0, 1'b1, 1'b1);
       "tagorder":   test_case_run("datapath", 1'b1, 1'b0, 1'b1);
       "reset_adc":  test_reset_adc();
