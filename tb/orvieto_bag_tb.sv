@@ -491,6 +491,7 @@ module orvieto_bag_tb;
 
   // Pilot strobe
   bit          pilot_drive = 1'b0;
+  bit          pilot_single = 1'b0;        // first cycle of each pilot frame only
   int          pilot_lead = LEAST_LEAD;
 
   always @(posedge core_clk) begin
@@ -553,7 +554,7 @@ module orvieto_bag_tb;
     rel = core_cycle + 1 - segment_t0 + pilot_lead;
     g = rel / 4;
     if (pilot_drive && segment_open && rel >= 0 && g < pilot_count)
-      dmd_pilot <= (case_pilot[g] == 4'h1);
+      dmd_pilot <= (case_pilot[g] == 4'h1) && (!pilot_single || rel % 4 == 0);
     else
       dmd_pilot <= 1'b0;
   end
@@ -1726,6 +1727,10 @@ module orvieto_bag_tb;
         lead = LEAST_LEAD + int'(case_regs[n][5:0]);
     pilot_lead = lead;
     pilot_drive = use_pilot;
+
+    // The detector reads the strobe in the cycle of slice 0 alone. A strobe of four cycles would also pass an
+    // L_RO up to three cycles short of 19, so this run drives only the first of them.
+    pilot_single = use_pilot;
     if (exact && !use_pilot) begin
       model_from_case();
       void'(model_check_case(expect_count, 1'b1));
