@@ -94,9 +94,9 @@ Second review of the plan
    * - 1
      - Slices whose edges overlap must have centres less than 28 MHz apart, but the combiner stacks the slices at 30 MHz. A tone in an overlap is present in two slices and leaves the block twice, at two frequencies.
      - serious
-     - Not fixed. The fix is a five-point inverse DFT with 24 MHz spacing, which is a new architecture and needs its own review. The combiner keeps the 4-point inverse DFT at 30 MHz.
-     - none
-     - open
+     - A 5-point inverse DFT with bin 4 empty for a tuner plan of 24 MHz spacing, with the -36 MHz shift folded into its twiddles, and a 31-tap Nyquist(5) prototype. It was reviewed on its own (third table).
+     - model tests of the tuner plan, bench run datapath (spectrum of the RTL output)
+     - passes: every tone of the tuner plan leaves once, at its own frequency, within 0.08 dB of its stated gain (bench-6); the 4-point combiner fails the same test on every tone (run model-4)
    * - 2
      - A peer's "in reset" flag was asserted asynchronously, so it changed registers of a domain that kept running between that domain's clock edges, and the running logic could capture a half-cleared state.
      - serious
@@ -127,7 +127,7 @@ Review of the 5-point combiner
 
 The combiner was rewritten for the 24 MHz tuner plan (second review, case 1) and reviewed once against the requirements, the plan and the interface specification.
 The bin and rotation arithmetic, the indexing by ``n mod 5`` and ``n mod 10`` across frames and the throughput were found right.
-Model figures come from ``python3 -m pytest model`` at commit COMMIT_MODEL.
+Model figures come from ``python3 -m pytest model`` at commit c2058e3, and bench figures from run bench-6 (the RTL of commit 3c4b1aa, bench of 867028f).
 
 .. list-table::
    :header-rows: 1
@@ -143,29 +143,29 @@ Model figures come from ``python3 -m pytest model`` at commit COMMIT_MODEL.
      - serious
      - The prototype has 31 taps with its centre on a tap, and the modulation is indexed by ``k = n - D``, where ``D = 19`` counts the equalizer's reference tap (tap 1) and the prototype's centre. The specification fixes both.
      - model tests of the tuner plan (crossover tones, and the same case with the reference tap moved one frame either way, which must fail); bench run datapath (spectrum of the RTL output)
-     - RESULT_C1
+     - passes: crossovers at -4.71 dB in the model, and -4.69, -4.63 and -4.65 dB in bench-6 (0.3 dB allowed); the reference tap moved one frame either way loses 0.6 to 3.1 dB there and fails
    * - C2
      - A stopband from 16 MHz put the transition from 8 to 16 MHz. A tone at -3 MHz lies at +9 MHz in slice 1 and at -15 MHz in slice 2, outside that slice's content, and left at -0.79 dB.
      - serious
      - The transition lies inside the overlap, 10 to 14 MHz. Eight taps per branch give 22.8 dB of stopband from 14 MHz and a crossover sum between -0.60 and +0.83 dB.
      - model tests of the prototype and of the tuner plan (tones near 10 and 14 MHz off each centre); bench run datapath
-     - RESULT_C2
+     - passes: the overlap tones are within 0.01 dB of the table in bench-6; stopband 22.8 dB
    * - C3
      - The cubic Farrow's images lie in the overlaps: a 10 MHz tone in a 28 Msps slice leaves it at -2.3 dB with an image at 12 MHz at -14.3 dBc, a 12 MHz tone at -4.3 dB with an image at -6.9 dBc.
      - serious
      - None in the design, because the requirements fix a cubic Farrow resampler. The specification states its droop and images near the slice edges and the block's figures that follow (crossover -4.71 dB, every image and alias at least 20 dB below a tone of 0 dB gain), and the prototype is sized to match them.
      - model test of the Farrow at 8, 10 and 12 MHz; bench run datapath
-     - RESULT_C3
+     - stated, and met: largest image or alias -21.21 dB re a tone of 0 dB gain in bench-6, against the limit of -20 dB; the margin is 1.2 dB
    * - C4
      - The plan costed the combiner at 10,000 cells, while a trial-synthesis tap costs about 4,000 cells for two multipliers, so the combiner would be about 40,000 cells and utilization on the present core 71%.
      - serious
      - The output rotation folds into the transform (no multiplier), and the taps have 12-bit coefficients, so the combiner has 16 multipliers of 19 by 12 bits. The planned size and the outline follow the trial synthesis.
      - trial synthesis record (runs), outline check at 53% starting utilization
-     - RESULT_C4
+     - synth-6: the combiner is 35,625 logic cells (1.8 times the estimate) and the block 74,684; the outline was redone for 53% (start utilization 53% in run place-6)
    * - C5
      - Four full-scale slices (32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767) give a transform component of 165,594, above the 18-bit limit of 131,071.
      - minor
      - ``v`` is kept at 19 bits (largest component of any input 174,120).
      - model test at the full-scale corners (the example gives -163,989 with the project's twiddles); bench run datapath, whose case opens with 200 words of every slice at those corners
-     - RESULT_C5
+     - passes: the model test, and bench-6 datapath bit-exact over the full-scale stretch (0 of 4,800 samples differ)
 
