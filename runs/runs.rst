@@ -269,3 +269,53 @@ Area is the flow's design area (cells and macros).
      - 0 (main, front-end, back-end and well rules; extra rules not run)
      - 
      - Runs bench-3, eco-1, release-2, route-2 and route-3
+   * - model-4
+     - c2058e3
+     - reference model (tuner plan, 47 tests)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Runs model-4, synth-6 and place-6: the 5-point combiner
+   * - synth-6
+     - 3c4b1aa (5-point combiner)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,059,662 cells without ABC buffers, 74,684 logic cells
+     - Runs model-4, synth-6 and place-6: the 5-point combiner
+   * - bench-6
+     - 867028f
+     - bench (signoff --only lock,design,bench): 18 of 18
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Runs model-4, synth-6 and place-6: the 5-point combiner
+   * - function-6
+     - 867028f
+     - coverage (lines and branches 100%), mutants (96.7% all, 95.0% control)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Runs model-4, synth-6 and place-6: the 5-point combiner
+   * - place-6
+     - c4fd776
+     - placement, setup repaired
+     - -0.059
+     - -0.1
+     - 
+     - 
+     - 
+     - 1,832,849 at the floorplan (53.4% start, 55.2% placed)
+     - Runs model-4, synth-6 and place-6: the 5-point combiner
