@@ -13,7 +13,7 @@ The core datapath is time-shared over a frame of four core cycles.
 Slot ``s`` of every frame carries slice ``s``, so every unit handles one slice-sample per cycle and the combiner sends four output samples per frame, one in every core cycle.
 
 The block is one flat level, ``orvieto_bag``, with six kit SRAMs (seven with five equalizer taps).
-The plan's estimate was about 32,000 cells. The first synthesis gave about 61,000 logic cells at three taps (see "Sizing"), and even at that size a hierarchy would only add abstracts and budgets, so we have no partitions.
+The planned size is 74,700 logic cells at three taps, measured by the synthesis of the 5-point combiner (see "Sizing"), against the first estimate of about 32,000. Even at that size a hierarchy would only add abstracts and budgets, so we have no partitions.
 
 Units and pipeline
 ------------------
@@ -101,7 +101,7 @@ Units and pipeline
      - 150
 
 The estimates in this table add up to about 28,000 cells before scan and repair buffers, against about 32,000 in the requirements.
-They were low by about a factor of two: the first synthesis measured about 61,000 logic cells at three taps (see "Sizing").
+They were low by about a factor of two: the first synthesis measured about 61,000 logic cells at three taps, and with the 5-point combiner the design has 74,684 (see "Sizing").
 
 Pipeline rules:
 
@@ -615,6 +615,10 @@ The trial synthesis (run record "Trial synthesis and the tap count") measured:
 A tap costs about 4,060 logic cells and 55,000 um2, twice our estimate.
 We set ``EQ_TAPS`` to 3, the value nearest 32,000 cells, which keeps six macros (TAP1 holds tap 2 alone).
 The design is still well above the planned size, because every multiplier of the resampler, rotator, pilot loop, equalizer and combiner costs several hundred cells more than estimated in a kit without a full-adder cell.
+
+The 5-point combiner then added 21,961 logic cells (run synth-6, Booth multipliers): the combiner has 35,625 and the whole design 74,684 logic cells at three taps, with 8,492 flops.
+That figure is the planned size from here on, and the outline follows it (section "Floorplan").
+The sign-off's size check takes the locked cell figure as a ceiling on the synthesized size, not as the planned size.
 
 Floorplan
 ---------
