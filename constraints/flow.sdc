@@ -47,7 +47,10 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3.8 [get_ports dmd_pilot]
 set_input_delay {*}$outside -min 0.0 [get_ports dmd_pilot]
 set_output_delay {*}$outside -max 3.3 [get_ports {dmd_valid dmd_i* dmd_q*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {dmd_valid dmd_i* dmd_q*}]
+# The back end's tree is 2.7 ns and ours about 2.5 ns, so our data reaches it
+# early by the difference. The flow alone holds the outputs 0.2 ns past the
+# edge that the sign-off SDCs count from.
+set_output_delay {*}$outside -min -0.2 [get_ports {dmd_valid dmd_i* dmd_q*}]
 
 # APB INTERFACE
 set outside [at_mean_arrival apb_clk]

@@ -111,10 +111,55 @@ The external delays count from the mean clock arrival at the block's registers, 
      - ``scan_clk``
      - 16 ns each way, shift mode
 
-The neighbours' trees are 2.7 ns from the same roots and ours have a mean of about 2.5 ns.
-The block closes its inputs with the 0.2 ns difference taken off (3.68 ns from ``tnr_*`` pin to flop), so the chip may use the delays above as they stand.
-On the ``dmd_*`` outputs our data launches 0.2 ns earlier than the back end's clock, which the chip's hold check at the back end must include.
 The back end asserts ``dmd_pilot`` PILOT_LEAD cycles ahead of the pilot frames, within the range given in the interface specification (section "Output stream and pilot strobe").
+
+Insertion against the neighbours
+--------------------------------
+
+The neighbours' trees are 2.7 ns from the same roots.
+The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
+The external delays above count from our own mean arrival, so the chip sees the remaining difference on top of them.
+The figures below are at the slow corner, on the flow's estimate at global route of run cts-3, and the sign-off of the next routed block replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - our mean arrival
+     - difference to 2.7 ns
+     - at the chip
+   * - ``tnr_*`` inputs
+     - ``adc_clk``
+     - 2.57 ns
+     - 0.13 ns
+     - setup from the tuner's flops shorter, hold longer, by the difference
+   * - ``dmd_*`` outputs
+     - ``core_clk``
+     - 2.53 ns
+     - 0.17 ns
+     - hold at the back end's flops shorter, setup longer, by the difference
+   * - ``dmd_pilot`` input
+     - ``core_clk``
+     - 2.53 ns
+     - 0.17 ns
+     - setup shorter by the difference
+   * - ``apb_*``
+     - ``apb_clk``
+     - 1.13 ns
+     - 1.57 ns
+     - no cap on this tree; taken from the 10.4 ns that each way leaves
+   * - ``scan_*``, ``test_*``
+     - ``scan_clk`` (shift)
+     - 2.11 ns
+     - 0.59 ns
+     - taken from the 24 ns that the 16 ns budgets leave
+
+A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.57 - 0.25 - 2.7 - 4.2 = 3.75 ns from pin to flop, against the 3.88 ns that the SDC counts.
+The block closes its inputs to the tighter figure, and its ``tnr_*`` setup slack of 1.96 ns (run cts-3, at global route) covers the difference many times, so the chip may use the input delay as it stands.
+On the ``dmd_*`` outputs our data launches the difference earlier than the back end's clock edge, and the back end's hold check must include it.
+The block's own ``dmd_*`` hold slack at the fast corner is 0.11 ns (run cts-3), and 0.09 ns on the signed-off route-3 database, where the trees still had 2.25 ns (core) and 2.01 ns (adc).
+That is short of the 0.2 ns that the plan asks the outputs to keep beyond the sign-off's count, so until the block adds it, the chip must check ``dmd_*`` hold at the back end with our views.
 
 Resets
 ------
