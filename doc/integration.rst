@@ -159,7 +159,8 @@ A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tn
 The block closes its inputs to the tighter figure, and its ``tnr_*`` setup slack of 1.96 ns (run cts-3, at global route) covers the difference many times, so the chip may use the input delay as it stands.
 On the ``dmd_*`` outputs our data launches the difference earlier than the back end's clock edge, and the back end's hold check must include it.
 The block's own ``dmd_*`` hold slack at the fast corner is 0.11 ns (run cts-3), and 0.09 ns on the signed-off route-3 database, where the trees still had 2.25 ns (core) and 2.01 ns (adc).
-That is short of the 0.2 ns that the plan asks the outputs to keep beyond the sign-off's count, so until the block adds it, the chip must check ``dmd_*`` hold at the back end with our views.
+That is short of the 0.2 ns that the outputs must keep beyond the sign-off's count (Orvieto-BAG plan, section "Timing budgets"), so the flow's own SDC now holds them 0.2 ns past the edge.
+With it, the flow's estimate at global route reads 0.35 ns of ``dmd_*`` hold at the fast corner (run cts-4), which the sign-off of the next routed block must confirm.
 
 Resets
 ------

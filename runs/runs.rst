@@ -269,6 +269,46 @@ Area is the flow's design area (cells and macros).
      - 0 (main, front-end, back-end and well rules; extra rules not run)
      - 
      - Runs bench-3, eco-1, release-2, route-2 and route-3
+   * - cts-1
+     - 6dd7c5c, route-3's databases
+     - hold at the SRAM pins: ``5_1_grt.odb`` (global-route estimate, platform RC) against ``6_final.spef``
+     - 
+     - 
+     - 0.249 routed, 0.526 estimated (slow)
+     - 
+     - 
+     - 
+     - Runs cts-1 to cts-4
+   * - cts-2
+     - b35d7c1 (layer RC), route-3's databases
+     - as cts-1, fitted layer RC
+     - 
+     - 
+     - 0.249 routed, 0.252 estimated (slow)
+     - 
+     - 
+     - 
+     - Runs cts-1 to cts-4
+   * - cts-3
+     - 4cb1f23, route-3's ``3_place.odb``
+     - global route (flow's estimate)
+     - 0.055
+     - 0.0
+     - 0.069
+     - 0
+     - not run
+     - 1,633,588
+     - Runs cts-1 to cts-4
+   * - cts-4
+     - 37de21c, route-3's ``3_place.odb``
+     - global route (flow's estimate)
+     - 0.055
+     - 0.0
+     - 0.069
+     - 0
+     - not run
+     - 1,634,110
+     - Runs cts-1 to cts-4
    * - model-4
      - c2058e3
      - reference model (tuner plan, 47 tests)
