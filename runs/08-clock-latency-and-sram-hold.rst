@@ -1,4 +1,4 @@
-Runs cts-1 to cts-4: the estimates' layer RC, the SRAM hold gap and the clock legs
+Runs cts-1 to cts-5: the estimates' layer RC, the SRAM hold gap and the clock legs
 ==================================================================================
 
 The signed-off route-3 database had mean arrivals of 2.250 ns (core) and 2.012 ns (adc) at the slow corner, against the aim of 2.5 ns, and its tree stage had printed 2.502 ns and 2.521 ns for the same trees.
@@ -290,7 +290,7 @@ Not checked
 -----------
 
 - Neither cts-3 nor cts-4 was routed or signed off, so the arrivals, the SRAM hold and the setup slack after extraction are predictions from route-3's correlation. Setup in func mode at the slow corner read -0.056 ns at ``u_align_delay.u_dl1.g_512.u_macro/B_ADDR[7]`` in a fresh global route of cts-3, against +0.055 ns in the flow's own session.
-- The new layer values change the floorplan's and placement's estimates too (the floorplan stage key), and no placement was run with them.
+- The new layer values change the floorplan's and placement's estimates too (the floorplan stage key). Run cts-5 is ``make place check-floorplan`` on commit bacf3e9 in an empty build folder (4 threads): the same synthesized netlist, placement setup -0.029 ns and TNS -0.064 ns at the slow corner (route-3: -0.009 and -0.025 ns), and the floorplan and scan check passed 73 of 73. Its placement was not taken through the tree.
 - The fit is over one database. The upper tree nets at double spacing stay 20 to 30% over their extracted capacitance in the global-route estimate, which is why the adc tree reads long.
 - ``tools/clock_table.tcl`` still estimates with the platform's RC file when it is given no SPEF, as do ``flow/report_placed_timing.tcl`` and ``flow/eco.tcl``.
 - The slew at the gates' clock pins behind the new cells is at most 0.052 ns at the slow corner on cts-3's estimate, well inside the sign-off's 150 ps at the typical corner, which was not read.

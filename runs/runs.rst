@@ -278,7 +278,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
-     - Runs cts-1 to cts-4
+     - Runs cts-1 to cts-5
    * - cts-2
      - b35d7c1 (layer RC), route-3's databases
      - as cts-1, fitted layer RC
@@ -288,7 +288,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
-     - Runs cts-1 to cts-4
+     - Runs cts-1 to cts-5
    * - cts-3
      - 4cb1f23, route-3's ``3_place.odb``
      - global route (flow's estimate)
@@ -298,7 +298,7 @@ Area is the flow's design area (cells and macros).
      - 0
      - not run
      - 1,633,588
-     - Runs cts-1 to cts-4
+     - Runs cts-1 to cts-5
    * - cts-4
      - 37de21c, route-3's ``3_place.odb``
      - global route (flow's estimate)
@@ -308,7 +308,17 @@ Area is the flow's design area (cells and macros).
      - 0
      - not run
      - 1,634,110
-     - Runs cts-1 to cts-4
+     - Runs cts-1 to cts-5
+   * - cts-5
+     - bacf3e9, empty build folder
+     - detailed placement, ``make check-floorplan``
+     - -0.029
+     - -0.064
+     - not run
+     - not run
+     - not run
+     - 
+     - Runs cts-1 to cts-5: floorplan and scan check 73 of 73
    * - model-4
      - c2058e3
      - reference model (tuner plan, 47 tests)
