@@ -20,6 +20,7 @@ FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place 
 PLACE_SCRIPTS := global_place_post capture_flops scan_stitch place_repair check_supplies
 CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair clock_fanout clock_latency
 ROUTE_SCRIPTS := route_layers
+ECO_SCRIPTS := eco_extract eco eco_parasitics rc_corner cut_resistance layer_rc fastroute route_layers clock_fanout
 FINISH_SCRIPTS := cut_resistance
 hooks = $(foreach name,$(1),flow/$(name).tcl)
 # Synthesis reads flow/config.mk only up to its floorplan section.
@@ -29,7 +30,8 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call section,FLOORPLAN,PLACEMENT)
 PLACE_KEY := $(shell (echo $(FLOORPLAN_KEY); $(call section,PLACEMENT,CLOCK TREE); cat $(call hooks,$(PLACE_SCRIPTS))) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell (echo $(PLACE_KEY); $(call section,CLOCK TREE,ROUTING); cat $(call hooks,$(CTS_SCRIPTS))) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call section,ROUTING,RUN TIME); cat $(call hooks,$(ROUTE_SCRIPTS))) | sha256sum | cut -c1-16)
-FINISH_KEY := $(shell (echo $(ROUTE_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell (echo $(ROUTE_KEY); cat $(call hooks,$(ECO_SCRIPTS))) | sha256sum | cut -c1-16)
+FINISH_KEY := $(shell (echo $(ECO_KEY); sed -n '/^\# FINISH/,$$p' flow/config.mk; cat $(call hooks,$(FINISH_SCRIPTS))) | sha256sum | cut -c1-16)
 
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -53,7 +55,7 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 
 # FLOORPLAN, MACROS, PINS AND GRID
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
@@ -62,7 +64,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 
 # GLOBAL AND DETAILED PLACEMENT
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	touch $@
@@ -71,7 +73,7 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 
 # CLOCK TREE AND REPAIR
 $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
@@ -80,7 +82,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 
 # GLOBAL ROUTE, ANTENNAS
 $(STAMPS)/grt.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) clean_route
 	$(ORFS) do-grt
 	touch $@
@@ -89,33 +91,41 @@ grt: $(STAMPS)/grt.$(ROUTE_KEY)
 
 # DETAILED ROUTE, FILL CELLS
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(ROUTE_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
-# ECO ON THE ROUTED DATABASE (NOT IN THE CHAIN)
-# flow/eco.tcl reads the routed, filled database (5_3_fillcell.odb), mends
-# timing, slew, capacitance and clock fanout at the sign-off's RC corners, and
-# writes 5_4_eco.odb. It is not in the chain: its detailed route on the
-# re-read database did not converge (run eco-1: 374,663 violations after two
-# passes), so the finish stage reads the routed database as before.
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl reads the routed, filled database (5_3_fillcell.odb, which no
+# later step writes), mends timing, slew, capacitance and clock fanout at the
+# sign-off's RC corners, and writes 5_4_eco.odb, which replaces 5_route.odb,
+# the finish stage's input. Its parasitics before the ECO come from a session
+# of their own (flow/eco_extract.tcl), since extraction re-encodes the wires
+# that the ECO's detailed route must read back.
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
-eco: route
+eco_env = ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb FLOW_SDC=$(CURDIR)/$(SDC) \
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF="$(call orfs_value,TECH_LEF)" \
+  RCX_RULES="$(call orfs_value,RCX_RULES)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+  FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(REPORTS)/eco THREADS=$(NUM_CORES) \
+  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)" \
+  FILL_CELLS="$(call orfs_value,FILL_CELLS)" DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)"
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/finish.* $(RESULTS)/5_4_eco.odb
 	mkdir -p $(REPORTS)/eco $(LOGS)
-	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb FLOW_SDC=$(CURDIR)/$(SDC) \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF="$(call orfs_value,TECH_LEF)" \
-	  RCX_RULES="$(call orfs_value,RCX_RULES)" PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
-	  FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(REPORTS)/eco THREADS=$(NUM_CORES) \
-	  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)" \
-	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" DONT_USE_CELLS="$(call orfs_value,DONT_USE_CELLS)" \
-	  $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	grep -A12 "^== " $(LOGS)/5_4_eco.log | grep -E "^== |worst slack|tns"
+	$(eco_env) $(OPENROAD) -no_splash -exit flow/eco_extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_4_eco_extract.log; exit 1; }
+	$(eco_env) $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep -E "^== |: setup WNS" $(LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+eco: $(STAMPS)/eco.$(ECO_KEY)
 
 # METAL FILL, FINAL REPORT, GDS
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/finish.*
 	$(ORFS) clean_finish
 	$(ORFS) do-finish

@@ -7,84 +7,71 @@
 #      extracted from the routed wires with the kit's rules and the
 #      technology LEF's via resistance;
 #   3. only new and resized cells are legalized; every net whose pins changed
-#      loses its wires and is routed again (global route incremental,
-#      detailed route), antennas are repaired, fill cells go back.
-# Input:  ECO_IN (routed database with fill)   Output: ECO_OUT
+#      loses its wires and is routed again (global route incremental, then a
+#      detailed route that keeps every net that still has its wires),
+#      antennas are repaired, fill cells go back.
+# Input:  ECO_IN (routed database with fill), and its parasitics, which
+#         flow/eco_extract.tcl writes into REPORT_DIR   Output: ECO_OUT
 # Others: FLOW_SDC, SLOW_LIBS, FAST_LIBS, TECH_LEF, RCX_RULES, PLATFORM_DIR,
 #         FLOW_DIR, REPORT_DIR, THREADS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
 #         FILL_CELLS, DONT_USE_CELLS
 set_thread_count $::env(THREADS)
 
-# Margins of the repair: the extraction here is the one that sign-off makes,
-# so only a little is kept for the nets that the ECO changes.
+# REPAIR MARGINS
+# The extraction here is the one that sign-off makes, so only a little is
+# kept for the nets that the ECO changes.
 set ::env(ECO_SETUP_MARGIN) 0.03
 set ::env(ECO_HOLD_MARGIN) 0.03
-# Maximum and minimum RC as sign-off models them (its SPEF headers give
-# C_UNIT 1.12 PF at the slow corner and 0.88 PF at the fast one)
-set ::env(ECO_C_SCALE_SLOW) 1.12
-set ::env(ECO_C_SCALE_FAST) 0.88
-set ::eco_reports $::env(REPORT_DIR)
-file mkdir $::eco_reports
+file mkdir $::env(REPORT_DIR)
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-source $::env(FLOW_DIR)/cut_resistance.tcl
-
-# Parasitics of the routed wires. The slow corner takes maximum RC and the
-# fast corner minimum RC, as sign-off models them: the nominal extraction
-# with its capacitance scaled by ECO_C_SCALE_SLOW and ECO_C_SCALE_FAST
-# (the SPEF's C_UNIT), resistance as extracted.
-proc scaled_spef { nominal scaled factor } {
-  set in [open $nominal r]
-  set out [open $scaled w]
-  set done 0
-  while { [gets $in line] >= 0 } {
-    if { !$done && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line] } {
-      set line "*C_UNIT $factor PF"
-      set done 1
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if { !$done } {
-    utl::error FLW 9902 "$nominal has no *C_UNIT 1 PF line to scale."
-  }
-}
-
-proc extract_and_read { name } {
-  restore_cut_resistance $::env(TECH_LEF)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::eco_reports/$name.spef
-  write_spef $spef
-  scaled_spef $spef $::eco_reports/${name}_slow.spef $::env(ECO_C_SCALE_SLOW)
-  scaled_spef $spef $::eco_reports/${name}_fast.spef $::env(ECO_C_SCALE_FAST)
-  read_spef -corner slow $::eco_reports/${name}_slow.spef
-  read_spef -corner fast $::eco_reports/${name}_fast.spef
-}
+source $::env(FLOW_DIR)/eco_parasitics.tcl
 
 proc report_state { title } {
   puts "== $title"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -max -digits 3
-  report_tns -min -digits 3
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns)" $corner \
+      [expr { [sta::worst_slack_scene $scene max] * 1e9 }] \
+      [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
+      [expr { [sta::worst_slack_scene $scene min] * 1e9 }] \
+      [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
+  }
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner {slow fast} {
+    puts "Hold at the SRAM data pins, $corner corner"
+    report_checks -path_delay min -to $::sram_data_pins -scenes $corner -group_path_count 5 -format end
+  }
 }
 
-extract_and_read eco_before
+# Data inputs of the memory macros
+set sram_data_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if { [regexp {/[AB]_DIN\[} [get_full_name $pin]] } {
+        lappend sram_data_pins $pin
+      }
+    }
+  }
+}
+
+# BEFORE THE ECO
+# Parasitics of the unedited routed database, from flow/eco_extract.tcl
+read_rc_corners eco_before
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_state "before the ECO (routed, extracted)"
-# Wire estimates for the nets that the ECO makes or changes
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimates at the RC corners for the nets that the ECO makes or changes
+source $::env(FLOW_DIR)/layer_rc.tcl
 
 # Instances and their masters, and each net's pins, before any edit
 remove_fillers
@@ -196,38 +183,9 @@ foreach net [$block getNets] {
 }
 puts "Nets routed again: $rerouted"
 
-# The router cannot read back some wires that it wrote itself: a path that
-# starts or ends on an extended point (off-grid port and macro pins) is read
-# as a diagonal (DRT-1010, which stops it), on nets that the ECO never
-# touched. Every net whose wire holds an extended point is routed again.
-proc has_extended_point { wire } {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { 1 } {
-    set op [$decoder next]
-    if { $op == $odb::dbWireDecoder_END_DECODE } {
-      return 0
-    }
-    if { $op == $odb::dbWireDecoder_POINT_EXT } {
-      return 1
-    }
-  }
-}
-set extended 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" && [has_extended_point $wire] } {
-    odb::dbWire_destroy $wire
-    incr extended
-  }
-}
-puts "Nets with extended points, routed again: $extended"
-global_route -end_incremental -congestion_report_file $::eco_reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 
-set drt_args [list -output_drc $::eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set drt_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$drt_args
 set rounds 0
 while { [check_antennas] && $rounds < 4 } {
@@ -236,15 +194,17 @@ while { [check_antennas] && $rounds < 4 } {
   incr rounds
 }
 puts "Antenna repair rounds: $rounds"
-check_antennas -report_file $::eco_reports/eco_antennas.log
+check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ECO_OUT)
 
-# The result, extracted again
-extract_and_read eco_after
+# AFTER THE ECO
+# The database is written, so the extraction may now reorder the wires.
+extract_rc_corners eco_after
+read_rc_corners eco_after
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_state "after the ECO (routed, extracted)"
