@@ -369,3 +369,43 @@ Area is the flow's design area (cells and macros).
      - 
      - 1,832,849 at the floorplan (53.4% start, 55.2% placed)
      - Runs model-4, synth-6 and place-6: the 5-point combiner
+   * - eco-2
+     - route-3 database, no edit
+     - global route start and end incremental, two router passes (3 threads)
+     - 
+     - 
+     - 
+     - 
+     - 125 after each pass
+     - 
+     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+   * - eco-3
+     - route-3 database, no edit
+     - extraction in the session, one router pass (3 threads)
+     - 
+     - 
+     - 
+     - 
+     - 398,337 after one pass
+     - 
+     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+   * - eco-4
+     - route-3 database, flow/eco.tcl of f2c848f
+     - ECO repairs, detailed route, antennas, fill
+     - 0.231 (own extraction, flow SDC)
+     - 0.0
+     - 0.057 (fast, flow SDC)
+     - 
+     - 0 (router), 0 antenna
+     - 
+     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+   * - eco-5
+     - route-3 build folder, f2c848f
+     - ``make finish``: ECO, then finish and GDS
+     - 0.231 (own extraction, flow SDC)
+     - 0.0
+     - 0.057 (fast, flow SDC)
+     - 
+     - 0 (router), 0 antenna
+     - 
+     - Runs eco-2 to eco-5: an ECO that routes only what it changed
