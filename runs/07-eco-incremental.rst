@@ -51,7 +51,7 @@ The report gives setup and hold WNS and TNS per corner and the worst hold at the
 Run eco-4
 ---------
 
-Run eco-4 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` of f2c848f called directly.
+Run eco-4 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` called directly, as committed in f2c848f but for one comment of ``flow/eco_parasitics.tcl`` (so eco-4 and eco-5 ran under ECO key 82bdf4a551a46609, and f2c848f gives 7b6dcf89d18b9263).
 The repairs added one fanout buffer and five hold buffers, and 12 nets were routed again.
 The router went 206, 131, 135 and 0 violations, then 41, 1 and 0 in one antenna round (two nets, six diodes).
 The extraction took 38 s and the ECO 32 min, of which pin access took 5 min in each of the two ``detailed_route`` calls and the passes 8 min and 6.5 min.
