@@ -543,7 +543,7 @@ SRAM reads:
 Clock trees:
 
 - Insertion on ``core_clk`` and ``adc_clk`` is at most 2.7 ns from the port to every flop and macro clock pin, controller included, in func and capture mode. The neighbours run trees of 2.7 ns from the same roots.
-- We aim both fast trees at a mean arrival of about 2.5 ns. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The adc tree would be about 1.5 ns on its own, so it is padded to reach the mean.
+- We aim both fast trees at a mean arrival of 2.5 +- 0.1 ns at the slow corner in func and capture mode. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The builder leaves both trees short of that (about 2.3 ns on core and 2.1 to 2.2 ns on adc), so delay cells go into each functional clock leg between the port and its controller's gate (``flow/clock_latency.tcl``), sized on the tree's own estimate. The shift-mode tree and the controller flops, which branch off ahead of the gate, keep their arrival.
 - Skew is at most 0.6 ns per domain in every mode, and we aim at 0.4 ns. Skew is the spread of arrival over every flop and macro clock pin behind a controller, and in shift mode over all three trees together. Note that the latest sink must still meet 2.7 ns, so with a 2.5 ns mean the tree must be balanced to span about 2.3 to 2.7 ns.
 - The few controller flops that run on the free clock ahead of the gate exchange data only among themselves and with the gate, and are tabulated apart with their own arrival.
 
