@@ -114,14 +114,83 @@ if { $clock_buffers > 0 } {
   set_propagated_clock [all_clocks]
 }
 
-# 2. ELECTRICAL, SETUP, HOLD
+# 2. FUNCTIONAL CLOCK LEGS
+# The tree stage sizes the delay cells of each functional leg on its own
+# estimate, which reads the trees longer than the extraction does (run cts-2:
+# 0.06 ns on core, 0.16 ns on adc). On the extracted block each leg takes one
+# more cell at a time, next to its controller's gate, while the mean arrival
+# at the slow corner stays within the aim.
+set leg_aim 2.5
+set leg_tolerance 0.05
+set leg_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set leg_added 0
+foreach port {core_clk adc_clk} {
+  set legs {}
+  foreach inst [$block getInsts] {
+    if { [string match ${port}_leg_* [$inst getName]] } {
+      lappend legs [$inst getName]
+    }
+  }
+  if { [llength $legs] == 0 } {
+    utl::error FLW 9712 "No delay cell on the functional leg of $port."
+  }
+  set legs [lsort -dictionary $legs]
+  set mean [mean_clock_arrival $port slow]
+  set start $mean
+  foreach master $leg_cells {
+    while { $leg_aim - $mean > $leg_tolerance } {
+      set last [$block findInst [lindex $legs end]]
+      set feed [[$last findITerm X] getNet]
+      set gate_pins {}
+      foreach iterm [$feed getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend gate_pins $iterm
+        }
+      }
+      set name ${port}_leg_[llength $legs]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set location [$last getLocation]
+      $cell setLocation [lindex $location 0] [lindex $location 1]
+      $cell setPlacementStatus PLACED
+      set leg [odb::dbNet_create $block ${name}_net]
+      $leg setSigType CLOCK
+      foreach pin $gate_pins {
+        $pin disconnect
+        $pin connect $leg
+      }
+      [$cell findITerm A] connect $feed
+      [$cell findITerm X] connect $leg
+      set trial [mean_clock_arrival $port slow]
+      if { $trial > $leg_aim + $leg_tolerance } {
+        foreach pin $gate_pins {
+          $pin disconnect
+          $pin connect $feed
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $leg
+        break
+      }
+      set mean $trial
+      lappend legs $name
+      incr leg_added
+    }
+  }
+  puts "Functional leg of $port: [llength $legs] cells, mean arrival [format %.3f $start] to\
+    [format %.3f $mean] ns at the slow corner on the extraction, aim $leg_aim ns."
+}
+if { $leg_added > 0 } {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# 3. ELECTRICAL, SETUP, HOLD
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -verbose
 
-# 3. LEGALIZE NEW AND RESIZED CELLS ONLY
+# 4. LEGALIZE NEW AND RESIZED CELLS ONLY
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

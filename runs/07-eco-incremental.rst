@@ -1,4 +1,4 @@
-Runs eco-2 to eco-5: an ECO that routes only what it changed
+Runs eco-2 to eco-6: an ECO that routes only what it changed
 =============================================================
 
 The ECO stage (``flow/eco.tcl``) repairs the routed, filled database at the sign-off's RC corners, legalizes only new and resized cells, and routes again only the nets whose pins changed.
@@ -99,10 +99,46 @@ Only eco and finish ran, in 35 min.
 Its ``5_4_eco.odb`` is byte for byte the file of run eco-4, and its SPEF files differ from eco-4's only in the date line, so the ECO repeats exactly at a fixed thread count.
 The final netlist and ``6_final.odb`` hold the ECO's buffers and diodes.
 
+Run eco-6: the new netlist, and the clock legs trimmed on the extraction
+------------------------------------------------------------------------
+
+Run eco-6 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` of the commit after 5337ea2, called directly with 6 threads on the routed database of the 5-point combiner (run route-6, the flow of c4fd776 in the working checkout) and the flow SDC of 5337ea2.
+The tree stage had sized the functional clock legs on its own estimate, and the extraction read the adc tree 0.18 ns short of the aim:
+
+.. code-block:: text
+
+   Functional leg of core_clk: 2 cells, mean arrival 2.447 to 2.534 ns at the slow corner on the extraction, aim 2.5 ns.
+   Functional leg of adc_clk: 2 cells, mean arrival 2.295 to 2.470 ns at the slow corner on the extraction, aim 2.5 ns.
+
+The ECO now adds a delay cell to a leg, next to its controller's gate, while the mean arrival on the extraction stays within 0.05 ns of 2.5 ns; one cell went into each leg.
+With 11 buffers from ``repair_design`` and 32 hold buffers, 45 cells were new and 89 nets were routed again.
+The router went 417, 186, 175 and 0 violations, then 122 and 0 in one antenna round, and the run took 41 minutes.
+
+.. list-table:: Run eco-6, the ECO's own extraction and the flow's SDC
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup WNS slow / fast
+     - +0.122 / +3.188 ns
+     - +0.117 / +3.182 ns
+   * - hold WNS slow / fast
+     - +0.195 / -0.080 ns
+     - +0.241 / +0.050 ns
+   * - hold TNS fast
+     - -0.725 ns
+     - 0
+   * - router markers, antennas
+     - 0, 0
+     - 0, 0
+
+Release-3 ran the chain of 504e02a, without this step: its trees keep the arrival that the tree stage gave them.
+
 Unchecked
 ---------
 
 - The sign-off has not run on an ECO database (eco-5's ``6_final`` is the first), so its DRC has not judged the 107 Metal1 markers or their repair. The sign-off DRC of route-3 found no error at those cells.
-- The ECO has run on route-3's netlist only. It finds its macros, clock nets and changed nets by query, but the combiner's new netlist has not been through it.
+- The ECO ran on the combiner's new netlist in runs eco-6 and release-3; the sign-off judged only release-3's, which has no leg trim.
 - During the repairs the new nets had no wire estimate (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``). The extraction after the ECO is the measure.
 - Each ``detailed_route`` call repeats pin access over the whole block and sweeps every worker in its INCR passes, so each call costs about 10 min whatever the number of changed nets.

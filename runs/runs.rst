@@ -378,7 +378,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 125 after each pass
      - 
-     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
    * - eco-3
      - route-3 database, no edit
      - extraction in the session, one router pass (3 threads)
@@ -388,7 +388,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 398,337 after one pass
      - 
-     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
    * - eco-4
      - route-3 database, flow/eco.tcl of f2c848f
      - ECO repairs, detailed route, antennas, fill
@@ -398,7 +398,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 0 (router), 0 antenna
      - 
-     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
    * - eco-5
      - route-3 build folder, f2c848f
      - ``make finish``: ECO, then finish and GDS
@@ -408,4 +408,24 @@ Area is the flow's design area (cells and macros).
      - 
      - 0 (router), 0 antenna
      - 
-     - Runs eco-2 to eco-5: an ECO that routes only what it changed
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
+   * - route-6
+     - c4fd776, working checkout (flow SDC before 0ad799f)
+     - detailed route, fill
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router), 0 antenna
+     - 
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
+   * - eco-6
+     - eco.tcl after 5337ea2 on route-6, 6 threads
+     - ECO: clock legs trimmed, 45 cells, 89 nets routed again
+     - +0.117 (own extraction, flow SDC)
+     - 0.0
+     - +0.050 (fast, flow SDC)
+     - 
+     - 0 (router), 0 antenna
+     - 
+     - Runs eco-2 to eco-6: an ECO that routes only what it changed
