@@ -102,7 +102,7 @@ The final netlist and ``6_final.odb`` hold the ECO's buffers and diodes.
 Run eco-6: the new netlist, and the clock legs trimmed on the extraction
 ------------------------------------------------------------------------
 
-Run eco-6 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` of the commit after 5337ea2, called directly with 6 threads on the routed database of the 5-point combiner (run route-6, the flow of c4fd776 in the working checkout) and the flow SDC of 5337ea2.
+Run eco-6 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` of 1c91f87, called directly with 6 threads on the routed database of the 5-point combiner (run route-6, the flow of c4fd776 in the working checkout) and the flow SDC of that commit.
 The tree stage had sized the functional clock legs on its own estimate, and the extraction read the adc tree 0.18 ns short of the aim:
 
 .. code-block:: text

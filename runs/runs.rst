@@ -420,7 +420,7 @@ Area is the flow's design area (cells and macros).
      - 
      - Runs eco-2 to eco-6: an ECO that routes only what it changed
    * - eco-6
-     - eco.tcl after 5337ea2 on route-6, 6 threads
+     - 1c91f87 on route-6, 6 threads
      - ECO: clock legs trimmed, 45 cells, 89 nets routed again
      - +0.117 (own extraction, flow SDC)
      - 0.0
