@@ -184,7 +184,29 @@ if { $leg_added > 0 } {
 }
 
 # 3. ELECTRICAL, SETUP, HOLD
+# Antenna diodes count as loads in Liberty's fanout limit but not in the
+# sign-off's. They leave their nets while repair_design runs, so that it
+# splits no net for them: in run release-3 it split a net of 5 loads and 11
+# diodes with a buffer on 0.27 pF, which the repairs after it could not see
+# on an unrouted net, and setup lost 0.74 ns.
+set diode_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_antennanp" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend diode_pins $iterm $net
+      $iterm disconnect
+    }
+  }
+}
 repair_design -verbose
+foreach {iterm net} $diode_pins {
+  $iterm connect $net
+}
+puts "Antenna diode pins off their nets during repair_design: [expr { [llength $diode_pins] / 2 }]"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_pin_swap \

@@ -8,6 +8,7 @@ set insertion_modes {func capture}
 set insertion_corner slow
 set skew_max 0.6
 set mean_aim 2.5
+set mean_tolerance 0.1
 # The tester stops the functional clocks while shifting, so the controller
 # flops on them have no arrival in shift.
 set stopped_modes {shift}
@@ -285,7 +286,7 @@ proc stats {values} {
 
 proc run_modes {} {
   global modes corners insertion_max insertion_domains insertion_modes insertion_corner
-  global skew_max mean_aim stopped_modes
+  global skew_max mean_aim mean_tolerance stopped_modes
 
   set out_dir [env_or OUT_DIR build/clock_table]
   file mkdir $out_dir
@@ -330,7 +331,6 @@ proc run_modes {} {
   # ROWS
   set rows {}
   set misses {}
-  set notes {}
   foreach mode $modes {
     set groups [lsort [dict keys [dict get $sinks $mode]]]
     foreach domain {core adc apb} {
@@ -375,8 +375,10 @@ proc run_modes {} {
               set result MISS
               lappend misses [format "FAIL insertion %s %s %s: %.3f ns, at most %.1f" $mode $corner $group $high $insertion_max]
             }
-            if {$group eq $domain} {
-              lappend notes [format "AIM mean %s %s %s: %.3f ns, aim about %.1f" $mode $corner $group $mean $mean_aim]
+            if {$group eq $domain && abs($mean - $mean_aim) > $mean_tolerance} {
+              set result MISS
+              lappend misses [format "FAIL mean %s %s %s: %.3f ns, aim %.1f +- %.1f" \
+                                $mode $corner $group $mean $mean_aim $mean_tolerance]
             }
           }
           if {$skew > $skew_max} {
@@ -427,7 +429,6 @@ proc run_modes {} {
     puts [string trimright [join $line "  "]]
   }
   puts ""
-  foreach note $notes { puts $note }
   foreach miss $misses { puts $miss }
   puts "[llength $rows] rows, [llength $misses] missed"
   exit [expr {[llength $misses] ? 1 : 0}]

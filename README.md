@@ -2,45 +2,47 @@
 
 Orvieto-BAG is the band aggregator of a satellite gateway demodulator, in IHP SG13G2.
 It takes one carrier of up to 90 MHz that the RF side has split over four tuners, as four complex slices of 28 Msps interleaved on one word stream, and rebuilds it as one complex stream of 120 Msps for the demodulator back end.
-The datapath is an elastic buffer, a cubic Farrow resampler on one shared read position with its timing loop, an alignment delay line, NCOs and a rotator with pilot loops that lock slices 1 to 3 to slice 0, a group-delay equalizer and a four-branch polyphase combiner.
+The datapath is an elastic buffer, a cubic Farrow resampler on one shared read position with its timing loop, an alignment delay line, NCOs and a rotator with pilot loops that lock slices 1 to 3 to slice 0, a group-delay equalizer and a polyphase combiner: a 5-point inverse DFT for the tuners' 24 MHz spacing and four branches of a 31-tap prototype.
 It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in three modes (func, shift, capture), with six kit SRAMs, in one flat level ``orvieto_bag``.
 
 <img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, TopMetal1 straps in red">
 
-The picture is the routed design of run route-3 (see runs/), without its fill cells.
+The picture is the routed design of run release-3 (see runs/), without its fill cells.
 
 ## State
 
-The design is **not signed off**: the sign-off's crossings check cannot run in shift mode (a ``tool:`` row in ``signoff/pending``), and the other open rows are the project's own.
-Run route-3 built the flow of commit 9402350 to GDS from a clean checkout, and run signoff-3 ran ``make signoff`` in that checkout (rebased first onto later commits that change only records and tools, which left every stage key as it was): the whole sign-off in func, shift and capture at the slow, typical and fast corners, and every own check.
-Setup, hold, slew, capacitance and fanout are met in every mode and at every corner.
-Before that, run release-2 was ``make signoff`` in one go from a clean checkout of commit 85531e6, the first pass's flow.
-The RTL is frozen at commit 15f92b7 (doc/plan.rst, RTL freeze).
+The design is **not signed off**.
+Run release-3 is ``make signoff SIGNOFF_ARGS=--record`` in one go from a clean checkout of commit 504e02a, with an empty build folder: the 5-point combiner, the outline of its synthesis, the clock legs and the ECO stage in the chain.
+It rebuilt everything to GDS and the hand-off views, ran the whole sign-off in func, shift and capture at the slow, typical and fast corners, and every own check, and ended SIGNOFF FAIL: 26 checks pass, slack and electrical fail, crossings stays open (a ``tool:`` row).
+Both failures come from the ECO stage of that commit: ``repair_design`` counted antenna diodes as loads, split three nets that had at most 7 real loads, and one of its buffers drives 0.27 pF, which costs 0.736 ns of setup on a rotator path and puts two buffers over the capacitance limit.
+The ECO now takes the diodes off their nets while ``repair_design`` runs, and it trims the functional clock legs on the extraction; run eco-7 repeated the ECO of release-3's routed database with both changes (figures below), but no whole sign-off has run on them yet.
 Every check that is not met stands in ``signoff/pending`` with its figure and reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | signoff-3 |
-| samples per cycle (workload run) | 1.0 | 1.0 | signoff-3 |
-| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | signoff-3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | pass; 29 of 30 and 19 of 20 with the main bench alone | function-3, signoff-3 |
-| gate-level simulation | every run on both netlists | 24 of 24 items pass | signoff-3 |
-| planned size | about 32,000 cells | 52,870 logic cells at EQ_TAPS 3 (Booth) | synth-3tap-booth |
-| outline | 1.6:1, long side east-west, 53% at start | core 2145.60 x 1341.90 um, die 2185.92 x 1387.26 um, 52.19% at start, 57% routed | route-3 |
-| setup, every mode and corner | met | WNS +0.190 ns (slow corner) | signoff-3 |
-| hold, every mode and corner | met | WNS +0.004 ns (shift, fast corner) | signoff-3 |
-| insertion delay, core and adc, func and capture, slow | at most 2.7 ns | core 2.097 to 2.409 ns, adc 1.791 to 2.107 ns, controller flops up to 2.568 ns | route-3, with the parasitics of signoff-3 |
-| skew per domain, every mode | at most 0.6 ns | at most 0.316 ns; shift over all three trees 0.355 ns | route-3, with the parasitics of signoff-3 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | signoff-3 |
-| static IR drop | at most 3% per rail | passes | signoff-3 |
-| routing, antennas, LVS | clean | clean | signoff-3 |
-| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | signoff-3 |
-| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | signoff-3 |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | signoff-3 |
-| clock controllers | two full pulses per capture, no runt | 14 of 14 clock nodes pass | signoff-3 |
-| crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | signoff-3 |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-3 |
+| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone | release-3, model-4 |
+| samples per cycle (workload run) | 1.0 | 1.0 | release-3 |
+| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | release-3 |
+| mutants | 85% of all, 70% in control logic | 96.7% and 95.0% with the design's own bench | function-6, release-3 |
+| gate-level simulation | every run on both netlists | 24 of 24 items pass | release-3 |
+| planned size | about 32,000 cells | 74,684 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner | synth-6 |
+| outline | 1.6:1, long side east-west, 53% at start | die 2400.96 x 1500.66 um (1.600:1), core 2360.64 x 1455.30 um, 53.4% at start | release-3 |
+| setup, every mode and corner | met | WNS -0.736 ns (func and capture, slow corner; 17 endpoints, caused by the ECO); +0.187 ns before the ECO (ECO's own extraction) | release-3 |
+| hold, every mode and corner | met | WNS +0.023 ns | release-3 |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | CLOCK_TABLE | release-3 |
+| skew per domain, every mode | at most 0.6 ns | SKEW_TABLE | release-3 |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 pins over the 300 fF capacitance limit (341 and 348.5 fF, both buffers of the ECO); slew and fanout pass | release-3 |
+| static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.10% (ideal supplies on the TopMetal1 pins) | release-3 |
+| power of the workload | 60 to 110 mW expected | 120.2 mW | release-3 |
+| routing, antennas, LVS | clean | clean | release-3 |
+| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-3 |
+| TopMetal2 spacing TM2.bR | 5 um | TM2_RESULT | release-3 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | SCAN_RESULT | release-3 |
+| clock controllers | two full pulses per capture, no runt | CTRL_RESULT | release-3 |
+| crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-3 |
 
-Release-2 (first pass's flow) gave setup -0.071 ns, hold -0.052 ns and six electrical misses; route-2 (estimates at the sign-off's RC corners) met setup and missed hold at SRAM data pins by 0.103 ns; runs/06-rc-corners-and-eco.rst compares the three.
+ECO7_PARAGRAPH
 The figures of every run are in runs/runs.rst.
 
 ## Using it
