@@ -119,7 +119,7 @@ Insertion against the neighbours
 The neighbours' trees are 2.7 ns from the same roots.
 The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
 The external delays above count from our own mean arrival, so the chip sees the remaining difference on top of them.
-The figures below are at the slow corner, on the flow's estimate at global route of run cts-3, and the sign-off of the next routed block replaces them.
+The figures below are at the slow corner, from the clock table of run release-3 (the signed-off database).
 
 .. list-table::
    :header-rows: 1
@@ -131,36 +131,35 @@ The figures below are at the slow corner, on the flow's estimate at global route
      - at the chip
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 2.57 ns
-     - 0.13 ns
+     - 2.31 ns
+     - 0.39 ns
      - setup from the tuner's flops shorter, hold longer, by the difference
    * - ``dmd_*`` outputs
      - ``core_clk``
-     - 2.53 ns
-     - 0.17 ns
+     - 2.45 ns
+     - 0.25 ns
      - hold at the back end's flops shorter, setup longer, by the difference
    * - ``dmd_pilot`` input
      - ``core_clk``
-     - 2.53 ns
-     - 0.17 ns
+     - 2.45 ns
+     - 0.25 ns
      - setup shorter by the difference
    * - ``apb_*``
      - ``apb_clk``
-     - 1.13 ns
-     - 1.57 ns
+     - 1.09 ns
+     - 1.61 ns
      - no cap on this tree; taken from the 10.4 ns that each way leaves
    * - ``scan_*``, ``test_*``
      - ``scan_clk`` (shift)
-     - 2.11 ns
-     - 0.59 ns
+     - 2.12 ns
+     - 0.58 ns
      - taken from the 24 ns that the 16 ns budgets leave
 
-A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.57 - 0.25 - 2.7 - 4.2 = 3.75 ns from pin to flop, against the 3.88 ns that the SDC counts.
-The block closes its inputs to the tighter figure, and its ``tnr_*`` setup slack of 1.96 ns (run cts-3, at global route) covers the difference many times, so the chip may use the input delay as it stands.
-On the ``dmd_*`` outputs our data launches the difference earlier than the back end's clock edge, and the back end's hold check must include it.
-The block's own ``dmd_*`` hold slack at the fast corner is 0.11 ns (run cts-3), and 0.09 ns on the signed-off route-3 database, where the trees still had 2.25 ns (core) and 2.01 ns (adc).
-That is short of the 0.2 ns that the outputs must keep beyond the sign-off's count (Orvieto-BAG plan, section "Timing budgets"), so the flow's own SDC now holds them 0.2 ns past the edge.
-With it, the flow's estimate at global route reads 0.35 ns of ``dmd_*`` hold at the fast corner (run cts-4), which the sign-off of the next routed block must confirm.
+A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.31 - 0.25 - 2.7 - 4.2 = 3.49 ns from pin to flop, against the 3.88 ns that the SDC counts.
+The sign-off times the inputs against the SDC's count, which does not hold the 0.39 ns difference; the chip must take it from the tuner side's budget, and the ``tnr_*`` port slack of release-3 was not read out on its own.
+On the ``dmd_*`` outputs our data launches 0.25 ns earlier than the back end's clock edge, and the back end's hold check must include it.
+The flow's SDC holds the ``dmd_*`` outputs 0.2 ns past the edge that the sign-off SDCs count from, so the block keeps that margin at the fast corner in its own repair.
+The ECO that trims the functional legs on the extraction (run eco-7, not yet signed off) takes the means to 2.53 ns (core) and 2.48 ns (adc), and the differences to 0.17 and 0.22 ns.
 
 Resets
 ------

@@ -429,3 +429,23 @@ Area is the flow's design area (cells and macros).
      - 0 (router), 0 antenna
      - 
      - Runs eco-2 to eco-6: an ECO that routes only what it changed
+   * - release-3
+     - 504e02a, clean checkout, empty build folder
+     - ``make signoff`` (GDS, hand-off, whole sign-off with --record, own checks)
+     - -0.736
+     - -7.019
+     - 0.023
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,988,316
+     - Runs release-3 and eco-7: the 5-point combiner from a clean checkout
+   * - eco-7
+     - d7cadf4 on release-3, 6 threads
+     - ECO: diodes off their nets, clock legs trimmed; 5 cells, 10 nets routed again
+     - +0.184 (own extraction, flow SDC)
+     - 0.0
+     - +0.053 (fast, flow SDC)
+     - 
+     - 0 (router), 0 antenna
+     - 
+     - Runs release-3 and eco-7: the 5-point combiner from a clean checkout

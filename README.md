@@ -30,19 +30,20 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | outline | 1.6:1, long side east-west, 53% at start | die 2400.96 x 1500.66 um (1.600:1), core 2360.64 x 1455.30 um, 53.4% at start | release-3 |
 | setup, every mode and corner | met | WNS -0.736 ns (func and capture, slow corner; 17 endpoints, caused by the ECO); +0.187 ns before the ECO (ECO's own extraction) | release-3 |
 | hold, every mode and corner | met | WNS +0.023 ns | release-3 |
-| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | CLOCK_TABLE | release-3 |
-| skew per domain, every mode | at most 0.6 ns | SKEW_TABLE | release-3 |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.446 ns (2.275 to 2.494 ns); adc mean 2.310 ns (2.206 to 2.355 ns), 0.09 ns below the aim; controller flops 2.431 and 2.172 ns | release-3 |
+| skew per domain, every mode | at most 0.6 ns | at most 0.220 ns per tree; shift over all three trees 0.282 ns | release-3 |
 | slew, capacitance, fanout | Liberty and SDC limits | 2 pins over the 300 fF capacitance limit (341 and 348.5 fF, both buffers of the ECO); slew and fanout pass | release-3 |
 | static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.10% (ideal supplies on the TopMetal1 pins) | release-3 |
 | power of the workload | 60 to 110 mW expected | 120.2 mW | release-3 |
 | routing, antennas, LVS | clean | clean | release-3 |
 | DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-3 |
-| TopMetal2 spacing TM2.bR | 5 um | TM2_RESULT | release-3 |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | SCAN_RESULT | release-3 |
-| clock controllers | two full pulses per capture, no runt | CTRL_RESULT | release-3 |
+| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | release-3 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | release-3 |
+| clock controllers | two full pulses per capture, no runt | passes through shift, capture and back (final netlist) | release-3 |
 | crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-3 |
 
-ECO7_PARAGRAPH
+Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4): on the ECO's own extraction, which read release-3 exactly as the sign-off did (-0.736 ns), setup is +0.184 ns, hold +0.053 ns, no slew or capacitance pin is over, and the mean arrivals are 2.532 ns (core) and 2.483 ns (adc). No whole sign-off has run on it yet.
+runs/10-release-3.rst gives the stages, the cause and the figures.
 The figures of every run are in runs/runs.rst.
 
 ## Using it
@@ -54,8 +55,8 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 |---|---|
 | ``bash .ci/run`` | the test command: model tests, `signoff run ... --only lock,design,bench`, coverage and mutants, the flow through placement with its checks and bad cases (`make ci-flow`), `signoff run ... --early` on the placed database, and the floorplan and scan check |
 | ``make signoff`` | builds everything from the checkout to GDS and the hand-off views, runs `signoff run signoff/orvieto_bag.toml` and every check of the project, and lists the results in ``build/logs/signoff_summary.txt`` |
-| ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``finish`` | the flow stages; a stage is redone when the content of its inputs changes |
-| ``make eco`` | outside the chain: mends timing, slew, capacitance and clock fanout on the routed database at the sign-off's RC corners (``flow/eco.tcl``) into ``5_4_eco.odb``; its detailed route does not converge yet (run eco-1) |
+| ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``finish`` | the flow stages; a stage is redone when the content of its inputs changes |
+| ``make eco`` | the ECO on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``): clock fanout, the functional clock legs, slew, capacitance, setup and hold at the sign-off's RC corners, then an incremental detailed route; ``finish`` reads its ``5_4_eco.odb`` |
 | ``make handoff`` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the three SDCs in ``build/handoff`` |
 | ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
 | ``make check-clock-table``, ``check-tm2``, ``check-utilization`` | insertion and skew per domain, mode and corner; TopMetal2 spacing on the GDS; utilization |
@@ -65,6 +66,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
 | ``make image-final`` | the routed picture in ``runs/img/final.png`` |
 | ``python3 model/gen_cases.py`` | regenerates the bench's cases in ``tests/cases`` from the reference model |
+| ``python3 tools/outline.py AREA`` | the die and core for a cell area after scan replacement, at 53% and 1.6:1 |
 
 ## Layout of the repository
 
@@ -83,13 +85,11 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
+- The ECO of commit d7cadf4 (diodes off their nets during ``repair_design``, clock legs trimmed on the extraction) has run only as eco-7; no ``make signoff`` from a clean checkout has run on it, so release-3's setup miss (-0.736 ns), two capacitance pins and the adc mean arrival of 2.310 ns are the signed-off figures.
 - signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register (a ``tool:`` row); the clock table and the shift-mode proof stand in.
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
-- Hold at the SRAMs' data pins is met with 0.15 ns of extra hold uncertainty in the flow's SDC, which the sign-off SDCs do not have; the worst hold slack is +0.004 ns.
-- Route-3's flow was built and signed off in one clean checkout but in two ``make`` calls, with a rebase onto record and tool commits between them; no single ``make signoff`` from a clean checkout has been run on it.
-- ``make eco`` (an ECO on the routed database) reproduces the sign-off's figures and makes repairs, but its detailed route does not converge (run eco-1), so it is outside the chain.
-- The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; route-2's and route-3's chains have none (read from their scan_chains.json), and the sign-off's shift SDC ends them on D pins.
-- The mean insertion is 2.250 ns on core and 2.012 ns on adc, against the plan's aim of about 2.5 ns; the adc tree is not padded.
-- The DL1 read capture flops sit behind wire buffers, not at the DOUT pins as the plan says.
-- The locked planned size (64,000 cells) is twice the specification's 32,000; the row ``lock-cells`` in ``signoff/pending`` says so.
-- The second review of the plan found that the combiner places the slices 30 MHz apart while overlapping 28 Msps slices must be less than 28 MHz apart (doc/design_review.rst, second review, case 1). It is not fixed.
+- The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and holds the ``dmd_*`` outputs 0.2 ns past the edge; the cause of the SRAM gap (the platform's layer RC) is fixed, and the rest is the estimate's remaining error on long nets (runs cts-1 to cts-5).
+- The ECO's repairs cannot see the parasitics of the nets that they create; only its extraction afterwards shows them.
+- The power of the workload, 120.2 mW, is above the plan's expected 60 to 110 mW; the IR drop is 0.15% on VDD.
+- The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; the sign-off's shift SDC ends them on D pins.
+- The tuner plan's largest image or alias (-21.21 dB) has 1.2 dB of margin on the stated -20 dB; the crossover dip of 4.7 dB is the cubic Farrow's, which the requirements fix.
