@@ -78,3 +78,11 @@ The combiner costs 1.8 times the plan's estimate of 20,000 cells, the same facto
 Cell area without the synthesis buffers is 1,059,662 um2, and 1,182,925 um2 with scan flops.
 The outline follows (``tools/outline.py``): core area (1,182,925 + 639,589) / 0.53 = 3,438,706 um2, die 2,400.96 x 1,500.66 um, core 2,360.64 x 1,455.30 um, 19% more core than before.
 The rotator and pilot-loop counts move a little with no change to their RTL, which is the mapper's run-to-run spread.
+
+Place-6: placement of the new netlist
+-------------------------------------
+
+Run place-6 is ``make place`` in the working checkout at commit c4fd776, with the new outline and the SRAM capture flops moved to their pins after global placement (232 flops).
+Start utilization is 53.4% and placed utilization 55.2%; the floorplan and scan check passes 71 of 71.
+Setup repair after placement started from -4.506 ns at ``u_combiner.scaled_q`` (the twiddle products, fed by the equalizer's output registers) and ended at -0.059 ns with one endpoint, inside the 0.42 ns allowed before routing.
+The same flow went on to global route without overflow (run route-6 and release-3), and every SRAM output of release-3 drives its capture flop with no buffer between, at most 75.6 um from the pin.
