@@ -14,7 +14,7 @@ The picture is the routed design of run release-3 (see runs/), without its fill 
 The design is **not signed off**.
 Run release-3 is ``make signoff SIGNOFF_ARGS=--record`` in one go from a clean checkout of commit 504e02a, with an empty build folder: the 5-point combiner, the outline of its synthesis, the clock legs and the ECO stage in the chain.
 It rebuilt everything to GDS and the hand-off views, ran the whole sign-off in func, shift and capture at the slow, typical and fast corners, and every own check, and ended SIGNOFF FAIL: 26 checks pass, slack and electrical fail, crossings stays open (a ``tool:`` row).
-Both failures come from the ECO stage of that commit: ``repair_design`` counted antenna diodes as loads, split three nets that had at most 7 real loads, and one of its buffers drives 0.27 pF, which costs 0.736 ns of setup on a rotator path and puts two buffers over the capacitance limit.
+Both failures come from the ECO stage of that commit: ``repair_design`` counted antenna diodes as loads and split nets whose excess loads were diodes (one had 5 loads and 11 diodes), and one of its buffers drives 0.27 pF, which costs 0.736 ns of setup on a rotator path; two of them are over the capacitance limit.
 The ECO now takes the diodes off their nets while ``repair_design`` runs, and it trims the functional clock legs on the extraction; run eco-7 repeated the ECO of release-3's routed database with both changes (figures below), but no whole sign-off has run on them yet.
 Every check that is not met stands in ``signoff/pending`` with its figure and reason.
 
