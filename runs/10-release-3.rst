@@ -1,5 +1,5 @@
-Runs release-3 and eco-7: the 5-point combiner from a clean checkout
-====================================================================
+Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout
+================================================================================
 
 Release-3
 ---------
@@ -130,9 +130,25 @@ Run eco-7 is ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` of d7cadf4 (diodes of
 
 Five cells were new, ten nets were routed again, and the router ended at 0 violations after one antenna round, in 43 minutes.
 
+Signoff-3b: the sign-off's timing on eco-7
+------------------------------------------
+
+Run signoff-3b took eco-7's database through the finish stage (ORFS ``do-finish`` and ``do-gds`` on a copy of release-3's build folder, in a checkout of 330d7e2 whose stage keys were not used) and ran ``signoff run --only slack,electrical,routing,antenna`` on it:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 119 s
+   PASS  electrical   28 of 28 items passed, 364 s
+   PASS  slack        54 of 54 items passed, 366 s
+   PASS  routing      6 of 6 items passed, 704 s
+   figures: wire_length_um=3.8628e+06 period_ns=8.333 setup_slack_ns=0.18423 hold_slack_ns=0.023703
+
+Setup is +0.184 ns and hold +0.024 ns in every mode and corner, and no electrical limit is broken.
+The other checks (DRC, LVS, IR, the benches and every own check) did not run on this database, and it was not made by one ``make signoff``.
+
 Not run
 -------
 
-- No whole sign-off has run on the ECO of d7cadf4: eco-7's figures are the ECO's own extraction, which read release-3 exactly as the sign-off did.
+- No whole sign-off has run on the ECO of d7cadf4: signoff-3b ran four of its checks on eco-7's database, and no clean ``make signoff`` has run on the final commit.
 - The fanout report still lists drivers over 8 loads, all with antenna diodes among their loads; the sign-off passed fanout on release-3.
 - The ECO's repairs still cannot see the parasitics of nets that they create; only the extraction after the ECO shows them.

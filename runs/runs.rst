@@ -438,7 +438,7 @@ Area is the flow's design area (cells and macros).
      - 0
      - 0 (main decks; extra rules not run)
      - 1,988,316
-     - Runs release-3 and eco-7: the 5-point combiner from a clean checkout
+     - Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout
    * - eco-7
      - d7cadf4 on release-3, 6 threads
      - ECO: diodes off their nets, clock legs trimmed; 5 cells, 10 nets routed again
@@ -448,4 +448,14 @@ Area is the flow's design area (cells and macros).
      - 
      - 0 (router), 0 antenna
      - 
-     - Runs release-3 and eco-7: the 5-point combiner from a clean checkout
+     - Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout
+   * - signoff-3b
+     - eco-7 database, finish of 330d7e2 on a copy of release-3's build
+     - ``signoff run --only slack,electrical,routing,antenna``: 4 of 4 pass
+     - +0.184
+     - 0.0
+     - +0.024
+     - 
+     - 
+     - 
+     - Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout

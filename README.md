@@ -42,7 +42,7 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | clock controllers | two full pulses per capture, no runt | passes through shift, capture and back (final netlist) | release-3 |
 | crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-3 |
 
-Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4): on the ECO's own extraction, which read release-3 exactly as the sign-off did (-0.736 ns), setup is +0.184 ns, hold +0.053 ns, no slew or capacitance pin is over, and the mean arrivals are 2.532 ns (core) and 2.483 ns (adc). No whole sign-off has run on it yet.
+Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4), and run signoff-3b took its database through the finish stage and ran the sign-off's slack, electrical, routing and antenna checks on it: all four pass, with setup +0.184 ns and hold +0.024 ns in every mode and corner and no electrical limit broken. The ECO's extraction gives mean arrivals of 2.532 ns (core) and 2.483 ns (adc) there. The rest of the sign-off has not run on that database, and no clean ``make signoff`` has run on the final commit.
 runs/10-release-3.rst gives the stages, the cause and the figures.
 The figures of every run are in runs/runs.rst.
 
@@ -85,7 +85,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- The ECO of commit d7cadf4 (diodes off their nets during ``repair_design``, clock legs trimmed on the extraction) has run only as eco-7; no ``make signoff`` from a clean checkout has run on it, so release-3's setup miss (-0.736 ns), two capacitance pins and the adc mean arrival of 2.310 ns are the signed-off figures.
+- The ECO of commit d7cadf4 (diodes off their nets during ``repair_design``, clock legs trimmed on the extraction) has run as eco-7, and signoff-3b passed slack, electrical, routing and antenna on it; no ``make signoff`` from a clean checkout has run on it, so release-3's setup miss (-0.736 ns), two capacitance pins and the adc mean arrival of 2.310 ns stand as the figures of the last whole sign-off.
 - signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register (a ``tool:`` row); the clock table and the shift-mode proof stand in.
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
 - The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and holds the ``dmd_*`` outputs 0.2 ns past the edge; the cause of the SRAM gap (the platform's layer RC) is fixed, and the rest is the estimate's remaining error on long nets (runs cts-1 to cts-5).
