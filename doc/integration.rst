@@ -159,7 +159,7 @@ A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tn
 The sign-off times the inputs against the SDC's count, which does not hold the 0.39 ns difference; the chip must take it from the tuner side's budget, and the ``tnr_*`` port slack of release-3 was not read out on its own.
 On the ``dmd_*`` outputs our data launches 0.25 ns earlier than the back end's clock edge, and the back end's hold check must include it.
 The flow's SDC holds the ``dmd_*`` outputs 0.2 ns past the edge that the sign-off SDCs count from, so the block keeps that margin at the fast corner in its own repair.
-The ECO that trims the functional legs on the extraction (run eco-7, not yet signed off) takes the means to 2.53 ns (core) and 2.48 ns (adc), and the differences to 0.17 and 0.22 ns.
+The ECO that trims the functional legs on the extraction takes the means to 2.56 ns (core) and 2.55 ns (adc), and the differences to 0.14 and 0.15 ns (clock table on the database of run signoff-3b, which no whole make signoff has covered yet).
 
 Resets
 ------

@@ -144,6 +144,8 @@ Run signoff-3b took eco-7's database through the finish stage (ORFS ``do-finish`
    figures: wire_length_um=3.8628e+06 period_ns=8.333 setup_slack_ns=0.18423 hold_slack_ns=0.023703
 
 Setup is +0.184 ns and hold +0.024 ns in every mode and corner, and no electrical limit is broken.
+The project's clock table on that database and signoff-3b's parasitics (with the mean check of d7cadf4) gives 38 rows and 0 missed: at the slow corner in func and capture, core 2.388 / 2.559 / 2.607 ns (min / mean / max, skew 0.220 ns) and adc 2.444 / 2.548 / 2.592 ns (skew 0.148 ns), controller flops 2.429 and 2.173 ns, and 0.281 ns over all three trees in shift.
+Both means are inside 2.5 +- 0.1 ns and every sink is under 2.7 ns.
 The other checks (DRC, LVS, IR, the benches and every own check) did not run on this database, and it was not made by one ``make signoff``.
 
 Not run

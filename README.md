@@ -30,7 +30,7 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | outline | 1.6:1, long side east-west, 53% at start | die 2400.96 x 1500.66 um (1.600:1), core 2360.64 x 1455.30 um, 53.4% at start | release-3 |
 | setup, every mode and corner | met | WNS -0.736 ns (func and capture, slow corner; 17 endpoints, caused by the ECO); +0.187 ns before the ECO (ECO's own extraction) | release-3 |
 | hold, every mode and corner | met | WNS +0.023 ns | release-3 |
-| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.446 ns (2.275 to 2.494 ns); adc mean 2.310 ns (2.206 to 2.355 ns), 0.09 ns below the aim; controller flops 2.431 and 2.172 ns | release-3 |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.446 ns (2.275 to 2.494 ns); adc mean 2.310 ns (2.206 to 2.355 ns), 0.09 ns below the aim; with the ECO's leg trim, core 2.559 ns (up to 2.607 ns) and adc 2.548 ns (up to 2.592 ns) | release-3; signoff-3b |
 | skew per domain, every mode | at most 0.6 ns | at most 0.220 ns per tree; shift over all three trees 0.282 ns | release-3 |
 | slew, capacitance, fanout | Liberty and SDC limits | 2 pins over the 300 fF capacitance limit (341 and 348.5 fF, both buffers of the ECO); slew and fanout pass | release-3 |
 | static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.10% (ideal supplies on the TopMetal1 pins) | release-3 |
@@ -42,7 +42,7 @@ Every check that is not met stands in ``signoff/pending`` with its figure and re
 | clock controllers | two full pulses per capture, no runt | passes through shift, capture and back (final netlist) | release-3 |
 | crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-3 |
 
-Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4), and run signoff-3b took its database through the finish stage and ran the sign-off's slack, electrical, routing and antenna checks on it: all four pass, with setup +0.184 ns and hold +0.024 ns in every mode and corner and no electrical limit broken. The ECO's extraction gives mean arrivals of 2.532 ns (core) and 2.483 ns (adc) there. The rest of the sign-off has not run on that database, and no clean ``make signoff`` has run on the final commit.
+Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4), and run signoff-3b took its database through the finish stage and ran the sign-off's slack, electrical, routing and antenna checks on it: all four pass, with setup +0.184 ns and hold +0.024 ns in every mode and corner and no electrical limit broken. The clock table on that database gives mean arrivals of 2.559 ns (core) and 2.548 ns (adc), inside 2.5 +- 0.1 ns. The rest of the sign-off has not run on that database, and no clean ``make signoff`` has run on the final commit.
 runs/10-release-3.rst gives the stages, the cause and the figures.
 The figures of every run are in runs/runs.rst.
 
