@@ -2,11 +2,13 @@
 # Mends what the extracted, routed block still misses, on its own database:
 #   1. clock nets whose driver has more loads than Liberty's fanout limit of 8
 #      get a level of buffers of the driver's own cell, loads split by place;
-#   2. slew and capacitance (repair_design), then setup and hold
-#      (repair_timing), at the slow and fast corners together, on parasitics
-#      extracted from the routed wires with the kit's rules and the
-#      technology LEF's via resistance;
-#   3. only new and resized cells are legalized; every net whose pins changed
+#   2. the functional clock legs of core_clk and adc_clk get delay cells
+#      until their mean arrival is at the aim;
+#   3. slew and capacitance (repair_design, antenna diodes left out), then
+#      setup and hold (repair_timing), at the slow and fast corners together,
+#      on parasitics extracted from the routed wires with the kit's rules and
+#      the technology LEF's via resistance;
+#   4. only new and resized cells are legalized; every net whose pins changed
 #      loses its wires and is routed again (global route incremental, then a
 #      detailed route that keeps every net that still has its wires),
 #      antennas are repaired, fill cells go back.

@@ -6,24 +6,6 @@
 source [file join [file dirname [info script]] rc_corner.tcl]
 source [file join [file dirname [info script]] cut_resistance.tcl]
 
-proc scaled_spef { nominal scaled factor } {
-  set in [open $nominal r]
-  set out [open $scaled w]
-  set done 0
-  while { [gets $in line] >= 0 } {
-    if { !$done && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line] } {
-      set line "*C_UNIT $factor PF"
-      set done 1
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if { !$done } {
-    utl::error FLW 9902 "$nominal has no *C_UNIT 1 PF line to scale."
-  }
-}
-
 # Extraction re-encodes every net's wire in driver order. The detailed router
 # reads some of those wires back as diagonal segments (DRT-1010) and the rest
 # as shapes that short and break minimum area (run eco-3), so a database must
@@ -35,7 +17,7 @@ proc extract_rc_corners { name } {
   set spef $::env(REPORT_DIR)/$name.spef
   write_spef $spef
   foreach corner {slow fast} {
-    scaled_spef $spef $::env(REPORT_DIR)/${name}_$corner.spef [rc_corner_scale $corner]
+    write_rc_corner_spef $spef $corner $::env(REPORT_DIR)/${name}_$corner.spef
   }
 }
 

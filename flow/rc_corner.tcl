@@ -7,9 +7,8 @@ proc rc_corner_scale { corner } {
   return [dict get {slow 1.12 fast 0.88} $corner]
 }
 
-# Reads the nominal SPEF at one corner's capacitance scale, through a
-# scaled copy at scaled_path that is deleted once read.
-proc read_rc_corner_spef { nominal corner scaled_path } {
+# Writes the nominal SPEF at one corner's capacitance scale to scaled_path.
+proc write_rc_corner_spef { nominal corner scaled_path } {
   set scale [rc_corner_scale $corner]
   set in [open $nominal r]
   set out [open $scaled_path w]
@@ -27,6 +26,12 @@ proc read_rc_corner_spef { nominal corner scaled_path } {
     file delete $scaled_path
     error "$nominal has no *C_UNIT 1 PF line to scale"
   }
+}
+
+# Reads the nominal SPEF at one corner's capacitance scale, through a
+# scaled copy at scaled_path that is deleted once read.
+proc read_rc_corner_spef { nominal corner scaled_path } {
+  write_rc_corner_spef $nominal $corner $scaled_path
   read_spef $scaled_path
   file delete $scaled_path
 }
