@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: check-timing-model check-timing-model-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -196,17 +196,48 @@ SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM
 FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_NAMES),$(SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
 
+# Six sessions, one a mode and corner, side by side (about 1.4 GB each).
 handoff: finish
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	CORNER=slow LIBS="$(SLOW_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
-	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1
-	CORNER=fast LIBS="$(FAST_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
-	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1
+	@pids=; for mode in func shift capture; do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  CORNER=$$corner MODE=$$mode LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_splash -threads 2 -exit flow/handoff.tcl \
+	    > $(HANDOFF)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(HANDOFF)/*.log; do echo "$$(basename $$log .log): $$(tr '\n' ' ' < $$log)"; done; \
+	[ $$failed -eq 0 ] || { echo "a hand-off session failed"; exit 1; }
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/orvieto_bag.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/orvieto_bag.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/orvieto_bag.spef
-	for mode in func shift capture; do cp constraints/$$mode.sdc $(HANDOFF)/orvieto_bag_$$mode.sdc; done
 	ls -l $(HANDOFF)
+
+# TIMING MODEL AGAINST THE ROUTED DESIGN
+# Sample ports of every interface and clock, timed on the routed database and
+# through the hand-off model at the same corner, in func and shift. The bad
+# case reads the fast model against the slow design and must fail.
+MODEL_CHECK := $(WORK)/timing_model
+model_check = STEP=$(1) MODE=$(2) CORNER=$(3) WORK_DIR=$(MODEL_CHECK) FLOW_DIR=$(CURDIR)/flow \
+  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODEL=$(HANDOFF)/orvieto_bag_$(2)_$(4).lib
+
+check-timing-model: handoff
+	mkdir -p $(MODEL_CHECK)
+	@pids=; for mode in func shift; do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  $(call model_check,design,$$mode,$$corner,$$corner) LIBS="$$libs" \
+	    $(OPENROAD) -no_splash -threads 2 -exit tools/check_timing_model.tcl \
+	    > $(MODEL_CHECK)/design_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -n 5 $(MODEL_CHECK)/design_*.log; exit 1; }; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call model_check,model,$$mode,$$corner,$$corner) sta -no_splash -exit tools/check_timing_model.tcl \
+	    > $(MODEL_CHECK)/model_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  cat $(MODEL_CHECK)/model_$${mode}_$$corner.log; \
+	done; done; exit $$failed
+
+check-timing-model-bad: handoff
+	mkdir -p $(MODEL_CHECK)
+	$(call model_check,design,func,slow,fast) LIBS="$(SLOW_LIBS)" \
+	  $(OPENROAD) -no_splash -threads 2 -exit tools/check_timing_model.tcl > $(MODEL_CHECK)/design_bad.log 2>&1
+	$(call expect_faults,timing_model_bad,$(call model_check,model,func,slow,fast) sta -no_splash -exit tools/check_timing_model.tcl)
 
 # ROUTED TIMING
 # A quick look with the flow's own extraction, one session per mode and
@@ -334,7 +365,7 @@ sim-clock-ctrl-bad: finish
 SIGNOFF_OUT := build/signoff/orvieto_bag
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-OWN_CHECKS := sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
+OWN_CHECKS := check-timing-model check-timing-model-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
   check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
 
 signoff: handoff

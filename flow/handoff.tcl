@@ -1,24 +1,69 @@
 # HAND-OFF VIEWS
-# One session per corner: with several corners loaded, the fast view would
-# take the slow corner's clock-to-output.
+# One session per mode and corner: with several corners loaded, the fast
+# view would take the slow corner's clock-to-output.
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set out $::env(HANDOFF_DIR)
 read_db $::env(ODB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-# maximum RC at the slow corner, minimum at the fast one (flow/rc_corner.tcl)
-source [file join [file dirname [info script]] rc_corner.tcl]
-read_rc_corner_spef $::env(SPEF) $corner $out/$corner.spef
 
+# Maximum RC at the slow corner, minimum at the fast one (flow/rc_corner.tcl).
+# The functional sessions keep their corner's file as a view.
+source [file join [file dirname [info script]] rc_corner.tcl]
+if { $mode eq "func" } {
+  write_rc_corner_spef $::env(SPEF) $corner $out/orvieto_bag_$corner.spef
+  read_spef $out/orvieto_bag_$corner.spef
+} else {
+  read_rc_corner_spef $::env(SPEF) $corner $out/$mode.$corner.spef
+}
+
+# CONSTRAINTS
+# The views leave out the input driver that the block's own sign-off assumes:
+# write_timing_model would count it into every arc, and the chip's drivers
+# take its place.
+rename set_driving_cell block_set_driving_cell
+proc set_driving_cell { args } {}
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
-write_timing_model -library_name orvieto_bag_$corner $out/orvieto_bag_$corner.lib
+# write_timing_model takes the late derate for the early arcs too, so the
+# views are written at nominal delay and the chip derates the block as its
+# own cells.
+unset_timing_derate
+set_load 0 [all_outputs]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# TIMING MODEL
+write_timing_model -library_name orvieto_bag_${mode}_$corner $out/orvieto_bag_${mode}_$corner.lib
+
+# SDC, LEF AND NETLIST
 if { $corner eq "slow" } {
+  write_sdc -no_timestamp -digits 4 $out/orvieto_bag_$mode.sdc
+}
+
+if { $mode eq "func" && $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/orvieto_bag.lef
+
+  # Fill and decap cells have supply pins only, so they stay out of both netlists.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] ni {POWER GROUND} } {
+          set signal 1
+          break
+        }
+      }
+      if { !$signal } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/orvieto_bag.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $out/orvieto_bag_pg.v
 }
