@@ -143,7 +143,7 @@ while { [gets $expected line] >= 0 } {
   set diff [expr { max(abs($model_late - $late), abs($model_early - $early)) }]
   set result [expr { $diff <= $tolerance_ns ? "pass" : "fail" }]
   if { $result eq "fail" } {
-    lappend failures "FAIL $port: $diff ns from the routed design"
+    lappend failures "FAIL $port: [format %.3f $diff] ns from the routed design"
   }
   puts [format "%-8s %-14s %-4s %9.3f %9.3f %9.3f %9.3f %8.3f  %s" \
     $clock $port $direction $late $model_late $early $model_early $diff $result]
