@@ -4,7 +4,9 @@
 Exit status: 0 pass, 1 fail, 2 the simulation could not be run.
 """
 import argparse
+import bisect
 import json
+import math
 import os
 import re
 import subprocess
@@ -23,6 +25,22 @@ DOMAINS = ("core", "adc", "apb")
 TOLERANCE_NS = 0.05
 MAX_INSERTION_NS = 10.0     # scan_clk edge to a tree node in shift
 WATCHED_SINKS = 3           # clock pins behind each tree
+
+# The controller opens the gate for the third and fourth clock edge after the
+# edge at which the synchronizer's first flop samples a rising trigger.
+PULSE_EDGES = (3, 4)
+# A trigger that rises again during the second pulse of its own domain is
+# sampled at the next edge, so its pair follows after three edges without a
+# pulse. Cycles count from the first pulse of the capture.
+RETRIGGER_CYCLES = (0, 1, 5, 6)
+TIE_NS = 0.0005             # a trigger this close to a sampling edge has no defined outcome
+
+# CASES OF THE TESTBENCH
+# Every one must be found in the trace.
+SCAN_EN_LEADS_NS = (-0.25, 0.0, 0.25)   # trigger against the fall of scan_en
+HANDOVERS = (("core", "adc"), ("adc", "apb"), ("apb", "core"))
+EXCERPT_CASE = "handover core adc"
+EXCERPT_STEP_NS = 0.5
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 SRAM_KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
@@ -89,7 +107,19 @@ class ClockNetwork:
         if not root or not self.loads.get(root):
             raise CannotRun(f"controller {domain}: mux {mux} drives nothing")
         tree, sinks = self.fanout(root)
-        return {"mux": mux, "gate": gate, "root": root, "tree": tree, "sinks": sinks}
+        return {"mux": mux, "gate": gate, "root": root, "tree": tree, "sinks": sinks,
+                "sampler": self.sampler(domain)}
+
+    def sampler(self, domain):
+        """First flop of the trigger synchronizer: its D is no other stage's Q."""
+        prefix = f"u_clock_ctrl_{domain}.u_trigger_sync."
+        flops = [name for name in self.netlist.flops() if name.startswith(prefix)]
+        stages = {self.pins[name].get("Q") for name in flops}
+        first = [name for name in flops if self.pins[name].get("D") not in stages]
+        if len(flops) != 2 or len(first) != 1:
+            raise CannotRun(f"controller {domain}: synchronizer of {len(flops)} flops, "
+                            f"{len(first)} first stages")
+        return first[0]
 
     def fanout(self, net):
         """Buffers and inverters behind a net, and the clock pins they end in."""
@@ -116,6 +146,23 @@ class ClockNetwork:
             result.update([controller["mux"], controller["gate"]] + controller["tree"])
         return result
 
+    def select_cells(self):
+        """Cells from the ports to the select pins of the muxes."""
+        drivers = {net: instance for instance, connections in self.pins.items()
+                   for pin, net in connections.items() if pin in OUTPUT_PINS and net}
+        result = set()
+        nets = [self.pins[controller["mux"]].get("S") for controller in self.controllers.values()]
+        while nets:
+            instance = drivers.get(nets.pop())
+            if instance is None or instance in result:
+                continue
+            if re.match(r"sg13g2_s?df", self.netlist.cells[instance]) or len(result) > 20:
+                raise CannotRun(f"mux select driven through {instance}, not from the ports")
+            result.add(instance)
+            nets += [net for pin, net in self.pins[instance].items()
+                     if pin not in OUTPUT_PINS and not net.startswith(("1'b", "{"))]
+        return result
+
     def watched(self, domain):
         """Nodes to watch: gate output at the mux, tree root, a few sinks."""
         controller = self.controllers[domain]
@@ -136,6 +183,13 @@ class ClockNetwork:
         for number, (instance, pin, depth, inverted) in enumerate(unique[:WATCHED_SINKS]):
             nodes.append((f"{domain}.sink{number}", f"dut.{sim[instance]}.{pin}", inverted))
         return nodes, unique[:WATCHED_SINKS]
+
+    def probes(self, domain):
+        """Mux select and the clock pin of the synchronizer's first flop."""
+        controller = self.controllers[domain]
+        sim = self.netlist.sim_names
+        return [(f"{domain}.select", f"dut.{sim[controller['mux']]}.S"),
+                (f"{domain}.sample", f"dut.{sim[controller['sampler']]}.CLK")]
 
 
 # DELAYS
@@ -209,6 +263,59 @@ def phases(events, inverted):
     return result, unknown, (value, since)
 
 
+def rises(events):
+    result, value = [], None
+    for time_ns, bit in events:
+        if bit == "1" and value != "1":
+            result.append(time_ns)
+        value = bit
+    return result
+
+
+def value_before(events, time_ns):
+    value = "0"
+    for event_time, bit in events:
+        if event_time >= time_ns:
+            break
+        value = bit
+    return value
+
+
+def edge_index(clock_rises, time_ns, period):
+    """The clock edge that a pulse or a sampling edge comes from."""
+    index = bisect.bisect_right(clock_rises, time_ns) - 1
+    if index < 0 or time_ns - clock_rises[index] >= period / 2:
+        raise CannotRun(f"no clock edge within half a cycle before {time_ns:.3f} ns")
+    return index
+
+
+def rtl_gate_edges(samples, trigger, clock_rises, period):
+    """Clock edges that the controller's RTL lets through, from the trigger
+    as its first synchronizer flop samples it."""
+    changes = [time_ns for time_ns, _ in trigger]
+    for sample in samples:
+        near = [time_ns for time_ns in changes if abs(time_ns - sample) < TIE_NS]
+        if near:
+            raise CannotRun(f"trigger changes at {near[0]:.4f} ns, at a sampling edge")
+    values = [value_before(trigger, sample) == "1" for sample in samples]
+    edges = set()
+    for index in range(1, len(values)):
+        if values[index] and not values[index - 1]:
+            sampled = edge_index(clock_rises, samples[index], period)
+            edges.update(sampled + count for count in PULSE_EDGES)
+    return edges
+
+
+def ascii_row(events, start, stop, inverted=False):
+    row = []
+    for step in range(int((stop - start) / EXCERPT_STEP_NS)):
+        bit = value_before(events, start + (step + 0.5) * EXCERPT_STEP_NS)
+        if inverted and bit in "01":
+            bit = "1" if bit == "0" else "0"
+        row.append({"0": "_", "1": "#"}.get(bit, "x"))
+    return "".join(row)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", default=RESULTS / "6_final.v")
@@ -237,7 +344,11 @@ def main():
         netlist_path.write_text(text)
     netlist = Netlist(netlist_path, text)
     network = ClockNetwork(netlist)
-    clock_cells = network.cells()
+    # The select cone is timed with the tree, so that the muxes switch as late
+    # after scan_en as in the layout.
+    select_cells = network.select_cells()
+    clock_cells = network.cells() | select_cells
+    print(f"mux select: {len(select_cells)} cells from the ports ({', '.join(sorted(select_cells))})")
     for domain in DOMAINS:
         controller = network.controllers[domain]
         depths = [sink[2] for sink in controller["sinks"]]
@@ -276,6 +387,12 @@ def main():
             lines.append(f"always @({reference}) if ($realtime > 0.0) "
                          f"$fdisplay(trace, \"E %0.4f {node} %b\", $realtime, {reference});")
             lines.append(f"initial #0.001 $fdisplay(trace, \"E %0.4f {node} %b\", $realtime, {reference});")
+        probes = network.probes(domain)
+        print(f"  {domain}.sample: {network.controllers[domain]['sampler']} pin CLK")
+        for probe, reference in probes:
+            lines.append(f"always @({reference}) if ($realtime > 0.0) "
+                         f"$fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
+            lines.append(f"initial #0.001 $fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
     (work / "clock_ctrl_watch.svh").write_text("\n".join(lines) + "\n")
 
     # SIMULATION
@@ -297,24 +414,65 @@ def main():
             markers.append((float(fields[1]), " ".join(fields[2:])))
         else:
             raise CannotRun(f"unparsed trace line: {line[:80]}")
-    if not markers or markers[-1][1] != "end" or any(node not in events for node in nodes):
-        raise CannotRun("trace incomplete")
+    required = list(nodes) + [f"{domain}.{probe}" for domain in DOMAINS for probe in ("select", "sample")]
+    required += ["port.scan_en"] + [f"port.test_trig_{domain}" for domain in DOMAINS]
+    missing = [name for name in required if name not in events]
+    if not markers or markers[-1][1] != "end" or missing:
+        raise CannotRun(f"trace incomplete{': no ' + ', '.join(missing[:3]) if missing else ''}")
     end = markers[-1][0]
 
-    # SEGMENTS
-    # shift: scan_en high; idle: scan_en low before a trigger; capture: from a
-    # trigger on; func: test_mode low, the reference at the end
-    segments = []
-    for (start, text), (stop, _) in zip(markers, markers[1:]):
-        kind = {"shift": "shift", "capture": "idle", "func": "func"}.get(text, "capture")
-        segments.append((kind, text.split()[-1] if kind == "capture" else None, start, stop))
-    first_capture = min(start for kind, _, start, _ in segments if kind != "shift")
-    func_start = [start for kind, _, start, _ in segments if kind == "func"]
-    if len(func_start) != 1:
-        raise CannotRun("trace has no functional reference")
-    func_start = func_start[0]
+    # MODES, CAPTURES AND CASES
+    # A capture of a domain runs from its trigger to its next trigger or the
+    # next change to shift or func, across the captures of other domains. A
+    # retrigger stays in the capture it falls in. A case runs to the next case
+    # or the next change to shift or func.
+    shifts, captures, cases = [], [], {}
+    open_captures, shift_start, case = {}, None, None
+    for time_ns, text in markers:
+        kind, *words = text.split()
+        if kind in ("shift", "func", "end"):
+            for capture in open_captures.values():
+                capture["stop"] = time_ns
+            open_captures = {}
+        if kind in ("shift", "func", "end", "case") and case:
+            case["stop"], case = time_ns, None
+        if kind == "shift":
+            shift_start = time_ns if shift_start is None else shift_start
+        elif kind in ("capture", "func", "end"):
+            if shift_start is not None:
+                shifts.append((shift_start, time_ns))
+            shift_start = None
+        elif kind == "trigger" and words and words[0] in DOMAINS:
+            if words[0] in open_captures:
+                open_captures[words[0]]["stop"] = time_ns
+            capture = {"domain": words[0], "start": time_ns, "stop": None, "retriggers": []}
+            captures.append(capture)
+            open_captures[words[0]] = capture
+        elif kind == "retrigger" and words and words[0] in open_captures:
+            open_captures[words[0]]["retriggers"].append(time_ns)
+        elif kind == "case" and words:
+            case = {"start": time_ns, "stop": None}
+            cases[" ".join(words)] = case
+        else:
+            raise CannotRun(f"marker at {time_ns:.2f} ns not understood: {text}")
+    if any(capture["stop"] is None or len(capture["retriggers"]) > 1 for capture in captures):
+        raise CannotRun("a capture without end or with more than one retrigger")
+    captured = [time_ns for time_ns, text in markers if text == "capture"]
+    func_start = [time_ns for time_ns, text in markers if text == "func"]
+    if len(func_start) != 1 or not captured:
+        raise CannotRun("trace has no capture or no functional reference")
+    first_capture, func_start = captured[0], func_start[0]
+    labels = [(time_ns, "idle" if text == "capture" else text) for time_ns, text in markers
+              if not text.startswith("case")]
+
+    def in_shift(time_ns):
+        return any(start <= time_ns < stop for start, stop in shifts)
+
+    def label(time_ns):
+        return [entry for entry in labels if entry[0] <= time_ns][-1]
 
     ports = {}
+    clock_rises = {}
     for domain, port in (("core", "core_clk"), ("adc", "adc_clk"), ("apb", "apb_clk"),
                          ("scan", "scan_clk")):
         port_phases = phases(events[f"port.{port}"], False)[0][1:]
@@ -322,18 +480,30 @@ def main():
         low = [stop - start for value, start, stop in port_phases if value == "0"]
         if not high or not low:
             raise CannotRun(f"{port} never toggled")
-        ports[domain] = (sum(high) / len(high), min(low), sum(high + low) / len(high))
+        ports[domain] = (sum(high) / len(high), min(low), sum(high) / len(high) + sum(low) / len(low))
+        clock_rises[domain] = rises(events[f"port.{port}"])
     scan_pulses = [(start, stop) for value, start, stop in phases(events["port.scan_clk"], False)[0]
                    if value == "1"]
 
-    # CHECKS
+    # RTL OF THE CONTROLLERS
+    expected_edges = {}
+    for domain in DOMAINS:
+        edges = rtl_gate_edges(rises(events[f"{domain}.sample"]), events[f"port.test_trig_{domain}"],
+                               clock_rises[domain], ports[domain][2])
+        expected_edges[domain] = {index for index in edges
+                                  if first_capture <= clock_rises[domain][index] < func_start}
+
+    # NODES
     failed = 0
     failures = []
+    marks = []          # (time, text) of every fault, to judge the cases
+    records = {}
     print(f"functional clock high time at the ports: "
           + ", ".join(f"{domain} {ports[domain][0]:.3f} ns" for domain in DOMAINS)
           + f"; scan_clk {ports['scan'][0]:.3f} ns")
     print(f"full width: within {TOLERANCE_NS} ns of the free-running clock's high time at the same "
           f"node (test_mode 0 after {func_start:.0f} ns); a runt is any shorter high or low time")
+    print("captures: count x pulses seen in each; a capture with a retrigger has 4 pulses")
     print(f"{'node':11} {'shift':>7} {'captures':>12} {'reference':>10} {'capture high':>15} "
           f"{'shortest high/low':>18}  result")
     for node, (domain, inverted) in nodes.items():
@@ -346,11 +516,16 @@ def main():
         reference_low = [stop - start for value, start, stop in node_phases
                          if value == "0" and start > settled and stop < end]
         faults = []
+
+        def fault(time_ns, text):
+            faults.append(text)
+            marks.append((time_ns, f"{node}: {text}"))
+
         if len(reference) >= 3 and reference_low:
             high_ref = sorted(stop - start for start, stop in reference)[len(reference) // 2]
             low_ref = sorted(reference_low)[len(reference_low) // 2]
         else:
-            faults.append("no free-running clock here with test_mode 0, port times used instead")
+            fault(None, "no free-running clock here with test_mode 0, port times used instead")
             high_ref, low_ref = ports[domain][:2]
         distortion = high_ref - ports[domain][0]
 
@@ -359,70 +534,370 @@ def main():
         late_unknown = [t for t in unknown if t < func_start
                         and t > (first_capture if node.endswith(".gate") else 1.0)]
         if late_unknown:
-            faults.append(f"unknown at {late_unknown[0]:.2f} ns")
+            fault(late_unknown[0], f"unknown at {late_unknown[0]:.2f} ns")
 
+        # Shift
         shift_seen = shift_expected = 0
-        capture_counts, capture_widths = [], []
-        for kind, trigger, start, stop in segments:
-            inside = [pulse for pulse in pulses if start <= pulse[0] < stop]
-            if kind == "func":
-                continue
-            if kind == "shift" and not node.endswith(".gate"):
+        if not node.endswith(".gate"):
+            for start, stop in shifts:
+                inside = [pulse for pulse in pulses if start <= pulse[0] < stop]
                 expected = [pulse for pulse in scan_pulses if start <= pulse[0] < stop]
                 shift_expected += len(expected)
                 shift_seen += len(inside)
                 if len(inside) != len(expected):
-                    faults.append(f"{len(inside)} pulses in a shift with {len(expected)} scan_clk pulses")
+                    fault(start, f"{len(inside)} pulses in a shift with {len(expected)} scan_clk pulses")
                 for scan, seen in zip(expected, inside):
                     width = seen[1] - seen[0]
                     if not scan[0] <= seen[0] <= scan[0] + MAX_INSERTION_NS:
-                        faults.append(f"shift pulse at {seen[0]:.2f} ns does not follow scan_clk")
+                        fault(seen[0], f"shift pulse at {seen[0]:.2f} ns does not follow scan_clk")
                         break
                     if abs(width - (scan[1] - scan[0] + distortion)) > TOLERANCE_NS:
-                        faults.append(f"shift pulse at {seen[0]:.2f} ns is {width:.3f} ns wide")
+                        fault(seen[0], f"shift pulse at {seen[0]:.2f} ns is {width:.3f} ns wide")
                         break
-            elif kind == "capture" and trigger == domain:
-                capture_counts.append(len(inside))
-                capture_widths += [pulse[1] - pulse[0] for pulse in inside]
-                if len(inside) != 2:
-                    faults.append(f"{len(inside)} pulses after the trigger at {start:.2f} ns")
-                elif abs(inside[1][0] - inside[0][1] - low_ref) > TOLERANCE_NS:
-                    faults.append(f"capture pulses at {start:.2f} ns are not in consecutive cycles")
-                elif inside[0][0] - start > 6 * period:
-                    faults.append(f"capture pulses start {inside[0][0] - start:.2f} ns after the trigger")
-            elif inside:
-                what = f"trigger {trigger}" if kind == "capture" else kind
-                faults.append(f"{len(inside)} pulses during {what} at {start:.2f} ns")
-        narrow = [width for width in capture_widths if abs(width - high_ref) > TOLERANCE_NS]
+
+        # Own captures
+        capture_counts, capture_pulses, covered = [], [], set()
+        for capture in (entry for entry in captures if entry["domain"] == domain):
+            start, stop = capture["start"], capture["stop"]
+            inside = [pulse for pulse in pulses if start <= pulse[0] < stop]
+            cycles = RETRIGGER_CYCLES if capture["retriggers"] else (0, 1)
+            capture_counts.append(len(inside))
+            capture_pulses += inside
+            covered.update(inside)
+            if len(inside) != len(cycles):
+                fault(start, f"{len(inside)} pulses after the trigger at {start:.2f} ns"
+                      + (f", {len(cycles)} expected with its retrigger" if capture["retriggers"] else ""))
+            elif any(abs(pulse[0] - inside[0][0] - cycle * period) > TOLERANCE_NS
+                     for pulse, cycle in zip(inside, cycles)):
+                fault(start, f"capture pulses at {start:.2f} ns are not in consecutive cycles"
+                      if len(cycles) == 2 else
+                      f"capture pulses at {start:.2f} ns are not at cycles "
+                      + ",".join(map(str, cycles)))
+            elif inside[0][0] - start > 6 * period:
+                fault(start, f"capture pulses start {inside[0][0] - start:.2f} ns after the trigger")
+
+        # Pulses outside own captures and shifts
+        stray = defaultdict(int)
+        for pulse in pulses:
+            if pulse not in covered and (node.endswith(".gate") or not in_shift(pulse[0])):
+                stray[label(pulse[0])] += 1
+                marks.append((pulse[0], f"{node}: pulse at {pulse[0]:.2f} ns outside its captures"))
+        for (start, what), count in sorted(stray.items()):
+            faults.append(f"{count} pulses during {what} at {start:.2f} ns")
+
+        narrow = [pulse for pulse in capture_pulses
+                  if abs(pulse[1] - pulse[0] - high_ref) > TOLERANCE_NS]
+        for pulse in narrow:
+            marks.append((pulse[0], f"{node}: capture pulse {pulse[1] - pulse[0]:.3f} ns wide"))
         if narrow:
-            faults.append(f"capture pulse {narrow[0]:.3f} ns wide, reference {high_ref:.3f} ns")
+            faults.append(f"capture pulse {narrow[0][1] - narrow[0][0]:.3f} ns wide, "
+                          f"reference {high_ref:.3f} ns")
 
         # Runts: every high and low time before the reference, wherever it falls.
+        runts = [(start, value, stop - start) for value, start, stop in tested[1:]
+                 if value in "01" and stop - start
+                 < (high_ref if value == "1" else low_ref) - TOLERANCE_NS]
+        for start, value, width in runts:
+            marks.append((start, f"{node}: runt {'high' if value == '1' else 'low'} "
+                                 f"for {width:.3f} ns at {start:.2f} ns"))
         highs = [stop - start for value, start, stop in tested[1:] if value == "1"]
         lows = [stop - start for value, start, stop in tested[1:] if value == "0"]
         shortest_high = min(highs, default=None)
         shortest_low = min(lows, default=None)
-        if shortest_high is not None and shortest_high < high_ref - TOLERANCE_NS:
-            faults.append(f"runt: high for {shortest_high:.3f} ns")
-        if shortest_low is not None and shortest_low < low_ref - TOLERANCE_NS:
-            faults.append(f"runt: low for {shortest_low:.3f} ns")
+        for value, text in (("1", "high"), ("0", "low")):
+            shortest = min((run for run in runts if run[1] == value), key=lambda run: run[2],
+                           default=None)
+            if shortest:
+                faults.append(f"runt: {text} for {shortest[2]:.3f} ns at {shortest[0]:.2f} ns")
 
+        # Gate against the RTL
+        if node.endswith(".gate"):
+            rises_here = clock_rises[domain]
+            seen = {edge_index(rises_here, start, period) for start, _ in pulses
+                    if start >= first_capture}
+            for extra, text in ((sorted(seen - expected_edges[domain]), "that the RTL does not give"),
+                                (sorted(expected_edges[domain] - seen), "missing, the RTL gives it")):
+                for index in extra:
+                    marks.append((rises_here[index], f"{node}: pulse of the clock edge at "
+                                                     f"{rises_here[index]:.2f} ns {text}"))
+                if extra:
+                    faults.append(f"{len(extra)} pulses {text}, first of the clock edge at "
+                                  f"{rises_here[extra[0]]:.2f} ns")
+
+        records[node] = {"pulses": pulses, "high": high_ref}
         ok = not faults
         failed += not ok
         shift_text = "-" if node.endswith(".gate") else f"{shift_seen}/{shift_expected}"
-        counts = ",".join(map(str, capture_counts)) or "none"
-        width_text = (f"{min(capture_widths):.3f}-{max(capture_widths):.3f}"
-                      if capture_widths else "-")
+        counts = " ".join(f"{capture_counts.count(count)}x{count}"
+                          for count in sorted(set(capture_counts))) or "none"
+        widths = [stop - start for start, stop in capture_pulses]
+        width_text = f"{min(widths):.3f}-{max(widths):.3f}" if widths else "-"
         short_text = (f"{shortest_high:.3f}/{shortest_low:.3f}"
                       if shortest_high is not None and shortest_low is not None else "-")
         print(f"{node:11} {shift_text:>7} {counts:>12} {high_ref:>10.3f} {width_text:>15} "
               f"{short_text:>18}  {'PASS' if ok else 'FAIL'}")
-        failures += [f"FAIL {node}: {fault}" for fault in faults]
+        failures += [f"FAIL {node}: {text}" for text in faults]
     for failure in failures:
         print(failure)
     print(f"{len(nodes) - failed} of {len(nodes)} nodes pass")
-    return 1 if failed else 0
 
+    # CASES
+    def first_change(name, bit, start, stop):
+        return next((time_ns for time_ns, value in events[name]
+                     if value == bit and start <= time_ns < stop), None)
+
+    def root_pulses(domain, start, stop):
+        return [pulse for pulse in records[f"{domain}.root"]["pulses"] if start <= pulse[0] < stop]
+
+    def capture_of(domain, time_ns):
+        found = [capture for capture in captures
+                 if capture["domain"] == domain and abs(capture["start"] - time_ns) < 1e-3]
+        if len(found) != 1:
+            raise CannotRun(f"no {domain} capture marked at the trigger of {time_ns:.2f} ns")
+        return found[0]
+
+    def cycles_of(domain, pulses):
+        return ",".join(str(round((pulse[0] - pulses[0][0]) / ports[domain][2])) for pulse in pulses)
+
+    def judge(name, span, problems):
+        if span is not None:
+            problems += [text for time_ns, text in marks
+                         if time_ns is not None and span["start"] <= time_ns < span["stop"]]
+        if problems:
+            case_failures.append(f"FAIL {name}: {problems[0]}"
+                                 + (f" ({len(problems) - 1} more)" if len(problems) > 1 else ""))
+        return "PASS" if not problems else "FAIL"
+
+    case_failures = []
+    results = defaultdict(list)
+
+    print()
+    print("trigger at the fall of scan_en: the trigger path does not use scan_en, and the "
+          "synchronizer holds the first pulse back to the fourth clock edge after the trigger, "
+          "by when the mux has long switched to the gate. Expected in every case: a full pair "
+          "at every node of the domain, no pulse elsewhere, no runt anywhere.")
+    print("lead: trigger after scan_en at the ports; select: fall of the mux select after "
+          "scan_en; first pulse: at the root after the trigger; edge: clock edge after the "
+          "trigger that the first pulse comes from")
+    print(f"{'case':20} {'lead':>7} {'select':>7} {'root pulses':>17} {'first pulse':>12} "
+          f"{'edge':>5}  result")
+    for domain in DOMAINS:
+        for lead in SCAN_EN_LEADS_NS:
+            name = f"scan_en {domain} {lead:.3f}"
+            span = cases.get(name)
+            problems = []
+            row = ["-"] * 5
+            if span is None:
+                problems.append("not in the trace")
+            else:
+                fall = first_change("port.scan_en", "0", span["start"], span["stop"])
+                rise = first_change(f"port.test_trig_{domain}", "1", span["start"], span["stop"])
+                select = first_change(f"{domain}.select", "0", span["start"], span["stop"])
+                for value, text in ((fall, "scan_en does not fall"), (rise, "no trigger"),
+                                    (select, f"{domain} mux select does not fall")):
+                    if value is None:
+                        problems.append(f"{text} in the case")
+                if not problems:
+                    row[0] = f"{rise - fall:+.3f}"
+                    row[1] = f"{select - fall:+.3f}"
+                    if abs(rise - fall - lead) > 0.001:
+                        problems.append(f"trigger {rise - fall:+.3f} ns from the fall of scan_en")
+                    capture = capture_of(domain, rise)
+                    pulses = root_pulses(domain, capture["start"], capture["stop"])
+                    row[2] = f"{len(pulses)} " + (
+                        f"{min(b - a for a, b in pulses):.3f}-{max(b - a for a, b in pulses):.3f}"
+                        if pulses else "")
+                    if pulses:
+                        row[3] = f"+{pulses[0][0] - rise:.2f}"
+                        gate = [pulse for pulse in records[f"{domain}.gate"]["pulses"]
+                                if capture["start"] <= pulse[0] < capture["stop"]]
+                        if gate:
+                            row[4] = str(sum(rise < edge <= gate[0][0]
+                                             for edge in clock_rises[domain]))
+                    if len(pulses) != 2:
+                        problems.append(f"{len(pulses)} pulses at {domain}.root")
+            result = judge(name, span, problems)
+            results["scan_en"].append(result)
+            print(f"{name:20} {row[0]:>7} {row[1]:>7} {row[2]:>17} {row[3]:>12} {row[4]:>5}  {result}")
+
+    print()
+    print("trigger during the second pulse of a capture of its own domain: the trigger fell "
+          "before and rises again inside the second pulse at the root. Expected: the new rise is "
+          "sampled at the next edge and gives a second full pair three edges after the first "
+          "pair, at cycles " + ",".join(map(str, RETRIGGER_CYCLES)) + ", no runt.")
+    print("into pulse 2: new trigger after the start of the second pulse at the root (ns)")
+    print(f"{'case':20} {'into pulse 2':>13} {'root cycles':>12} {'widths':>15}  result")
+    for domain in DOMAINS:
+        name = f"retrigger {domain}"
+        span = cases.get(name)
+        problems = []
+        row = ["-"] * 3
+        capture = next((entry for entry in captures if entry["retriggers"]
+                        and entry["domain"] == domain and span
+                        and span["start"] <= entry["start"] < span["stop"]), None)
+        if capture is None:
+            problems.append("not in the trace")
+        else:
+            again = capture["retriggers"][0]
+            pulses = root_pulses(domain, capture["start"], capture["stop"])
+            if len(pulses) >= 2:
+                row[0] = f"{again - pulses[1][0]:.3f}"
+                if not pulses[1][0] < again < pulses[1][1]:
+                    problems.append(f"retrigger at {again:.2f} ns is not inside the second pulse "
+                                    f"at the root")
+            row[1] = cycles_of(domain, pulses) if pulses else "none"
+            if pulses:
+                row[2] = f"{min(b - a for a, b in pulses):.3f}-{max(b - a for a, b in pulses):.3f}"
+            if row[1] != ",".join(map(str, RETRIGGER_CYCLES)):
+                problems.append(f"root pulses at cycles {row[1]}")
+        result = judge(name, span, problems)
+        results["retrigger"].append(result)
+        print(f"{name:20} {row[0]:>13} {row[1]:>12} {row[2]:>15}  {result}")
+
+    print()
+    print("trigger of another domain during the second pulse of a capture: the controllers are "
+          "independent. Expected: the first domain keeps exactly its pair, the second gives its "
+          "own full pair, which its synchronizer delays until the first pair has ended.")
+    print("first, second: root pulses of each domain in cycles of its clock; gap: from the end "
+          "of the first pair to the start of the second at the roots (ns)")
+    print(f"{'case':20} {'into pulse 2':>13} {'first':>7} {'second':>7} {'gap at roots':>13}  result")
+    for first, second in HANDOVERS:
+        name = f"handover {first} {second}"
+        span = cases.get(name)
+        problems = []
+        row = ["-"] * 4
+        if span is None:
+            problems.append("not in the trace")
+        else:
+            start = first_change(f"port.test_trig_{first}", "1", span["start"], span["stop"])
+            rise = first_change(f"port.test_trig_{second}", "1", span["start"], span["stop"])
+            if None in (start, rise):
+                problems.append("a trigger is missing in the case")
+            else:
+                one = capture_of(first, start)
+                two = capture_of(second, rise)
+                head = root_pulses(first, one["start"], one["stop"])
+                tail = root_pulses(second, two["start"], two["stop"])
+                row[1] = cycles_of(first, head) if head else "none"
+                row[2] = cycles_of(second, tail) if tail else "none"
+                if len(head) >= 2:
+                    row[0] = f"{rise - head[1][0]:.3f}"
+                    if not head[1][0] < rise < head[1][1]:
+                        problems.append(f"{second} trigger at {rise:.2f} ns is not inside the "
+                                        f"second pulse at {first}.root")
+                if head and tail:
+                    row[3] = f"{tail[0][0] - head[-1][1]:.3f}"
+                    if tail[0][0] <= head[-1][1]:
+                        problems.append(f"{second}.root pulses at {tail[0][0]:.2f} ns before "
+                                        f"{first}.root ends its pair")
+                for domain, text in ((first, row[1]), (second, row[2])):
+                    if text != "0,1":
+                        problems.append(f"{domain}.root pulses at cycles {text}")
+        result = judge(name, span, problems)
+        results["handover"].append(result)
+        print(f"{name:20} {row[0]:>13} {row[1]:>7} {row[2]:>7} {row[3]:>13}  {result}")
+
+    # DOMAINS IN TURN
+    # Root pulses outside shift, with the capture each belongs to. Two domains
+    # must never be high at once, and no pulse of another domain may fall
+    # between the first and the last pulse of a capture.
+    print()
+    problems = []
+    owned = []
+    for capture in captures:
+        for pulse in root_pulses(capture["domain"], capture["start"], capture["stop"]):
+            owned.append((pulse[0], pulse[1], capture["domain"], capture["start"]))
+    known = {entry[:3] for entry in owned}
+    loose = [(start, stop, domain, None) for domain in DOMAINS
+             for start, stop in records[f"{domain}.root"]["pulses"]
+             if not in_shift(start) and start >= first_capture and (start, stop, domain) not in known]
+    timeline = sorted(owned + loose)
+    for domain in DOMAINS:
+        if not any(entry[2] == domain for entry in owned):
+            problems.append(f"no capture pulse of {domain} at its root, nothing to order")
+    handovers = []
+    for number, (start, stop, domain, owner) in enumerate(timeline):
+        for later in timeline[number + 1:]:
+            if later[0] >= stop:
+                break
+            if later[2] != domain:
+                problems.append(f"{domain}.root and {later[2]}.root high at once at {later[0]:.2f} ns")
+        following = timeline[number + 1] if number + 1 < len(timeline) else None
+        if following and following[2] != domain and following[0] >= stop:
+            handovers.append((following[0] - stop, domain, following[2], stop))
+    groups = defaultdict(list)
+    for start, stop, domain, owner in owned:
+        groups[(domain, owner)].append((start, stop))
+    for (domain, owner), pulses in sorted(groups.items(), key=lambda item: item[0][1]):
+        intruders = [entry for entry in timeline if entry[2] != domain
+                     and pulses[0][0] < entry[0] < pulses[-1][1]]
+        if intruders:
+            problems.append(f"{intruders[0][2]}.root pulse at {intruders[0][0]:.2f} ns inside "
+                            f"the {domain} capture of {owner:.2f} ns")
+    closest = min(handovers, default=None)
+    order_result = "PASS" if not problems else "FAIL"
+    print(f"domains in turn at the tree roots: {len(timeline)} capture pulses in "
+          f"{len(groups)} captures, {len(handovers)} changes of domain"
+          + (f", closest {closest[0]:.3f} ns ({closest[1]} to {closest[2]} at {closest[3]:.2f} ns)"
+             if closest else "")
+          + f", {sum('at once' in text for text in problems)} overlaps: {order_result}")
+    for text in problems[:5]:
+        case_failures.append(f"FAIL domains in turn: {text}")
+    if len(problems) > 5:
+        case_failures.append(f"FAIL domains in turn: {len(problems) - 5} more")
+
+    # WAVEFORM EXCERPT
+    excerpt = work / "capture_waveform.txt"
+    span = cases.get(EXCERPT_CASE)
+    first, second = EXCERPT_CASE.split()[1:]
+    rows = [("port", first), ("trigger", first), ("gate", first), ("root", first), ("sink0", first),
+            ("port", second), ("trigger", second), ("gate", second), ("root", second),
+            ("sink0", second)]
+    tail = root_pulses(second, span["start"], span["stop"]) if span else []
+    start = first_change(f"port.test_trig_{first}", "1", span["start"], span["stop"]) if span else None
+    if start is None or len(tail) < 2:
+        excerpt_result = "FAIL"
+        case_failures.append(f"FAIL waveform excerpt: case {EXCERPT_CASE} not in the trace")
+    else:
+        start = math.floor(start) - 2.0
+        stop = math.ceil(tail[-1][1]) + 4.0
+        names = {("port", domain): (f"port.{domain}_clk", False) for domain in (first, second)}
+        names.update({("trigger", domain): (f"port.test_trig_{domain}", False)
+                      for domain in (first, second)})
+        names.update({(role, domain): (f"{domain}.{role}", nodes[f"{domain}.{role}"][1])
+                      for role in ("gate", "root", "sink0") for domain in (first, second)})
+        lines = [f"case {EXCERPT_CASE}, {start:.1f} to {stop:.1f} ns, {EXCERPT_STEP_NS} ns a column "
+                 "(# high, _ low, x unknown)"]
+        ruler = "".join("|" if step % int(10 / EXCERPT_STEP_NS) == 0 else " "
+                        for step in range(int((stop - start) / EXCERPT_STEP_NS)))
+        lines.append(f"{'':22}{ruler}")
+        for key in rows:
+            signal, inverted = names[key]
+            lines.append(f"{signal:22}{ascii_row(events[signal], start, stop, inverted)}")
+        lines += ["", "edges in the excerpt (ns):"]
+        for key in rows:
+            signal, inverted = names[key]
+            edges = []
+            for value, edge_start, _ in phases(events[signal], inverted)[0][1:]:
+                if start <= edge_start < stop:
+                    edges.append(f"{'rise' if value == '1' else 'fall'} {edge_start:.3f}")
+            lines.append(f"{signal:22}" + ", ".join(edges))
+        excerpt.write_text("\n".join(lines) + "\n")
+        excerpt_result = "PASS"
+        print()
+        print(f"waveform of the case {EXCERPT_CASE} in {excerpt}:")
+        for line in lines[:len(rows) + 2]:
+            print("  " + line)
+
+    print()
+    for failure in case_failures:
+        print(failure)
+    summary = {kind: f"{values.count('PASS')} of {len(values)}" for kind, values in results.items()}
+    print(f"{len(nodes) - failed} of {len(nodes)} nodes pass; scan_en cases {summary['scan_en']}, "
+          f"retriggers {summary['retrigger']}, handovers {summary['handover']} pass; "
+          f"domains in turn {order_result}; waveform excerpt {excerpt_result}")
+    bad = failed or case_failures or any("FAIL" in values for values in results.values())
+    return 1 if bad else 0
 
 if __name__ == "__main__":
     run_tool(main)

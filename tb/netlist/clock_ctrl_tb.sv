@@ -8,6 +8,7 @@ module clock_ctrl_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam int TRIGGER_CYCLES = 6;    // trigger held high this many cycles of its clock
   localparam int QUIET_CYCLES = 10;     // trigger low this long before the next domain
+  localparam real SCAN_EN_LEAD = 0.25;  // trigger this far before and after the fall of scan_en
 
   // PORTS
   logic        adc_clk = 1'b0;
@@ -102,8 +103,19 @@ module clock_ctrl_tb;
   always @(adc_clk)  $fdisplay(trace, "E %0.4f port.adc_clk %b", $realtime, adc_clk);
   always @(apb_clk)  $fdisplay(trace, "E %0.4f port.apb_clk %b", $realtime, apb_clk);
 
+  // Guarded, because the initial values of these ports fire before the trace
+  // is open. A trigger starts low and scan_en high.
+  always @(scan_en) if (trace != 0) $fdisplay(trace, "E %0.4f port.scan_en %b", $realtime, scan_en);
+  always @(test_trig_core) if (trace != 0)
+    $fdisplay(trace, "E %0.4f port.test_trig_core %b", $realtime, test_trig_core);
+  always @(test_trig_adc) if (trace != 0)
+    $fdisplay(trace, "E %0.4f port.test_trig_adc %b", $realtime, test_trig_adc);
+  always @(test_trig_apb) if (trace != 0)
+    $fdisplay(trace, "E %0.4f port.test_trig_apb %b", $realtime, test_trig_apb);
+
   // The included block prints every change of the watched tree nodes (gate
-  // output, tree root and some clock pins behind the tree) as E lines.
+  // output, tree root and some clock pins behind the tree), of the mux select
+  // and of the clock pin of the first synchronizer flop as E lines.
   `include "clock_ctrl_watch.svh"
 
   // SEQUENCE
@@ -121,30 +133,104 @@ module clock_ctrl_tb;
     #(SCAN_PERIOD / 4);
   endtask
 
+  function automatic real period(input string domain);
+    if (domain == "core") return CORE_PERIOD;
+    if (domain == "adc") return ADC_PERIOD;
+    return APB_PERIOD;
+  endfunction
+
+  task automatic clock_edge(input string domain);
+    if (domain == "core") @(posedge core_clk);
+    else if (domain == "adc") @(posedge adc_clk);
+    else @(posedge apb_clk);
+  endtask
+
+  task automatic set_trigger(input string domain, input logic value);
+    if (domain == "core") test_trig_core = value;
+    else if (domain == "adc") test_trig_adc = value;
+    else test_trig_apb = value;
+  endtask
+
+  task automatic release_trigger(input string domain, input real offset);
+    repeat (TRIGGER_CYCLES) clock_edge(domain);
+    #(offset) set_trigger(domain, 1'b0);
+    repeat (QUIET_CYCLES) clock_edge(domain);
+  endtask
+
   task automatic capture(input string domain, input real offset);
-    if (domain == "core") begin
-      @(posedge core_clk) #(offset);
-      test_trig_core = 1'b1;
-      mark("trigger core");
-      repeat (TRIGGER_CYCLES) @(posedge core_clk);
-      #(offset) test_trig_core = 1'b0;
-      repeat (QUIET_CYCLES) @(posedge core_clk);
-    end else if (domain == "adc") begin
-      @(posedge adc_clk) #(offset);
-      test_trig_adc = 1'b1;
-      mark("trigger adc");
-      repeat (TRIGGER_CYCLES) @(posedge adc_clk);
-      #(offset) test_trig_adc = 1'b0;
-      repeat (QUIET_CYCLES) @(posedge adc_clk);
-    end else begin
-      @(posedge apb_clk) #(offset);
-      test_trig_apb = 1'b1;
-      mark("trigger apb");
-      repeat (TRIGGER_CYCLES) @(posedge apb_clk);
-      #(offset) test_trig_apb = 1'b0;
-      repeat (QUIET_CYCLES) @(posedge apb_clk);
-    end
+    clock_edge(domain);
+    #(offset) set_trigger(domain, 1'b1);
+    mark({"trigger ", domain});
+    release_trigger(domain, offset);
     #(SCAN_PERIOD / 4);
+  endtask
+
+  // Same domain again during the second pulse. The first trigger is dropped a
+  // quarter cycle after the second edge, so that the synchronizer samples it
+  // low before the new rise, a quarter cycle after the fifth edge.
+  task automatic capture_retrigger(input string domain, input real offset);
+    mark({"case retrigger ", domain});
+    clock_edge(domain);
+    #(offset) set_trigger(domain, 1'b1);
+    mark({"trigger ", domain});
+    repeat (2) clock_edge(domain);
+    #(period(domain) / 4) set_trigger(domain, 1'b0);
+    repeat (3) clock_edge(domain);
+    #(period(domain) / 4) set_trigger(domain, 1'b1);
+    mark({"retrigger ", domain});
+    release_trigger(domain, offset);
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  // Another domain during the second pulse of the first.
+  task automatic capture_handover(input string first, input string second, input real offset);
+    mark({"case handover ", first, " ", second});
+    clock_edge(first);
+    #(offset) set_trigger(first, 1'b1);
+    mark({"trigger ", first});
+    repeat (5) clock_edge(first);
+    #(period(first) / 4) set_trigger(second, 1'b1);
+    mark({"trigger ", second});
+    clock_edge(first);
+    #(period(first) / 4) set_trigger(first, 1'b0);
+    release_trigger(second, period(second) / 4);
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  // Trigger at the fall of scan_en, lead ns after it (before it if negative).
+  // Called in shift with scan_clk low. scan_en falls a third of a cycle after
+  // an edge of the domain's clock, so that the synchronizer samples the
+  // trigger at a defined edge whatever the lead.
+  task automatic capture_at_scan_en(input string domain, input real lead);
+    mark($sformatf("case scan_en %s %0.3f", domain, lead));
+    #(SCAN_PERIOD / 4);
+    clock_edge(domain);
+    #(period(domain) / 3);
+    if (lead < 0.0) begin
+      set_trigger(domain, 1'b1);
+      mark({"trigger ", domain});
+      #(-lead) scan_en = 1'b0;
+      mark("capture");
+    end else begin
+      scan_en = 1'b0;
+      mark("capture");
+      #(lead) set_trigger(domain, 1'b1);
+      mark({"trigger ", domain});
+    end
+    release_trigger(domain, period(domain) / 4);
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  task automatic scan_en_cases(input string domain);
+    capture_at_scan_en(domain, -SCAN_EN_LEAD);
+    set_scan_en(1'b1);
+    shift(2);
+    capture_at_scan_en(domain, 0.0);
+    set_scan_en(1'b1);
+    shift(2);
+    capture_at_scan_en(domain, SCAN_EN_LEAD);
+    set_scan_en(1'b1);
+    shift(2);
   endtask
 
   initial begin
@@ -161,7 +247,8 @@ module clock_ctrl_tb;
     mark("shift");
 
     // Shift, capture with triggers at several phases of each clock, shift
-    // again, one more capture per domain and a last shift.
+    // again, one more capture per domain, the triggers in the last cycle of a
+    // capture, and the triggers at the fall of scan_en.
     shift(8);
     set_scan_en(1'b0);
     capture("core", 0.05);
@@ -179,8 +266,21 @@ module clock_ctrl_tb;
     capture("adc", 3.3);
     capture("apb", 4.4);
     capture("core", 6.1);
+
+    // A new trigger during the second pulse, same domain and next domain.
+    capture_retrigger("core", 1.7);
+    capture_retrigger("adc", 6.4);
+    capture_retrigger("apb", 12.3);
+    capture_handover("core", "adc", 2.2);
+    capture_handover("adc", "apb", 5.1);
+    capture_handover("apb", "core", 7.6);
     set_scan_en(1'b1);
     shift(4);
+
+    // Triggers at the fall of scan_en into capture, each from shift.
+    scan_en_cases("core");
+    scan_en_cases("adc");
+    scan_en_cases("apb");
 
     // Functional mode last, to measure the free-running clock at every node.
     set_scan_en(1'b0);
@@ -189,6 +289,7 @@ module clock_ctrl_tb;
     #(24 * APB_PERIOD);
     mark("end");
     $fclose(trace);
+    trace = 0;
     $display("RUN DONE");
     $finish;
   end

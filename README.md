@@ -60,7 +60,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make handoff`` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the three SDCs in ``build/handoff`` |
 | ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
 | ``make check-clock-table``, ``check-tm2``, ``check-utilization`` | insertion and skew per domain, mode and corner; TopMetal2 spacing on the GDS; utilization |
-| ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back |
+| ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back, with triggers at the fall of ``scan_en`` and during the second pulse of a capture, and the domains pulsed in turn |
 | ``make check-shift-proof`` | proves on the final database that no flop captures D on ``scan_clk`` (so the hold false paths of ``constraints/shift.sdc`` are false); ``check-shift-proof-place`` does it on the placed database in CI |
 | ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
