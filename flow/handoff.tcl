@@ -25,9 +25,18 @@ if { $mode eq "func" } {
 # take its place.
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell { args } {}
+
+# The SDC's output load is dropped while the SDC is read. at_mean_arrival
+# times the block inside the SDC, and the reduced parasitics of each output
+# net keep the 20 fF seen then through set_load 0 and write_timing_model,
+# which would add it to every clock-to-output arc ahead of the chip's own load.
+rename set_load block_set_load
+proc set_load { args } {}
 set ::clock_tree_built 1
 set ::timing_model_view 1
 read_sdc constraints/$mode.sdc
+rename set_load {}
+rename block_set_load set_load
 
 # write_timing_model takes the late derate for the early arcs too, so the
 # views are written at nominal delay and the chip derates the block as its
