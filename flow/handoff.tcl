@@ -38,9 +38,14 @@ read_sdc constraints/$mode.sdc
 rename set_load {}
 rename block_set_load set_load
 
-# write_timing_model takes the late derate for the early arcs too, so the
-# views are written at nominal delay and the chip derates the block as its
-# own cells.
+# The chip reads the mode's constraints without the block's assumed driver
+# and load, since its own cells take their place.
+if { $corner eq "slow" } {
+  write_sdc -no_timestamp -digits 4 $out/orvieto_bag_$mode.sdc
+}
+
+# write_timing_model leaves the derates out of every arc, so the session
+# times at nominal delay too, and the chip derates the block as its own cells.
 unset_timing_derate
 set_load 0 [all_outputs]
 report_worst_slack -max -digits 3
@@ -49,11 +54,7 @@ report_worst_slack -min -digits 3
 # TIMING MODEL
 write_timing_model -library_name orvieto_bag_${mode}_$corner $out/orvieto_bag_${mode}_$corner.lib
 
-# SDC, LEF AND NETLIST
-if { $corner eq "slow" } {
-  write_sdc -no_timestamp -digits 4 $out/orvieto_bag_$mode.sdc
-}
-
+# LEF AND NETLISTS
 if { $mode eq "func" && $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/orvieto_bag.lef
 

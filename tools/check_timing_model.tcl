@@ -20,10 +20,10 @@ set samples [dict get {
 } $mode]
 
 # CONSTRAINTS
-# The clocks, derates, mode settings and load of the mode's SDC, with each
-# sample port at zero delay from its clock's edge at the port. The model
-# session applies no derate: the model's arcs carry it already.
-proc check_constraints { mode samples derate } {
+# The clocks, mode settings and load of the mode's SDC, with each
+# sample port at zero delay from its clock's edge at the port. Both sessions
+# time at nominal delay, as the views are written.
+proc check_constraints { mode samples } {
   if { $mode eq "func" } {
     create_clock -name core_clk -period 8.333 [get_ports core_clk]
     create_clock -name adc_clk -period 8.3325 [get_ports adc_clk]
@@ -35,12 +35,6 @@ proc check_constraints { mode samples derate } {
     set_case_analysis 0 [get_ports {core_clk adc_clk apb_clk}]
   }
   set_propagated_clock [all_clocks]
-  if { $derate } {
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
-  }
   set_load 0.02 [all_outputs]
   foreach sample $samples {
     lassign $sample clock port direction
@@ -87,7 +81,7 @@ if { $step eq "design" } {
   }
   source [file join $::env(FLOW_DIR) rc_corner.tcl]
   read_rc_corner_spef $::env(SPEF) $corner $work/$mode.$corner.spef
-  check_constraints $mode $samples 0
+  check_constraints $mode $samples
 
   set figures [open $work/design_${mode}_$corner.txt w]
   foreach sample $samples {
@@ -131,7 +125,7 @@ if { $step eq "design" } {
 read_liberty $::env(MODEL)
 read_verilog $work/wrapper.v
 link_design orvieto_bag_wrapper
-check_constraints $mode $samples 0
+check_constraints $mode $samples
 
 set expected [open $work/design_${mode}_$corner.txt r]
 set failures {}
