@@ -218,23 +218,27 @@ MODEL_CHECK := $(WORK)/timing_model
 model_check = STEP=$(1) MODE=$(2) CORNER=$(3) WORK_DIR=$(MODEL_CHECK) FLOW_DIR=$(CURDIR)/flow \
   ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODEL=$(HANDOFF)/orvieto_bag_$(2)_$(4).lib
 
-check-timing-model: handoff
+check-timing-model: finish
 	mkdir -p $(MODEL_CHECK)
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+	  [ -f $(HANDOFF)/orvieto_bag_$$view.lib ] || { echo "no $(HANDOFF)/orvieto_bag_$$view.lib: run make handoff"; exit 1; }; \
+	done
 	@pids=; for mode in func shift; do for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	  $(call model_check,design,$$mode,$$corner,$$corner) LIBS="$$libs" \
+	  $(call model_check,design,$${mode},$${corner},$${corner}) LIBS="$$libs" \
 	    $(OPENROAD) -no_splash -threads 2 -exit tools/check_timing_model.tcl \
 	    > $(MODEL_CHECK)/design_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	[ $$failed -eq 0 ] || { tail -n 5 $(MODEL_CHECK)/design_*.log; exit 1; }; \
 	for mode in func shift; do for corner in slow fast; do \
-	  $(call model_check,model,$$mode,$$corner,$$corner) sta -no_splash -exit tools/check_timing_model.tcl \
+	  $(call model_check,model,$${mode},$${corner},$${corner}) sta -no_splash -exit tools/check_timing_model.tcl \
 	    > $(MODEL_CHECK)/model_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  cat $(MODEL_CHECK)/model_$${mode}_$$corner.log; \
 	done; done; exit $$failed
 
-check-timing-model-bad: handoff
+check-timing-model-bad: finish
 	mkdir -p $(MODEL_CHECK)
+	@[ -f $(HANDOFF)/orvieto_bag_func_fast.lib ] || { echo "no $(HANDOFF)/orvieto_bag_func_fast.lib: run make handoff"; exit 1; }
 	$(call model_check,design,func,slow,fast) LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD) -no_splash -threads 2 -exit tools/check_timing_model.tcl > $(MODEL_CHECK)/design_bad.log 2>&1
 	$(call expect_faults,timing_model_bad,$(call model_check,model,func,slow,fast) sta -no_splash -exit tools/check_timing_model.tcl)
