@@ -120,7 +120,7 @@ Second review of the plan
      - serious
      - Both fast trees are aimed at a mean of 2.5 +- 0.1 ns by delay cells in each functional leg, ahead of the controller's gate, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
-     - open: route-1 has mean arrivals of 2.223 ns (core) and 1.898 ns (adc) at the slow corner, so against a neighbour at 2.7 ns the tuner inputs lose 0.80 ns that the sign-off, counting from the mean arrival, does not see; the adc tree is not padded yet; route-2 (parasitics of signoff-2) has 2.239 ns (core) and 1.989 ns (adc), route-3 (signoff-3) 2.250 ns and 2.012 ns; release-3 (delay cells in both functional legs, sized at the tree stage) 2.446 ns and 2.310 ns, so the adc tree is still 0.09 ns short, and the ECO that trims the legs on the extraction gives 2.559 and 2.548 ns (clock table on the database of runs eco-7 and signoff-3b, whose timing the sign-off passes; no whole make signoff on it yet)
+     - passes in release-4: mean arrivals at the slow corner in func and capture of 2.559 ns (core, 2.388 to 2.607 ns) and 2.548 ns (adc, 2.444 to 2.592 ns), skew at most 0.220 ns per tree and 0.281 ns over the three trees in shift, from the clock table on the signed-off database. Earlier runs fell short: route-1 had 2.223 and 1.898 ns, route-3 2.250 and 2.012 ns, and release-3, with the legs sized at the tree stage only, 2.446 and 2.310 ns. The ECO now trims the legs on the extraction.
 
 Review of the 5-point combiner
 ------------------------------

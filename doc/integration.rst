@@ -7,29 +7,42 @@ The ports and registers are specified in the Orvieto-BAG interface specification
 Hand-off views
 --------------
 
+``make handoff`` writes every view to ``build/handoff`` from the routed database, in one OpenROAD session per mode and corner.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``orvieto_bag.gds``
      - the routed block, with the kit SRAMs referenced by name
-   * - LEF
-     - outline, pins, routing obstructions on Metal1 to Metal5, and the supply pins on TopMetal1
-   * - Liberty
-     - timing model of the top in func mode, one file per sign-off corner (slow at 1.08 V and 125 C with maximum RC, fast at 1.32 V with minimum RC), each written in a session of its own and without the SDC's driving cell
-   * - netlist
-     - the final Verilog netlist with scan inserted, for chip simulation and equivalence
-   * - SPEF
-     - parasitics from the flow's own extraction with the kit's rules and the technology LEF's via resistance, at nominal capacitance, one file; the Liberty views and the flow's timing reports read it at maximum RC for the slow corner (capacitance x1.12) and minimum RC for the fast corner (x0.88), as the sign-off does
-   * - SDC
-     - one file per mode: func, shift, capture
+   * - ``orvieto_bag.lef``
+     - outline, signal pins on Metal2 (south) and Metal3 (west, east), supply pins on TopMetal1, and obstructions over the whole block on Metal1 to Metal5 and TopMetal1
+   * - ``orvieto_bag_MODE_CORNER.lib``
+     - Liberty timing model of the top for func, shift and capture, at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC)
+   * - ``orvieto_bag.v``, ``orvieto_bag_pg.v``
+     - the final netlist with scan inserted, without and with the supply pins; fill and decap cells are left out, antenna diodes are kept so that the SPEF matches
+   * - ``orvieto_bag_slow.spef``, ``orvieto_bag_fast.spef``
+     - parasitics of the flow's extraction at maximum RC (capacitance x1.12) and minimum RC (x0.88), as the sign-off reads them
+   * - ``orvieto_bag_MODE.sdc``
+     - the sign-off constraints of each mode as OpenSTA reads them, written out in full (``write_sdc``)
 
-``make handoff`` writes every view to ``build/handoff`` from the routed database.
-Every view is built from the signed-off database, or from the best routed database while the block is not signed off.
+Notes on the timing models:
+
+- Each model is written in a session with one corner loaded. With several corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the chip.
+- The models are at nominal delay. The block was signed off with a derate of 0.95 early and 1.05 late on cells and nets, and the chip must derate the model's arcs in the same way as its own cells.
+- The models leave out the block's assumed input driver (``sg13g2_buf_4``) and output load (20 fF), which the chip's own cells replace. The SDC files leave them out for the same reason.
+- The clock ports are characterized with an ideal edge. A clock slew of 0.1 ns at the port moves the arcs by 0.05 to 0.07 ns.
+- The input and output port figures of the reference pins in the SDC files (``-reference_pin`` on a register clock pin near the mean arrival) name leaf pins inside the block, so a flat chip analysis must read them under the block's instance.
+- Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure is up to 0.011 ns earlier at the slow corner and 0.002 ns at the fast corner (run handoff-1).
+
+``make check-timing-model`` times sample ports of every interface and clock on the routed design and through the model at the same corner, in func and shift, under the same constraints, and fails where a setup, hold or clock-to-output figure differs by more than 0.02 ns.
+The capture models are written but not checked.
 
 Pins and sides
 --------------
+
+The die is 2400.96 x 1500.66 um. Pin positions count from its lower left corner (run release-4, LEF of the hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -37,51 +50,67 @@ Pins and sides
    * - side
      - ports
      - count
-     - window (core of about 1,996 x 1,248 um)
+     - layer
+     - window
    * - west
      - ``tnr_valid``, ``tnr_tag``, ``tnr_i``, ``tnr_q``, ``adc_clk``, ``adc_rst_n``
      - 29
-     - y 760 to 1,000
+     - Metal3
+     - y 908.9 to 1,188.6 um, ``adc_clk`` at y 1,048.7 um
    * - east
      - ``dmd_valid``, ``dmd_i``, ``dmd_q``, ``dmd_pilot``
      - 34
-     - y 300 to 1,000
+     - Metal3
+     - y 372.5 to 1,188.6 um
    * - south
      - ``apb_*``, ``apb_clk``, ``apb_rst_n``, ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_*``
      - 109
-     - x 950 to 1,250, ``core_clk`` at the middle of the south edge
+     - Metal2
+     - x 1,143.8 to 1,498.6 um, ``core_clk`` at x 1,200.5 um, ``apb_clk`` at 1,203.4 um, ``scan_clk`` at 1,146.2 um
 
-The windows scale with the core, which is fixed from the first synthesis.
-With five equalizer taps the ``dmd_*`` pins move down the east edge, below the seventh macro.
+The north side has no pins.
+The windows follow the outline by query in the floorplan (flow/pins.tcl), so they move with it.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Insertion from the port, signed-off database (run release-4, ns)
    :header-rows: 1
 
    * - clock
      - period
-     - insertion in func and capture
+     - func and capture, slow: mean (min to max)
+     - func and capture, fast: mean (min to max)
+     - shift, slow / fast: mean
      - notes
    * - ``core_clk``
      - 8.333 ns
-     - at most 2.7 ns to every flop and macro pin, mean about 2.5 ns
+     - 2.559 (2.388 to 2.607)
+     - 1.106 (1.028 to 1.147)
+     - 2.118 / 0.918
      - from the chip tree
    * - ``adc_clk``
      - 8.3325 ns (120 MHz + 100 ppm)
-     - at most 2.7 ns, mean about 2.5 ns
+     - 2.548 (2.444 to 2.592)
+     - 1.107 (1.051 to 1.128)
+     - 2.097 / 0.900
      - from the tuner card, asynchronous to ``core_clk``
    * - ``apb_clk``
      - 20 ns
-     - no cap
-     - asynchronous
+     - 1.088 (1.084 to 1.092)
+     - 0.460 (0.456 to 0.465)
+     - 2.224 / 0.944
+     - asynchronous, no cap
    * - ``scan_clk``
      - 40 ns
-     - one arrival over all three trees
+     - 
+     - 
+     - 2.119 / 0.918 over all three trees
      - shift mode only
 
-Skew is at most 0.6 ns per domain in every mode.
+The shift column gives each tree's mean arrival from ``scan_clk``.
+Skew is at most 0.220 ns per domain in func and capture and 0.281 ns over the three trees in shift, against a limit of 0.6 ns.
+The chip's tree balances against these figures, and the timing models carry the same latency in their arcs.
 Each functional clock passes through the block's own clock controller before its tree, so the chip drives plain clocks into the ports and controls test clocking only through the pins given under "Test".
 
 Port budgets
@@ -119,7 +148,7 @@ Insertion against the neighbours
 The neighbours' trees are 2.7 ns from the same roots.
 The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
 The external delays above count from our own mean arrival, so the chip sees the remaining difference on top of them.
-The figures below are at the slow corner, from the clock table of run release-3 (the signed-off database).
+The figures below are at the slow corner, from the clock table of run release-4 (the signed-off database).
 
 .. list-table::
    :header-rows: 1
@@ -131,18 +160,18 @@ The figures below are at the slow corner, from the clock table of run release-3 
      - at the chip
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 2.31 ns
-     - 0.39 ns
+     - 2.55 ns
+     - 0.15 ns
      - setup from the tuner's flops shorter, hold longer, by the difference
    * - ``dmd_*`` outputs
      - ``core_clk``
-     - 2.45 ns
-     - 0.25 ns
+     - 2.56 ns
+     - 0.14 ns
      - hold at the back end's flops shorter, setup longer, by the difference
    * - ``dmd_pilot`` input
      - ``core_clk``
-     - 2.45 ns
-     - 0.25 ns
+     - 2.56 ns
+     - 0.14 ns
      - setup shorter by the difference
    * - ``apb_*``
      - ``apb_clk``
@@ -155,11 +184,10 @@ The figures below are at the slow corner, from the clock table of run release-3 
      - 0.58 ns
      - taken from the 24 ns that the 16 ns budgets leave
 
-A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.31 - 0.25 - 2.7 - 4.2 = 3.49 ns from pin to flop, against the 3.88 ns that the SDC counts.
-The sign-off times the inputs against the SDC's count, which does not hold the 0.39 ns difference; the chip must take it from the tuner side's budget, and the ``tnr_*`` port slack of release-3 was not read out on its own.
-On the ``dmd_*`` outputs our data launches 0.25 ns earlier than the back end's clock edge, and the back end's hold check must include it.
+A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.55 - 0.25 - 2.7 - 4.2 = 3.73 ns from pin to flop, against the 3.88 ns that the SDC counts.
+The sign-off times the inputs against the SDC's count, which does not hold the 0.15 ns difference, so the chip must take it from the tuner side's budget.
+On the ``dmd_*`` outputs our data launches 0.14 ns earlier than the back end's clock edge, and the back end's hold check must include it.
 The flow's SDC holds the ``dmd_*`` outputs 0.2 ns past the edge that the sign-off SDCs count from, so the block keeps that margin at the fast corner in its own repair.
-The ECO that trims the functional legs on the extraction takes the means to 2.56 ns (core) and 2.55 ns (adc), and the differences to 0.14 and 0.15 ns (clock table on the database of run signoff-3b, which no whole make signoff has covered yet).
 
 Resets
 ------
@@ -182,6 +210,11 @@ The minimum lengths, with the clocks running, are those of the interface specifi
 
 Each reset may be asserted alone, and the block keeps running in the other domains.
 
+At power-up the chip holds all three resets low with the clocks running for at least 160 ns and may release them in any order.
+After ``apb_rst_n`` rises, a transfer that starts in the first ``apb_clk`` cycle is served two cycles later.
+After ``core_rst_n`` rises, transfers in the next two to three ``apb_clk`` cycles end with PSLVERR, since the bridge still sees the core in reset.
+After ``adc_rst_n`` rises, tuner words are taken from the third ``adc_clk`` cycle on, and earlier words are ignored without a flag.
+
 Test
 ----
 
@@ -194,13 +227,44 @@ That domain's controller gives exactly two full-width pulses of its functional c
 The domains are pulsed in turn, one at a time.
 ``scan_en`` may change only while ``scan_clk`` is low and no capture pulse is pending.
 
-Power
------
+The trigger is synchronized by two flops on the domain's free-running clock, and the first pulse comes on the fourth clock edge after the trigger rises.
+A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 2.6 ns after ``scan_en`` and well before that edge.
+A second trigger of the same domain that rises during the second pulse gives a second full pair, and a trigger of another domain in that cycle gives its own pair after the first pair has ended.
+The simulation of the final netlist (make sim-clock-ctrl) shows these cases with no runt and no overlap of domains at the tree roots.
 
-The supply pins VDD and VSS are the TopMetal1 straps, which run north-south across the whole block and join a ring on Metal5 and TopMetal1.
-Nothing is drawn on TopMetal2, which is free for the chip.
+Power and grid
+--------------
+
+The supply pins VDD and VSS are the TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, which run north-south across the whole block and join a ring of 5 um on Metal5 and TopMetal1 around the core.
+The chip connects to them from TopMetal2.
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so the chip may route over it only on TopMetal2, which the block leaves free.
 The chip's TopMetal2 over the block must keep the kit's TM2.bR spacing, like any other TopMetal2 on the die.
 
-The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload, which we expect at 60 to 110 mW.
-That figure treats the block as the one level.
+The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload.
+The plan expects 60 to 110 mW, and run release-4 measured 120.2 mW (46.3 mW of it in the clock network) with a drop of 0.15% on VDD and 0.10% on VSS.
+That figure treats the block as the one level and feeds it at every TopMetal1 strap.
 The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
+
+Rebuilding the views
+--------------------
+
+Every view comes from committed files.
+``make signoff`` builds the block from RTL to GDS (about three hours at 8 threads), writes the views and runs the sign-off and the project's checks.
+On a routed build, ``make handoff`` writes the views again in a few minutes, and ``make check-timing-model`` holds the models to the routed design.
+A stage of the flow is redone only when the content of its inputs changes.
+
+What was run and what was not
+-----------------------------
+
+Run release-4 built the block from a clean checkout and ran the whole sign-off in func, shift and capture at the slow, typical and fast corners: bench, coverage, mutants, gate-level simulation, equivalence, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC.
+Run handoff-1 wrote these views from its database and checked the func and shift models against the routed design.
+The project's own checks ran on the same database: the clock table, the scan shift simulation, the four-state reset simulation, the clock controller simulation, TM2.bR, utilization and the shift-mode proof.
+
+Not run or not checked:
+
+- the kit's extra DRC rule decks and the density check,
+- the sign-off's crossings check in shift mode, which stops on the tool's own setting (func and capture pass),
+- the capture-mode timing models,
+- any timing of the block inside the chip, flat or through the models,
+- IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap).
+

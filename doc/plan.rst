@@ -436,6 +436,102 @@ In shift mode all three trees hang from ``scan_clk``.
 The ``scan_clk`` legs into the muxes of the shorter trees are padded so that all three trees arrive within 0.3 ns of each other.
 Chains never hop between trees, so no lockup latches are needed.
 
+The clock table of run release-4 gives the trees on the signed-off database (insertion from the port to each flop and macro clock pin, rising edge, ns; "ctrl" is the controller's own flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - domain
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - func, capture
+     - slow
+     - core
+     - 8,206
+     - 2.388
+     - 2.559
+     - 2.607
+     - 0.220
+   * - func, capture
+     - slow
+     - core ctrl
+     - 5
+     - 2.429
+     - 2.429
+     - 2.429
+     - 0.001
+   * - func, capture
+     - slow
+     - adc
+     - 192
+     - 2.444
+     - 2.548
+     - 2.592
+     - 0.148
+   * - func, capture
+     - slow
+     - adc ctrl
+     - 5
+     - 2.172
+     - 2.173
+     - 2.174
+     - 0.001
+   * - func, capture
+     - slow
+     - apb
+     - 90
+     - 1.084
+     - 1.088
+     - 1.092
+     - 0.008
+   * - func, capture
+     - fast
+     - core
+     - 8,206
+     - 1.028
+     - 1.106
+     - 1.147
+     - 0.119
+   * - func, capture
+     - fast
+     - adc
+     - 192
+     - 1.051
+     - 1.107
+     - 1.128
+     - 0.077
+   * - func, capture
+     - fast
+     - apb
+     - 90
+     - 0.456
+     - 0.460
+     - 0.465
+     - 0.009
+   * - shift
+     - slow
+     - all on ``scan_clk``
+     - 8,488
+     - 1.947
+     - 2.119
+     - 2.228
+     - 0.281
+   * - shift
+     - fast
+     - all on ``scan_clk``
+     - 8,488
+     - 0.840
+     - 0.918
+     - 0.959
+     - 0.119
+
+Both fast trees meet the mean of 2.5 +- 0.1 ns at the slow corner, every sink is within 2.7 ns, and the skew stays under 0.6 ns in every mode.
+
 .. list-table::
    :header-rows: 1
 

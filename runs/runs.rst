@@ -459,3 +459,53 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout
+   * - cross-4
+     - 330d7e2 checkout on signoff-3b's database
+     - ``signoff run --only crossings``: func and capture pass, shift stops (tool)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Runs release-4 and release-4b
+   * - ci-10
+     - 6b24323, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 24 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-4
+     - 10fc372, clean clone, empty build folder
+     - ``make signoff`` (GDS, hand-off, whole sign-off with --record, own checks): every item passes, SIGNOFF FAIL on three stale pending rows
+     - +0.184
+     - 0.0
+     - +0.024
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,988,366
+     - Runs release-4 and release-4b
+   * - handoff-1
+     - 6b24323 scripts on release-4's database
+     - ``make handoff``, ``check-timing-model`` (pass, within 0.011 ns), ``check-timing-model-bad`` (fails as expected), ``sim-clock-ctrl`` with the new cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Runs release-4 and release-4b
+   * - release-4b
+     - c0da636, release-4's checkout and stages (equal keys)
+     - ``make signoff`` again after the stale rows were dropped: SIGNOFF OPEN, 28 passed, crossings open (tool); 16 of 16 own checks pass
+     - +0.184
+     - 0.0
+     - +0.024
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,988,366
+     - Runs release-4 and release-4b

@@ -7,44 +7,52 @@ It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in
 
 <img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, TopMetal1 straps in red">
 
-The picture is the routed design of run release-3 (see runs/), without its fill cells.
+The picture is the routed design of run release-4 (see runs/), without its fill cells.
 
 ## State
 
-The design is **not signed off**.
-Run release-3 is ``make signoff SIGNOFF_ARGS=--record`` in one go from a clean checkout of commit 504e02a, with an empty build folder: the 5-point combiner, the outline of its synthesis, the clock legs and the ECO stage in the chain.
-It rebuilt everything to GDS and the hand-off views, ran the whole sign-off in func, shift and capture at the slow, typical and fast corners, and every own check, and ended SIGNOFF FAIL: 26 checks pass, slack and electrical fail, crossings stays open (a ``tool:`` row).
-Both failures come from the ECO stage of that commit: ``repair_design`` counted antenna diodes as loads and split nets whose excess loads were diodes (one had 5 loads and 11 diodes), and one of its buffers drives 0.27 pF, which costs 0.736 ns of setup on a rotator path; two of them are over the capacitance limit.
-The ECO now takes the diodes off their nets while ``repair_design`` runs, and it trims the functional clock legs on the extraction; run eco-7 repeated the ECO of release-3's routed database with both changes (figures below), but no whole sign-off has run on them yet.
-Every check that is not met stands in ``signoff/pending`` with its figure and reason.
+The design is **not signed off**: its sign-off ends SIGNOFF OPEN, with 28 checks passed and only the crossings check open, as a ``tool:`` row.
+Run release-4 is ``make signoff SIGNOFF_ARGS=--record`` in one go from a clean clone of commit 10fc372, with an empty build folder: it rebuilt everything from the RTL to GDS, the ECO included, in 2 h 59 min, wrote the hand-off views, ran the whole sign-off in func, shift and capture at the slow, typical and fast corners, and every own check.
+Every measured item of the sign-off passed, but the verdict was SIGNOFF FAIL, because three pending rows from release-3 no longer had a miss to hold.
+Run release-4b is the same command in the same checkout after those rows were dropped (commit c0da636, whose stage keys all equal release-4's, so the flow stages were reused): SIGNOFF OPEN, 28 checks passed, crossings open, and every own check passed (16 of 16, the model checks included).
+The figures below come from release-4's database, built from commit 10fc372, with the sign-off verdict of release-4b.
+The one open item is signoff's crossings check in shift mode, which stops on the tool's own setting (a ``tool:`` row in ``signoff/pending``).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-3 |
-| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone | release-3, model-4 |
-| samples per cycle (workload run) | 1.0 | 1.0 | release-3 |
-| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | release-3 |
-| mutants | 85% of all, 70% in control logic | 96.7% and 95.0% with the design's own bench | function-6, release-3 |
-| gate-level simulation | every run on both netlists | 24 of 24 items pass | release-3 |
-| planned size | about 32,000 cells | 74,684 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner | synth-6 |
-| outline | 1.6:1, long side east-west, 53% at start | die 2400.96 x 1500.66 um (1.600:1), core 2360.64 x 1455.30 um, 53.4% at start | release-3 |
-| setup, every mode and corner | met | WNS -0.736 ns (func and capture, slow corner; 17 endpoints, caused by the ECO); +0.187 ns before the ECO (ECO's own extraction) | release-3 |
-| hold, every mode and corner | met | WNS +0.023 ns | release-3 |
-| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.446 ns (2.275 to 2.494 ns); adc mean 2.310 ns (2.206 to 2.355 ns), 0.09 ns below the aim; with the ECO's leg trim, core 2.559 ns (up to 2.607 ns) and adc 2.548 ns (up to 2.592 ns) | release-3; signoff-3b |
-| skew per domain, every mode | at most 0.6 ns | at most 0.220 ns per tree; shift over all three trees 0.282 ns | release-3 |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 pins over the 300 fF capacitance limit (341 and 348.5 fF, both buffers of the ECO); slew and fanout pass | release-3 |
-| static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.10% (ideal supplies on the TopMetal1 pins) | release-3 |
-| power of the workload | 60 to 110 mW expected | 120.2 mW | release-3 |
-| routing, antennas, LVS | clean | clean | release-3 |
-| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-3 |
-| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | release-3 |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | release-3 |
-| clock controllers | two full pulses per capture, no runt | passes through shift, capture and back (final netlist) | release-3 |
-| crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-3 |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-4 |
+| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone | release-4, model-4 |
+| samples per cycle (workload run) | 1.0 | 1.0 | release-4 |
+| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | release-4 |
+| mutants | 85% of all, 70% in control logic | 96.7% and 95.0% with the design's own bench | release-4 |
+| gate-level simulation | every run on both netlists | 24 of 24 items pass | release-4 |
+| planned size | about 32,000 cells | 74,675 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner | release-4, synth-6 |
+| outline | 1.6:1, long side east-west, 53% at start | die 2400.96 x 1500.66 um (1.600:1), core 2360.64 x 1455.30 um, 53.35% at start, 57.88% final | release-4 |
+| setup, every mode and corner | met | WNS +0.184 ns (func, slow corner) | release-4 |
+| hold, every mode and corner | met | WNS +0.024 ns | release-4 |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.559 ns (2.388 to 2.607 ns), adc mean 2.548 ns (2.444 to 2.592 ns) | release-4 |
+| skew per domain, every mode | at most 0.6 ns | at most 0.220 ns per tree; shift over all three trees 0.281 ns | release-4 |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 260.3 fF of 300, worst fanout 5 of 8 | release-4 |
+| static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.10% (ideal supplies on the TopMetal1 pins) | release-4 |
+| power of the workload | 60 to 110 mW expected | 120.2 mW (clock 46.3 mW) | release-4 |
+| routing, antennas, LVS | clean | clean | release-4 |
+| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-4 |
+| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | release-4 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains, 8,477 flops; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | release-4 |
+| clock controllers | two full pulses per capture, domains in turn, no runt | passes, with triggers at the fall of ``scan_en`` and during the second pulse (final netlist) | release-4, handoff-1 |
+| crossings | every crossing listed and of its scheme | func and capture pass; shift cannot run (tool) | release-4 |
+| timing models | agree with the routed design | within 0.011 ns at sample ports of every interface, func and shift, both corners (limit 0.02 ns) | handoff-1 |
 
-Run eco-7 repeated the ECO on release-3's routed database with the two fixes that followed it (commit d7cadf4), and run signoff-3b took its database through the finish stage and ran the sign-off's slack, electrical, routing and antenna checks on it: all four pass, with setup +0.184 ns and hold +0.024 ns in every mode and corner and no electrical limit broken. The clock table on that database gives mean arrivals of 2.559 ns (core) and 2.548 ns (adc), inside 2.5 +- 0.1 ns. The rest of the sign-off has not run on that database, and no clean ``make signoff`` has run on the final commit.
-runs/10-release-3.rst gives the stages, the cause and the figures.
-The figures of every run are in runs/runs.rst.
+Insertion and skew per domain, mode and corner (clock table of release-4, ns):
+
+| mode | corner | core mean (min to max) | adc mean (min to max) | apb mean | skew core / adc / apb |
+|---|---|---|---|---|---|
+| func, capture | slow | 2.559 (2.388 to 2.607) | 2.548 (2.444 to 2.592) | 1.088 | 0.220 / 0.148 / 0.008 |
+| func, capture | fast | 1.106 (1.028 to 1.147) | 1.107 (1.051 to 1.128) | 0.460 | 0.119 / 0.077 / 0.009 |
+| shift (all on scan_clk) | slow | 2.118 | 2.097 | 2.224 | 0.281 over all three trees |
+| shift (all on scan_clk) | fast | 0.918 | 0.900 | 0.944 | 0.119 over all three trees |
+
+runs/11-release-4.rst gives the stages, the causes and the figures, and runs/runs.rst the table of every run.
 
 ## Using it
 
@@ -86,7 +94,6 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- The ECO of commit d7cadf4 (diodes off their nets during ``repair_design``, clock legs trimmed on the extraction) has run as eco-7, and signoff-3b passed slack, electrical, routing and antenna on it; no ``make signoff`` from a clean checkout has run on it, so release-3's setup miss (-0.736 ns), two capacitance pins and the adc mean arrival of 2.310 ns stand as the figures of the last whole sign-off.
 - signoff's crossings check stops in shift mode, where it holds ``scan_en`` low as ``[[inserted]]`` says and no clock then reaches a register (a ``tool:`` row); the clock table and the shift-mode proof stand in.
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
 - The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and holds the ``dmd_*`` outputs 0.2 ns past the edge; the cause of the SRAM gap (the platform's layer RC) is fixed, and the rest is the estimate's remaining error on long nets (runs cts-1 to cts-5).
@@ -94,3 +101,6 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 - The power of the workload, 120.2 mW, is above the plan's expected 60 to 110 mW; the IR drop is 0.15% on VDD.
 - The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; the sign-off's shift SDC ends them on D pins.
 - The tuner plan's largest image or alias (-21.21 dB) has 1.2 dB of margin on the stated -20 dB; the crossover dip of 4.7 dB is the cubic Farrow's, which the requirements fix.
+- The timing models hold one table per arc, so the earliest clock-to-output equals the latest (up to 0.011 ns later than the routed design at the slow corner), they assume an ideal clock edge at the ports, and the capture-mode models are written but not checked.
+- The ECO's trim of the functional clock legs repeats the insert and undo steps of ``flow/clock_latency.tcl`` rather than sharing them, since that script runs its sizing loop when it is sourced.
+- The clock controller simulation runs at the typical corner only, does not time the trigger inputs ahead of their synchronizers, and has no trigger at the instant the clock select switches.
