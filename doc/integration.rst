@@ -257,6 +257,7 @@ What was run and what was not
 -----------------------------
 
 Run release-4 built the block from a clean checkout and ran the whole sign-off in func, shift and capture at the slow, typical and fast corners: bench, coverage, mutants, gate-level simulation, equivalence, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC.
+The release run on the same database (release-1.0) ends SIGNOFF FAIL with 29 checks passed and crossings failed, since a release admits no open item.
 Run handoff-1 wrote these views from its database and checked the func and shift models against the routed design.
 The project's own checks ran on the same database: the clock table, the scan shift simulation, the four-state reset simulation, the clock controller simulation, TM2.bR, utilization and the shift-mode proof.
 

@@ -140,6 +140,21 @@ One capture, the handover from core to adc (0.5 ns a column):
 The adc pair follows 27.5 ns after the core pair ends.
 The simulation does not time the trigger inputs ahead of their synchronizers, runs only the typical corner, and has no case with the trigger at the instant the clock select switches (2.6 ns after ``scan_en``).
 
+Release run
+-----------
+
+Run release-1.0 is ``signoff run signoff/orvieto_bag.toml --release`` on release-4's database, in release-4's checkout at commit c0da636 (32 min).
+It ended ``SIGNOFF FAIL orvieto_bag (not signed off): 29 passed; failed: crossings``.
+A release admits no open item, so the crossings check in shift mode, which the pending list holds as a ``tool:`` row in an ordinary run, counts as failed there.
+Every other check passed, the extra DRC rules aside, which a release of over 10,000 cells leaves out.
+
+The README's commands
+---------------------
+
+The commands of the README were run in order on clean clones: ``bash .ci/run`` (run ci-10, 6 passed), ``make signoff`` (release-4), and then, in release-4's checkout pulled to commit 3072fbd, ``make handoff`` (within release-4b), ``make check-floorplan`` (6 s), ``make timing-final`` (9 min, func slow +0.184 ns setup and +0.241 ns hold on the flow's extraction), ``make image-final``, ``python3 model/gen_cases.py`` (the committed cases come out unchanged) and ``python3 tools/outline.py``.
+The README gave ``AREA`` for the outline's argument without a value, and now names the area of run synth-6.
+A whole ``make signoff`` on a fresh clone of the last commit was not run again, since its flow inputs equal those of release-4.
+
 Not run
 -------
 

@@ -509,3 +509,13 @@ Area is the flow's design area (cells and macros).
      - 0 (main decks; extra rules not run)
      - 1,988,366
      - Runs release-4 and release-4b
+   * - release-1.0
+     - c0da636 on release-4's database
+     - ``signoff run --release``: SIGNOFF FAIL, 29 passed, crossings failed (its tool row does not hold at a release)
+     - +0.184
+     - 0.0
+     - +0.024
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,988,366
+     - Runs release-4 and release-4b

@@ -18,6 +18,9 @@ Run release-4b is the same command in the same checkout after those rows were dr
 The figures below come from release-4's database, built from commit 10fc372, with the sign-off verdict of release-4b.
 The one open item is signoff's crossings check in shift mode, which stops on the tool's own setting (a ``tool:`` row in ``signoff/pending``).
 
+**Release 1.0** is the design and database of commit 10fc372 (run release-4), handed over with the views of ``make handoff`` and the notes of doc/integration.rst at the commit that carries this line.
+It is released for chip integration with one item open and is not signed off: the release run (``signoff run signoff/orvieto_bag.toml --release``, run release-1.0) ends SIGNOFF FAIL with 29 checks passed and crossings failed, because a release admits no open row and the crossings check cannot run in shift mode.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-4 |
@@ -75,7 +78,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
 | ``make image-final`` | the routed picture in ``runs/img/final.png`` |
 | ``python3 model/gen_cases.py`` | regenerates the bench's cases in ``tests/cases`` from the reference model |
-| ``python3 tools/outline.py AREA`` | the die and core for a cell area after scan replacement, at 53% and 1.6:1 |
+| ``python3 tools/outline.py 1182925`` | the die and core for a cell area after scan replacement (um2; 1,182,925 is the synthesis of run synth-6), at 53% and 1.6:1 |
 
 ## Layout of the repository
 
