@@ -120,7 +120,7 @@ Second review of the plan
      - serious
      - Both fast trees are aimed at a mean of 2.5 +- 0.1 ns by delay cells in each functional leg, ahead of the controller's gate, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
      - insertion and skew table, sign-off port timing
-     - passes in release-4: mean arrivals at the slow corner in func and capture of 2.559 ns (core, 2.388 to 2.607 ns) and 2.548 ns (adc, 2.444 to 2.592 ns), skew at most 0.220 ns per tree and 0.281 ns over the three trees in shift, from the clock table on the signed-off database. Earlier runs fell short: route-1 had 2.223 and 1.898 ns, route-3 2.250 and 2.012 ns, and release-3, with the legs sized at the tree stage only, 2.446 and 2.310 ns. The ECO now trims the legs on the extraction.
+     - passes in release-4: mean arrivals at the slow corner in func and capture of 2.559 ns (core, 2.388 to 2.607 ns) and 2.548 ns (adc, 2.444 to 2.592 ns), skew at most 0.220 ns per tree and 0.281 ns over the three trees in shift, from the clock table on the final database. Earlier runs fell short: route-1 had 2.223 and 1.898 ns, route-3 2.250 and 2.012 ns, and release-3, with the legs sized at the tree stage only, 2.446 and 2.310 ns. The ECO now trims the legs on the extraction.
 
 Review of the 5-point combiner
 ------------------------------

@@ -30,10 +30,10 @@ Hand-off views
 Notes on the timing models:
 
 - Each model is written in a session with one corner loaded. With several corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the chip.
-- The models are at nominal delay. The block was signed off with a derate of 0.95 early and 1.05 late on cells and nets, and the chip must derate the model's arcs in the same way as its own cells.
+- The models are at nominal delay. The block is timed at sign-off with a derate of 0.95 early and 1.05 late on cells and nets, and the chip must derate the model's arcs in the same way as its own cells.
 - The models leave out the block's assumed input driver (``sg13g2_buf_4``) and output load (20 fF), which the chip's own cells replace. The SDC files leave them out for the same reason.
 - The clock ports are characterized with an ideal edge. A clock slew of 0.1 ns at the port moves the arcs by 0.05 to 0.07 ns.
-- The input and output port figures of the reference pins in the SDC files (``-reference_pin`` on a register clock pin near the mean arrival) name leaf pins inside the block, so a flat chip analysis must read them under the block's instance.
+- The port delays in the SDC files count from a register clock pin near the mean arrival (``-reference_pin``). That pin lies inside the block, so a flat chip analysis must read the file under the block's instance.
 - Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure is up to 0.011 ns earlier at the slow corner and 0.002 ns at the fast corner (run handoff-1).
 
 ``make check-timing-model`` times sample ports of every interface and clock on the routed design and through the model at the same corner, in func and shift, under the same constraints, and fails where a setup, hold or clock-to-output figure differs by more than 0.02 ns.
@@ -74,7 +74,7 @@ The windows follow the outline by query in the floorplan (flow/pins.tcl), so the
 Clocks
 ------
 
-.. list-table:: Insertion from the port, signed-off database (run release-4, ns)
+.. list-table:: Insertion from the port, final database (run release-4, ns)
    :header-rows: 1
 
    * - clock
@@ -148,7 +148,7 @@ Insertion against the neighbours
 The neighbours' trees are 2.7 ns from the same roots.
 The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
 The external delays above count from our own mean arrival, so the chip sees the remaining difference on top of them.
-The figures below are at the slow corner, from the clock table of run release-4 (the signed-off database).
+The figures below are at the slow corner, from the clock table of run release-4 (the final database).
 
 .. list-table::
    :header-rows: 1

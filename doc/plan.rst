@@ -436,7 +436,7 @@ In shift mode all three trees hang from ``scan_clk``.
 The ``scan_clk`` legs into the muxes of the shorter trees are padded so that all three trees arrive within 0.3 ns of each other.
 Chains never hop between trees, so no lockup latches are needed.
 
-The clock table of run release-4 gives the trees on the signed-off database (insertion from the port to each flop and macro clock pin, rising edge, ns; "ctrl" is the controller's own flops):
+The clock table of run release-4 gives the trees on the final database (insertion from the port to each flop and macro clock pin, rising edge, ns; "ctrl" is the controller's own flops):
 
 .. list-table::
    :header-rows: 1
