@@ -151,7 +151,7 @@ Every other check passed, the extra DRC rules aside, which a release of over 10,
 The README's commands
 ---------------------
 
-The commands of the README were run in order on clean clones: ``bash .ci/run`` (run ci-10, 6 passed), ``make signoff`` (release-4), and then, in release-4's checkout pulled to commit 3072fbd, ``make handoff`` (within release-4b), ``make check-floorplan`` (6 s), ``make timing-final`` (9 min, func slow +0.184 ns setup and +0.241 ns hold on the flow's extraction), ``make image-final``, ``python3 model/gen_cases.py`` (the committed cases come out unchanged) and ``python3 tools/outline.py``.
+The commands of the README were run in order on clean clones: ``bash .ci/run`` (run ci-10 on 6b24323 and ci-11 on c558fa5, 6 passed each), ``make signoff`` (release-4), and then, in release-4's checkout pulled to commit 3072fbd, ``make handoff`` (within release-4b), ``make check-floorplan`` (6 s), ``make timing-final`` (9 min, func slow +0.184 ns setup and +0.241 ns hold on the flow's extraction), ``make image-final``, ``python3 model/gen_cases.py`` (the committed cases come out unchanged) and ``python3 tools/outline.py``.
 The README gave ``AREA`` for the outline's argument without a value, and now names the area of run synth-6.
 A whole ``make signoff`` on a fresh clone of the last commit was not run again, since its flow inputs equal those of release-4.
 

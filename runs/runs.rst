@@ -519,3 +519,13 @@ Area is the flow's design area (cells and macros).
      - 0 (main decks; extra rules not run)
      - 1,988,366
      - Runs release-4 and release-4b
+   * - ci-11
+     - c558fa5, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 28 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
