@@ -521,7 +521,7 @@ Area is the flow's design area (cells and macros).
      - Runs release-4 and release-4b
    * - ci-11
      - c558fa5, clean clone, empty HOME
-     - ``bash .ci/run``: 6 passed, 0 failed in 28 min
+     - ``bash .ci/run``: 6 passed, 0 failed in 23 min
      - 
      - 
      - 
