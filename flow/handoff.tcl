@@ -47,7 +47,6 @@ if { $corner eq "slow" } {
 # write_timing_model leaves the derates out of every arc, so the session
 # times at nominal delay too, and the chip derates the block as its own cells.
 unset_timing_derate
-set_load 0 [all_outputs]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -478,7 +478,7 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
-     - 
+     - Runs release-4 and release-4b
    * - release-4
      - 10fc372, clean clone, empty build folder
      - ``make signoff`` (GDS, hand-off, whole sign-off with --record, own checks): every item passes, SIGNOFF FAIL on three stale pending rows
@@ -528,4 +528,4 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
-     - 
+     - Runs release-4 and release-4b
