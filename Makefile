@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-timing-model check-timing-model-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: check-timing-model check-timing-model-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -314,8 +314,29 @@ sim-scan: finish
 sim-xstate: finish
 	python3 tools/xstate_sim.py --netlist $(SIM_NETLIST) --work $(SIM)/xstate
 
+# The clock controllers at the three corners, each with its corner's Liberty
+# and RC (maximum RC at slow, minimum at fast, from the nominal SPEF through
+# flow/rc_corner.tcl), run side by side: Icarus uses one core each. The
+# target fails if any corner fails or cannot run.
+SIM_CORNERS := typ slow fast
+clock_ctrl_sim = python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) \
+  --corner $(1) --work $(SIM)/clock_ctrl_$(1)
+
 sim-clock-ctrl: finish
-	python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) --work $(SIM)/clock_ctrl
+	mkdir -p $(SIM) && rm -f $(SIM)/clock_ctrl_*.status
+	@set +e; for corner in $(SIM_CORNERS); do \
+	  ( $(call clock_ctrl_sim,$$corner) > $(SIM)/clock_ctrl_$$corner.log 2>&1; \
+	    echo $$? > $(SIM)/clock_ctrl_$$corner.status ) & \
+	done; wait; failed=0; \
+	for corner in $(SIM_CORNERS); do cat $(SIM)/clock_ctrl_$$corner.log; done; \
+	for corner in $(SIM_CORNERS); do \
+	  status=$$(cat $(SIM)/clock_ctrl_$$corner.status 2>/dev/null || echo 2); \
+	  echo "clock controllers at $$corner: exit $$status; $$(grep '^sweep at ' $(SIM)/clock_ctrl_$$corner.log)"; \
+	  case $$status in 0) ;; 1) [ $$failed = 2 ] || failed=1 ;; *) failed=2 ;; esac; \
+	done; exit $$failed
+
+sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast: sim-clock-ctrl-%: finish
+	$(call clock_ctrl_sim,$*)
 
 # The synthesized netlist has no clock tree, so its controllers run without
 # delays: an unbuffered tree root would swallow every pulse.
@@ -354,11 +375,12 @@ sim-bad: synth
 	  python3 tools/clock_ctrl_sim.py --netlist $(RESULTS)/1_2_yosys.v --delays none \
 	  --patch tests/cases/clock_ctrl_bad/patch.json)
 
-# The same faults in the final netlist, with the delays of the tree.
+# The same faults in the final netlist, with the delays of the tree at the
+# slow corner (maximum RC).
 sim-clock-ctrl-bad: finish
 	mkdir -p $(SIM)
 	$(call sim_bad_case,clock_ctrl_bad_final,tests/cases/clock_ctrl_bad/expected_faults.txt,\
-	  python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) \
+	  python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) --corner slow \
 	  --patch tests/cases/clock_ctrl_bad/patch.json)
 
 # SIGN-OFF

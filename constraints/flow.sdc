@@ -35,22 +35,32 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
+# SLEW
+# Every pin stays under the library's 1.263 ns table point, so that no delay
+# comes from its widest slew step. Clock pins sit far below the limit.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
+
+# NEIGHBOURS' TREES
+# The sign-off SDCs charge each port budget the difference between the
+# neighbours' trees and our mean arrival, 0.16 ns or less for a tree at its
+# aim. The flow charges a fixed 0.2 ns, since its estimated mean before routing
+# can read high and so hide the charge.
+set tuner_lag 0.2
+set back_end_lag 0.2
 
 # TUNER INTERFACE
 set outside [at_mean_arrival adc_clk]
-set_input_delay {*}$outside -max 4.2 [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
+set_input_delay {*}$outside -max [expr {4.2 + $tuner_lag}] [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
 
 # DEMODULATOR INTERFACE
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 3.8 [get_ports dmd_pilot]
+set_input_delay {*}$outside -max [expr {3.8 + $back_end_lag}] [get_ports dmd_pilot]
 set_input_delay {*}$outside -min 0.0 [get_ports dmd_pilot]
 set_output_delay {*}$outside -max 3.3 [get_ports {dmd_valid dmd_i* dmd_q*}]
-# The back end's tree is 2.7 ns and ours about 2.5 ns, so our data reaches it
-# early by the difference. The flow alone holds the outputs 0.2 ns past the
-# edge that the sign-off SDCs count from.
-set_output_delay {*}$outside -min -0.2 [get_ports {dmd_valid dmd_i* dmd_q*}]
+set_output_delay {*}$outside -min [expr {-$back_end_lag}] [get_ports {dmd_valid dmd_i* dmd_q*}]
 
 # APB INTERFACE
 set outside [at_mean_arrival apb_clk]

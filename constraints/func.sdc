@@ -30,19 +30,37 @@ if {![info exists ::timing_model_view]} {
 }
 set_load 0.02 [all_outputs]
 
+# SLEW
+# Every pin stays under the library's 1.263 ns table point, so that no delay
+# comes from its widest slew step. Clock pins sit far below the limit.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
+
+# NEIGHBOURS' TREES
+# The tuner card and the back end clock their flops from our roots through
+# trees of 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the
+# fast one. The budgets count from our own mean arrival, so each is charged the
+# difference: inputs come that much later, and outputs must hold that much
+# longer. Ideal clocks, before the tree, take the trees as equal. A session
+# with both corners loaded names the slow one, whose charge is the larger.
+set neighbour_tree [dict get {slow 2.7 typical 1.72 fast 1.17} $::SIGNOFF_ROLE]
+set adc_mean [mean_clock_arrival adc_clk $::SIGNOFF_ROLE]
+set tuner_lag [expr {$adc_mean > 0.0 ? max(0.0, $neighbour_tree - $adc_mean) : 0.0}]
+set core_mean [mean_clock_arrival core_clk $::SIGNOFF_ROLE]
+set back_end_lag [expr {$core_mean > 0.0 ? max(0.0, $neighbour_tree - $core_mean) : 0.0}]
 
 # TUNER INTERFACE
 set outside [at_mean_arrival adc_clk]
-set_input_delay {*}$outside -max 4.2 [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
+set_input_delay {*}$outside -max [expr {4.2 + $tuner_lag}] [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q*}]
 
 # DEMODULATOR INTERFACE
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 3.8 [get_ports dmd_pilot]
+set_input_delay {*}$outside -max [expr {3.8 + $back_end_lag}] [get_ports dmd_pilot]
 set_input_delay {*}$outside -min 0.0 [get_ports dmd_pilot]
 set_output_delay {*}$outside -max 3.3 [get_ports {dmd_valid dmd_i* dmd_q*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {dmd_valid dmd_i* dmd_q*}]
+set_output_delay {*}$outside -min [expr {-$back_end_lag}] [get_ports {dmd_valid dmd_i* dmd_q*}]
 
 # APB INTERFACE
 set outside [at_mean_arrival apb_clk]

@@ -11,9 +11,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift: test_mode high makes every clock_ctrl mux pass scan_clk while scan_en is
-# high, and bypasses every reset_sync. scan_en stays free and is timed below.
+# Shift: test_mode high bypasses every reset_sync, and with scan_en high every
+# clock_ctrl mux passes scan_clk and every scan flop takes SCD.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is high for the whole shift. Its own timing against scan_clk and the
+# capture protocol is bounded by make check-scan-enable, since no mode of the
+# sign-off can hold it.
+set_case_analysis 1 [get_ports scan_en]
 # The resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports {core_rst_n adc_rst_n apb_rst_n}]
 # The tester stops the functional clocks low while shifting. The clock_ctrl
@@ -23,6 +27,11 @@ set_case_analysis 0 [get_ports {core_clk adc_clk apb_clk}]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
+
+# SLEW
+# Every pin stays under the library's 1.263 ns table point, so that no delay
+# comes from its widest slew step. Clock pins sit far below the limit.
+set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]

@@ -228,9 +228,10 @@ The domains are pulsed in turn, one at a time.
 ``scan_en`` may change only while ``scan_clk`` is low and no capture pulse is pending.
 
 The trigger is synchronized by two flops on the domain's free-running clock, and the first pulse comes on the fourth clock edge after the trigger rises.
-A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 2.6 ns after ``scan_en`` and well before that edge.
+A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 2.6 ns after ``scan_en`` (4.7 ns at the slow corner, 1.6 ns at the fast) and well before that edge.
 A second trigger of the same domain that rises during the second pulse gives a second full pair, and a trigger of another domain in that cycle gives its own pair after the first pair has ended.
-The simulation of the final netlist (make sim-clock-ctrl) shows these cases with no runt and no overlap of domains at the tree roots.
+A trigger at any phase of its clock, the instant at which the select switches included, gives exactly one full pair.
+The simulation of the final netlist (make sim-clock-ctrl) shows these cases, with each trigger swept across one period of its clock in steps of at most 0.1 ns, at the typical, slow and fast corners with no runt and no overlap of domains at the tree roots.
 
 Power and grid
 --------------

@@ -204,7 +204,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_design -verbose
+# Slews are mended 10% under the SDC's limit, since the nets that change here
+# are routed again after the repair.
+repair_design -slew_margin 10 -verbose
 foreach {iterm net} $diode_pins {
   $iterm connect $net
 }

@@ -34,6 +34,7 @@ rename set_load block_set_load
 proc set_load { args } {}
 set ::clock_tree_built 1
 set ::timing_model_view 1
+set ::SIGNOFF_ROLE $corner
 read_sdc constraints/$mode.sdc
 rename set_load {}
 rename block_set_load set_load

@@ -3,6 +3,7 @@ foreach lib [split $::env(SLOW_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(ODB)
+set ::SIGNOFF_ROLE slow
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] rc_corner.tcl]
 set scale [rc_corner_scale $::env(CORNER)]
 read_rc_corner_spef $::env(SPEF) $::env(CORNER) $::env(REPORT).spef
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE $::env(CORNER)
 read_sdc $::env(SDC)
 
 set report [open $::env(REPORT) w]

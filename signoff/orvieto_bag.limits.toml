@@ -67,3 +67,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3610000

@@ -57,9 +57,9 @@ reason = "scan flops and chains are added by the layout flow; the RTL has the sc
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tuner_if.wptr_gray", "u_ebuf_rd.rptr_gray", "u_tuner_if.wptr[6]", "u_ebuf_rd.rbin[6]"]
+from = ["u_tuner_if.wptr_gray", "u_ebuf_rd.rptr_gray", "u_ebuf_rd.rbin[6]"]
 stages = 3
-reason = "per-slice Gray pointers of the elastic buffer, one bit changes per step; synthesis merges the Gray MSB of slice 0 with the equal binary MSB (wptr[6], rbin[6])"
+reason = "per-slice Gray pointers of the elastic buffer, one bit changes per step; synthesis merges a Gray read MSB with the equal binary MSB (rbin[6])"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,3 +106,6 @@ reason = "asynchronous reset ports, each sampled by a two-flop reset_sync in eve
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte-offset address bits are not decoded, and the bridge takes a transfer in its first cycle with psel, so penable is not read (Orvieto-BAG interface specification, Ports)"
+
+[timing]
+max_slew_ns = 1.0

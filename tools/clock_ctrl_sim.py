@@ -33,7 +33,7 @@ PULSE_EDGES = (3, 4)
 # sampled at the next edge, so its pair follows after three edges without a
 # pulse. Cycles count from the first pulse of the capture.
 RETRIGGER_CYCLES = (0, 1, 5, 6)
-TIE_NS = 0.0005             # a trigger this close to a sampling edge has no defined outcome
+TIE_NS = 0.0005             # a trigger this close to a sampling edge may be taken at either
 
 # CASES OF THE TESTBENCH
 # Every one must be found in the trace.
@@ -41,16 +41,27 @@ SCAN_EN_LEADS_NS = (-0.25, 0.0, 0.25)   # trigger against the fall of scan_en
 HANDOVERS = (("core", "adc"), ("adc", "apb"), ("apb", "core"))
 EXCERPT_CASE = "handover core adc"
 EXCERPT_STEP_NS = 0.5
+# The sweep (sweep in the testbench): per domain one trigger per case across
+# one whole period of its clock, in steps of at most this at the first
+# synchronizer flop, with one trigger at the fall of the mux select at that
+# flop and one at the port.
+SWEEP_STEP_NS = 0.1
+SWEEP_EXCERPT = ("core", "0")
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 SRAM_KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
 MACROS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_256x32_c2_bm_bist")
+# The kit's SRAM Liberty has its fast corner at -55 C, the cells' at -40 C.
 CORNERS = {
     "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", "typ_1p20V_25C"),
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
 }
+# The flow's RC corners (flow/rc_corner.tcl): maximum RC at the slow corner,
+# minimum at the fast one, from the nominal extraction; typical is nominal.
+RC_CORNER_TCL = ROOT / "flow/rc_corner.tcl"
+RC_CORNERS = {"slow": "maximum", "fast": "minimum"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 IOPATH = re.compile(r"\(IOPATH\s+(\([^)]*\)|\S+)\s+(\S+)\s+\(([^)]*)\)\s*\(([^)]*)\)")
@@ -93,6 +104,8 @@ class ClockNetwork:
             for pin, net in connections.items():
                 if net and pin not in OUTPUT_PINS and not net.startswith(("1'b", "{")):
                     self.loads[net].append((instance, pin))
+        self.drivers = {net: instance for instance, connections in self.pins.items()
+                        for pin, net in connections.items() if pin in OUTPUT_PINS and net}
         self.controllers = {domain: self.controller(domain) for domain in DOMAINS}
 
     def controller(self, domain):
@@ -148,8 +161,7 @@ class ClockNetwork:
 
     def select_cells(self):
         """Cells from the ports to the select pins of the muxes."""
-        drivers = {net: instance for instance, connections in self.pins.items()
-                   for pin, net in connections.items() if pin in OUTPUT_PINS and net}
+        drivers = self.drivers
         result = set()
         nets = [self.pins[controller["mux"]].get("S") for controller in self.controllers.values()]
         while nets:
@@ -162,6 +174,19 @@ class ClockNetwork:
             nets += [net for pin, net in self.pins[instance].items()
                      if pin not in OUTPUT_PINS and not net.startswith(("1'b", "{"))]
         return result
+
+    def trigger_path(self, domain):
+        """Buffers and inverters from a port to the D pin of the synchronizer's
+        first flop, in order from the port, and the port or net they start at."""
+        path = []
+        net = self.pins[self.controllers[domain]["sampler"]].get("D")
+        while net in self.drivers and len(path) < 20:
+            instance = self.drivers[net]
+            if not TREE_CELL.match(self.netlist.cells[instance]) or "A" not in self.pins[instance]:
+                break
+            path.insert(0, instance)
+            net = self.pins[instance]["A"]
+        return path, net
 
     def watched(self, domain):
         """Nodes to watch: gate output at the mux, tree root, a few sinks."""
@@ -185,15 +210,35 @@ class ClockNetwork:
         return nodes, unique[:WATCHED_SINKS]
 
     def probes(self, domain):
-        """Mux select and the clock pin of the synchronizer's first flop."""
+        """Mux select, the clock pin of the synchronizer's first flop and the
+        mux's scan clock input."""
         controller = self.controllers[domain]
         sim = self.netlist.sim_names
         return [(f"{domain}.select", f"dut.{sim[controller['mux']]}.S"),
-                (f"{domain}.sample", f"dut.{sim[controller['sampler']]}.CLK")]
+                (f"{domain}.sample", f"dut.{sim[controller['sampler']]}.CLK"),
+                (f"{domain}.scan", f"dut.{sim[controller['mux']]}.A1")]
+
+
+def path_delays(netlist, path, delays):
+    """Delays (rise, fall) of an edge at the port to the end of a path of
+    buffers and inverters, for a rising and a falling edge at the port."""
+    result = []
+    for start in ("rise", "fall"):
+        edge, total = start, 0.0
+        for instance in path:
+            pins = delays.get(instance, {})
+            value = next(iter(pins.values()), (0.0, 0.0))
+            total += value[0 if edge == "rise" else 1]
+            if netlist.cells[instance].startswith("sg13g2_inv"):
+                edge = "fall" if edge == "rise" else "rise"
+        if edge != start:
+            raise CannotRun(f"trigger path {path} inverts the trigger")
+        result.append(total)
+    return tuple(result)
 
 
 # DELAYS
-def write_sdf(work, netlist_path, corner, spef, timeout):
+def write_sdf(work, netlist_path, corner, spef, spef_at_corner, timeout):
     library, macro_corner = CORNERS[corner]
     script = Path(work) / "write_sdf.tcl"
     sdf = Path(work) / f"netlist_{corner}.sdf"
@@ -203,7 +248,13 @@ def write_sdf(work, netlist_path, corner, spef, timeout):
     lines.append(f"read_liberty {PLATFORM / 'lib' / library}")
     lines += [f"read_liberty {SRAM_KIT / 'lib' / f'{macro}_{macro_corner}.lib'}" for macro in MACROS]
     lines += [f"read_verilog {netlist_path}", "link_design orvieto_bag"]
-    if spef:
+    if spef and corner in RC_CORNERS and not spef_at_corner:
+        # A copy at the corner's capacitance scale, deleted once read; the
+        # procedure stops unless the SPEF is nominal (*C_UNIT 1 PF).
+        lines.append(f"source {RC_CORNER_TCL}")
+        lines.append(f"read_rc_corner_spef {spef} {corner} {Path(work) / f'rc_{corner}.spef'}")
+        lines.append(f'puts "RC corner {corner}: [rc_corner_scale {corner}] x nominal capacitance"')
+    elif spef:
         lines.append(f"read_spef {spef}")
     lines.append(f"write_sdf -divider . -no_timestamp -no_version {sdf}")
     script.write_text("\n".join(lines) + "\n")
@@ -217,7 +268,8 @@ def write_sdf(work, netlist_path, corner, spef, timeout):
     except subprocess.TimeoutExpired:
         raise CannotRun(f"openroad took longer than {timeout} s")
     (Path(work) / "write_sdf.log").write_text(result.stdout + result.stderr)
-    errors = [line for line in (result.stdout + result.stderr).splitlines() if "ERROR" in line]
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if "ERROR" in line or line.startswith("Error")]
     print(f"  SDF {time.monotonic() - start:.1f} s, exit {result.returncode}")
     if result.returncode != 0 or errors or not sdf.is_file():
         raise CannotRun(f"SDF not written: {errors[:2]}")
@@ -229,20 +281,26 @@ def number(text):
     return max(values) if values else 0.0
 
 
-def read_sdf(path, wanted):
-    """Largest rise and fall delay into each output pin of the wanted cells."""
-    delays = {}
+TIMINGCHECK = re.compile(r"\((SETUP|HOLD)\s+\(posedge D\)\s+\(posedge CLK\)\s+\(([^)]*)\)\)")
+
+
+def read_sdf(path, wanted, flops=()):
+    """Largest rise and fall delay into each output pin of the wanted cells,
+    and the setup and hold time of a rising D of the chosen flops."""
+    delays, checks = {}, {}
     for block in Path(path).read_text().split("(CELL")[1:]:
         match = re.search(r"\(INSTANCE\s+([^)]*?)\s*\)", block)
         if not match:
             continue
         name = plain_name(match.group(1))
+        if name in flops:
+            checks[name] = {kind.lower(): number(value) for kind, value in TIMINGCHECK.findall(block)}
         if name not in wanted:
             continue
         for _, output, rise, fall in IOPATH.findall(block):
             old = delays.setdefault(name, {}).get(output, (0.0, 0.0))
             delays[name][output] = (max(old[0], number(rise)), max(old[1], number(fall)))
-    return delays
+    return delays, checks
 
 
 # TRACE ANALYSIS
@@ -291,19 +349,28 @@ def edge_index(clock_rises, time_ns, period):
 
 def rtl_gate_edges(samples, trigger, clock_rises, period):
     """Clock edges that the controller's RTL lets through, from the trigger
-    as its first synchronizer flop samples it."""
+    at its first synchronizer flop as that flop samples it: the edges that it
+    must let through and those that it may. A trigger change within TIE_NS of
+    a sampling edge may be taken at that edge or the next, so either pair is
+    allowed there, and only the edge common to both is required."""
     changes = [time_ns for time_ns, _ in trigger]
+    values, ties = [], 0
     for sample in samples:
-        near = [time_ns for time_ns in changes if abs(time_ns - sample) < TIE_NS]
-        if near:
-            raise CannotRun(f"trigger changes at {near[0]:.4f} ns, at a sampling edge")
-    values = [value_before(trigger, sample) == "1" for sample in samples]
-    edges = set()
+        if any(abs(time_ns - sample) < TIE_NS for time_ns in changes):
+            values.append((False, True))
+            ties += 1
+        else:
+            values.append((value_before(trigger, sample) == "1",))
+    required, allowed = set(), set()
     for index in range(1, len(values)):
-        if values[index] and not values[index - 1]:
-            sampled = edge_index(clock_rises, samples[index], period)
-            edges.update(sampled + count for count in PULSE_EDGES)
-    return edges
+        sampled = edge_index(clock_rises, samples[index], period)
+        pair = {sampled + count for count in PULSE_EDGES}
+        outcomes = [now and not before for now in values[index] for before in values[index - 1]]
+        if any(outcomes):
+            allowed.update(pair)
+        if all(outcomes):
+            required.update(pair)
+    return required, allowed, ties
 
 
 def ascii_row(events, start, stop, inverted=False):
@@ -323,15 +390,19 @@ def main():
     parser.add_argument("--delays", choices=("sdf", "none"), default="sdf",
                         help="clock cell delays from an SDF of the netlist, or none")
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
-    parser.add_argument("--spef", help="parasitics for the SDF (without it, pin loads only)")
+    parser.add_argument("--spef", help="nominal parasitics for the SDF, taken at the corner's RC "
+                        "scale (without it, pin loads only)")
+    parser.add_argument("--spef-at-corner", action="store_true",
+                        help="the SPEF is already at the corner's RC (a sign-off corner SPEF)")
     parser.add_argument("--patch", help="faults to plant in the controllers (bad case)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per tool run")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     print(f"clock controller simulation: netlist {args.netlist}, delays {args.delays}"
-          + (f" ({args.corner} corner{', ' + args.spef if args.spef else ', no parasitics'})"
-             if args.delays == "sdf" else ""))
+          + (f" ({args.corner} corner{', ' + args.spef if args.spef else ', no parasitics'}"
+             + (f", {RC_CORNERS[args.corner]} RC" if args.spef and args.corner in RC_CORNERS else "")
+             + ")" if args.delays == "sdf" else ""))
 
     # NETLIST AND CLOCK NETWORK
     netlist_path = Path(args.netlist)
@@ -347,8 +418,16 @@ def main():
     # The select cone is timed with the tree, so that the muxes switch as late
     # after scan_en as in the layout.
     select_cells = network.select_cells()
-    clock_cells = network.cells() | select_cells
+    # The trigger's buffers ahead of the first synchronizer flop are timed too,
+    # so that the trigger reaches that flop as late after the port as in the
+    # layout (cell delays only, as everywhere here).
+    trigger_paths = {domain: network.trigger_path(domain) for domain in DOMAINS}
+    trigger_cells = {cell for path, _ in trigger_paths.values() for cell in path}
+    clock_cells = network.cells() | select_cells | trigger_cells
     print(f"mux select: {len(select_cells)} cells from the ports ({', '.join(sorted(select_cells))})")
+    for domain, (path, source) in trigger_paths.items():
+        print(f"{domain} trigger: {source} through {', '.join(path) or 'no cell'} "
+              f"to {network.controllers[domain]['sampler']} pin D")
     for domain in DOMAINS:
         controller = network.controllers[domain]
         depths = [sink[2] for sink in controller["sinks"]]
@@ -358,9 +437,11 @@ def main():
 
     # DELAYS
     delays = netlist.clock_to_q()
+    samplers = {network.controllers[domain]["sampler"] for domain in DOMAINS}
+    checks = {}
     if args.delays == "sdf":
-        sdf = write_sdf(work, netlist_path, args.corner, args.spef, args.timeout)
-        timed = read_sdf(sdf, clock_cells | set(delays))
+        sdf = write_sdf(work, netlist_path, args.corner, args.spef, args.spef_at_corner, args.timeout)
+        timed, checks = read_sdf(sdf, clock_cells | set(delays), samplers)
         missing = sorted(clock_cells - set(timed))
         if missing:
             raise CannotRun(f"{len(missing)} clock cells have no delay in {sdf}: {missing[:3]}")
@@ -372,6 +453,18 @@ def main():
             print(f"  {domain} rise/fall: " + ", ".join(
                 f"{role} {pin} {rise:.3f}/{fall:.3f} ns" for role, name in cells
                 for pin, (rise, fall) in sorted(delays[name].items())))
+    # Rise and fall delay from each trigger port to its first flop's D; none if
+    # that flop is fed from elsewhere (a bad case), and the RTL then still
+    # follows the domain's own trigger.
+    trigger_delays = {}
+    for domain, (path, source) in trigger_paths.items():
+        trigger_delays[domain] = (path_delays(netlist, path, delays)
+                                  if source == f"test_trig_{domain}" else (0.0, 0.0))
+        window = checks.get(network.controllers[domain]["sampler"], {})
+        print(f"  {domain} trigger to its first flop: rise {trigger_delays[domain][0]:.3f} ns, "
+              f"fall {trigger_delays[domain][1]:.3f} ns"
+              + (f"; that flop's setup {window['setup']:.3f} ns, hold {window['hold']:.3f} ns "
+                 f"for a rising D" if {"setup", "hold"} <= set(window) else ""))
     netlist.write_sim_copy(work / "netlist.v", delays)
 
     # WATCHED NODES
@@ -393,6 +486,8 @@ def main():
             lines.append(f"always @({reference}) if ($realtime > 0.0) "
                          f"$fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
             lines.append(f"initial #0.001 $fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
+        lines.append(f"wire select_{domain} = {probes[0][1]};")
+        lines.append(f"localparam real TRIGGER_DELAY_{domain.upper()} = {trigger_delays[domain][0]:.4f};")
     (work / "clock_ctrl_watch.svh").write_text("\n".join(lines) + "\n")
 
     # SIMULATION
@@ -414,7 +509,7 @@ def main():
             markers.append((float(fields[1]), " ".join(fields[2:])))
         else:
             raise CannotRun(f"unparsed trace line: {line[:80]}")
-    required = list(nodes) + [f"{domain}.{probe}" for domain in DOMAINS for probe in ("select", "sample")]
+    required = list(nodes) + [f"{domain}.{probe}" for domain in DOMAINS for probe in ("select", "sample", "scan")]
     required += ["port.scan_en"] + [f"port.test_trig_{domain}" for domain in DOMAINS]
     missing = [name for name in required if name not in events]
     if not markers or markers[-1][1] != "end" or missing:
@@ -486,12 +581,20 @@ def main():
                    if value == "1"]
 
     # RTL OF THE CONTROLLERS
-    expected_edges = {}
+    # The trigger at the first synchronizer flop: at the port, delayed by its path.
+    arrivals = {domain: [(time_ns + trigger_delays[domain][0 if bit == "1" else 1], bit)
+                         for time_ns, bit in events[f"port.test_trig_{domain}"]]
+                for domain in DOMAINS}
+    expected_edges, allowed_edges, ties = {}, {}, {}
     for domain in DOMAINS:
-        edges = rtl_gate_edges(rises(events[f"{domain}.sample"]), events[f"port.test_trig_{domain}"],
-                               clock_rises[domain], ports[domain][2])
-        expected_edges[domain] = {index for index in edges
-                                  if first_capture <= clock_rises[domain][index] < func_start}
+        required, allowed, ties[domain] = rtl_gate_edges(
+            rises(events[f"{domain}.sample"]), arrivals[domain], clock_rises[domain], ports[domain][2])
+        expected_edges[domain], allowed_edges[domain] = (
+            {index for index in edges if first_capture <= clock_rises[domain][index] < func_start}
+            for edges in (required, allowed))
+    if any(ties.values()):
+        print("triggers at a sampling edge of their first flop (either pair allowed): "
+              + ", ".join(f"{domain} {count}" for domain, count in ties.items()))
 
     # NODES
     failed = 0
@@ -503,6 +606,19 @@ def main():
           + f"; scan_clk {ports['scan'][0]:.3f} ns")
     print(f"full width: within {TOLERANCE_NS} ns of the free-running clock's high time at the same "
           f"node (test_mode 0 after {func_start:.0f} ns); a runt is any shorter high or low time")
+    # A shift pulse takes the scan clock's own path to the mux, whose buffers
+    # and delay cells stretch or shrink its high time differently from the
+    # functional clock's path to the gate: its expected width at a node is its
+    # high time at the mux's scan input plus what the node adds after the mux
+    # (its reference less the gate's, both in the free-running clock).
+    scan_distortion = {}
+    for domain in DOMAINS:
+        highs = sorted(stop - start for value, start, stop in phases(events[f"{domain}.scan"], False)[0]
+                       if value == "1" and in_shift(start))
+        scan_distortion[domain] = (highs[len(highs) // 2] - ports["scan"][0]) if highs else 0.0
+    print("shift: pulses seen/expected, each as wide as scan_clk's high time, plus the scan path "
+          "to the mux (" + ", ".join(f"{domain} {scan_distortion[domain]:+.3f} ns" for domain in DOMAINS)
+          + "), plus what the node adds after the mux, within the same tolerance")
     print("captures: count x pulses seen in each; a capture with a retrigger has 4 pulses")
     print(f"{'node':11} {'shift':>7} {'captures':>12} {'reference':>10} {'capture high':>15} "
           f"{'shortest high/low':>18}  result")
@@ -527,7 +643,9 @@ def main():
         else:
             fault(None, "no free-running clock here with test_mode 0, port times used instead")
             high_ref, low_ref = ports[domain][:2]
-        distortion = high_ref - ports[domain][0]
+        gate = records.get(f"{domain}.gate")
+        after_mux = high_ref - (gate["high"] if gate else ports[domain][0])
+        distortion = scan_distortion[domain] + after_mux
 
         tested = [(value, start, stop) for value, start, stop in node_phases if start < func_start]
         pulses = [(start, stop) for value, start, stop in tested if value == "1"]
@@ -615,7 +733,7 @@ def main():
             rises_here = clock_rises[domain]
             seen = {edge_index(rises_here, start, period) for start, _ in pulses
                     if start >= first_capture}
-            for extra, text in ((sorted(seen - expected_edges[domain]), "that the RTL does not give"),
+            for extra, text in ((sorted(seen - allowed_edges[domain]), "that the RTL does not give"),
                                 (sorted(expected_edges[domain] - seen), "missing, the RTL gives it")):
                 for index in extra:
                     marks.append((rises_here[index], f"{node}: pulse of the clock edge at "
@@ -797,6 +915,123 @@ def main():
         results["handover"].append(result)
         print(f"{name:20} {row[0]:>13} {row[1]:>7} {row[2]:>7} {row[3]:>13}  {result}")
 
+    # SWEEP
+    print()
+    print(f"sweep: per domain one trigger per case from shift, across one whole period of its "
+          f"clock in steps of at most {SWEEP_STEP_NS} ns at its first synchronizer flop, around "
+          f"the fall of the mux select: scan_en falls a third of a cycle after a clock edge. "
+          f"Expected at every point: a full pair at every node of the domain, no runt, no other "
+          f"pulse.")
+    print("at select: the trigger closest to the fall of the select at the port and at the first "
+          "flop (ns); phase gap: largest step between the triggers' phases at the first flop "
+          "against its clock (ns); window: triggers inside that flop's setup-hold window for a "
+          "rising D, where the simulation's flop has none; pairs: cases with a full pair at "
+          "every node; misses: cases with fewer than two pulses at a node; extra: more than two")
+    print(f"{'domain':6} {'points':>6} {'from select':>15} {'at select':>13} {'phase gap':>9} "
+          f"{'window':>6} {'pairs':>7} {'root pulses':>11} {'node pulses':>11} {'runts':>5} "
+          f"{'misses':>6} {'extra':>5} {'narrow':>6}  result")
+    sweep_counts = {}
+    for domain in DOMAINS:
+        period = ports[domain][2]
+        domain_nodes = [node for node, (owner, _) in nodes.items() if owner == domain]
+        points = [(name.split()[2], span) for name, span in cases.items()
+                  if name.split()[:2] == ["sweep", domain]]
+        samples = rises(events[f"{domain}.sample"])
+        window = checks.get(network.controllers[domain]["sampler"], {})
+        count = defaultdict(int)
+        leads, at_flop, phases_at_flop, point_failures = [], [], [], []
+        for point, span in points:
+            problems = []
+            fall = first_change("port.scan_en", "0", span["start"], span["stop"])
+            rise = first_change(f"port.test_trig_{domain}", "1", span["start"], span["stop"])
+            select = (first_change(f"{domain}.select", "0", fall, span["stop"])
+                      if fall is not None else None)
+            for value, text in ((fall, "scan_en does not fall"), (rise, "no trigger"),
+                                (select, f"{domain} mux select does not fall")):
+                if value is None:
+                    problems.append(f"{text} in the case")
+            if rise is not None:
+                arrival = rise + trigger_delays[domain][0]
+                before = [sample for sample in samples if sample <= arrival]
+                after = [sample for sample in samples if sample > arrival]
+                if before:
+                    phases_at_flop.append((arrival - before[-1]) % period)
+                if {"setup", "hold"} <= set(window) and any(
+                        -window["hold"] < edge - arrival < window["setup"]
+                        for edge in before[-1:] + after[:1]):
+                    count["window"] += 1
+                if select is not None:
+                    leads.append(rise - select)
+                    at_flop.append(arrival - select)
+                capture = capture_of(domain, rise)
+                full, missed = True, {True: False, False: False}
+                for node in domain_nodes:
+                    inside = [pulse for pulse in records[node]["pulses"]
+                              if capture["start"] <= pulse[0] < capture["stop"]]
+                    count["node pulses"] += len(inside)
+                    if node == f"{domain}.root":
+                        count["root pulses"] += len(inside)
+                    if len(inside) != 2:
+                        problems.append(f"{len(inside)} pulses at {node}")
+                        missed[len(inside) < 2] = True
+                        full = False
+                    narrow = [pulse for pulse in inside if abs(pulse[1] - pulse[0]
+                                                               - records[node]["high"]) > TOLERANCE_NS]
+                    if narrow:
+                        count["narrow"] += len(narrow)
+                        problems.append(f"pulse of {narrow[0][1] - narrow[0][0]:.3f} ns at {node}")
+                        full = False
+                count["pairs"] += full and len(domain_nodes) > 0
+                count["misses"] += missed[True]
+                count["extra"] += missed[False]
+            in_span = [text for time_ns, text in marks
+                       if time_ns is not None and span["start"] <= time_ns < span["stop"]]
+            count["runts"] += sum(": runt " in text for text in in_span)
+            problems += in_span
+            if problems:
+                point_failures.append((point, leads[-1] if leads and rise is not None
+                                       and select is not None else None, problems))
+        problems = []
+        if not points:
+            problems.append("no sweep case in the trace")
+        gap = None
+        if phases_at_flop:
+            ordered = sorted(phases_at_flop)
+            gap = max([b - a for a, b in zip(ordered, ordered[1:])] + [ordered[0] + period - ordered[-1]])
+            if gap > SWEEP_STEP_NS + TIE_NS:
+                problems.append(f"the triggers leave a gap of {gap:.3f} ns in the period at the first flop")
+        closest_port = min(leads, key=abs, default=None)
+        closest_flop = min(at_flop, key=abs, default=None)
+        for value, where in ((closest_port, "port"), (closest_flop, "first flop")):
+            if value is None or abs(value) >= TIE_NS:
+                problems.append(f"no trigger at the fall of the select at the {where}")
+        if point_failures:
+            point, lead, texts = point_failures[0]
+            problems.append(f"{len(point_failures)} of {len(points)} points fail, first sweep "
+                            f"{domain} {point}" + (f" ({lead:+.3f} ns from the select)"
+                                                   if lead is not None else "") + f": {texts[0]}")
+        result = "PASS" if not problems else "FAIL"
+        results["sweep"].append(result)
+        case_failures += [f"FAIL sweep {domain}: {text}" for text in problems]
+        span_text = f"{min(leads):+.3f} {max(leads):+.3f}" if leads else "-"
+        select_text = (f"{closest_port:+.3f}/{closest_flop:+.3f}"
+                       if closest_port is not None and closest_flop is not None else "-")
+        sweep_counts[domain] = dict(count, points=len(points))
+        print(f"{domain:6} {len(points):>6} {span_text:>15} {select_text:>13} "
+              f"{(f'{gap:.3f}' if gap is not None else '-'):>9} {count['window']:>6} "
+              f"{count['pairs']:>7} {count['root pulses']:>11} {count['node pulses']:>11} "
+              f"{count['runts']:>5} {count['misses']:>6} {count['extra']:>5} {count['narrow']:>6}  "
+              f"{result}")
+    corner = args.corner if args.delays == "sdf" else "no delays"
+    totals = {key: sum(counts.get(key, 0) for counts in sweep_counts.values())
+              for key in ("points", "pairs", "root pulses", "node pulses", "runts", "misses",
+                          "extra", "narrow", "window")}
+    print(f"sweep at {corner}: {totals['points']} triggers swept, {totals['pairs']} full pairs, "
+          f"{totals['root pulses']} root pulses, {totals['node pulses']} pulses at "
+          f"{len(nodes)} nodes, {totals['runts']} runts, {totals['misses']} misses, "
+          f"{totals['extra']} with extra pulses, {totals['narrow']} narrow pulses, "
+          f"{totals['window']} in the first flop's setup-hold window")
+
     # DOMAINS IN TURN
     # Root pulses outside shift, with the capture each belongs to. Two domains
     # must never be high at once, and no pulse of another domain may fall
@@ -847,55 +1082,73 @@ def main():
         case_failures.append(f"FAIL domains in turn: {len(problems) - 5} more")
 
     # WAVEFORM EXCERPT
-    excerpt = work / "capture_waveform.txt"
-    span = cases.get(EXCERPT_CASE)
-    first, second = EXCERPT_CASE.split()[1:]
-    rows = [("port", first), ("trigger", first), ("gate", first), ("root", first), ("sink0", first),
-            ("port", second), ("trigger", second), ("gate", second), ("root", second),
-            ("sink0", second)]
-    tail = root_pulses(second, span["start"], span["stop"]) if span else []
-    start = first_change(f"port.test_trig_{first}", "1", span["start"], span["stop"]) if span else None
-    if start is None or len(tail) < 2:
-        excerpt_result = "FAIL"
-        case_failures.append(f"FAIL waveform excerpt: case {EXCERPT_CASE} not in the trace")
-    else:
-        start = math.floor(start) - 2.0
-        stop = math.ceil(tail[-1][1]) + 4.0
-        names = {("port", domain): (f"port.{domain}_clk", False) for domain in (first, second)}
-        names.update({("trigger", domain): (f"port.test_trig_{domain}", False)
-                      for domain in (first, second)})
-        names.update({(role, domain): (f"{domain}.{role}", nodes[f"{domain}.{role}"][1])
-                      for role in ("gate", "root", "sink0") for domain in (first, second)})
-        lines = [f"case {EXCERPT_CASE}, {start:.1f} to {stop:.1f} ns, {EXCERPT_STEP_NS} ns a column "
+    # One file per corner: the handover case and the sweep's trigger at the
+    # fall of the select.
+    def waveform(title, start, stop, signals):
+        lines = [f"{title}, {start:.1f} to {stop:.1f} ns, {EXCERPT_STEP_NS} ns a column "
                  "(# high, _ low, x unknown)"]
         ruler = "".join("|" if step % int(10 / EXCERPT_STEP_NS) == 0 else " "
                         for step in range(int((stop - start) / EXCERPT_STEP_NS)))
         lines.append(f"{'':22}{ruler}")
-        for key in rows:
-            signal, inverted = names[key]
+        for signal, inverted in signals:
             lines.append(f"{signal:22}{ascii_row(events[signal], start, stop, inverted)}")
         lines += ["", "edges in the excerpt (ns):"]
-        for key in rows:
-            signal, inverted = names[key]
+        for signal, inverted in signals:
             edges = []
             for value, edge_start, _ in phases(events[signal], inverted)[0][1:]:
                 if start <= edge_start < stop:
                     edges.append(f"{'rise' if value == '1' else 'fall'} {edge_start:.3f}")
             lines.append(f"{signal:22}" + ", ".join(edges))
-        excerpt.write_text("\n".join(lines) + "\n")
-        excerpt_result = "PASS"
+        return lines, len(signals) + 2
+
+    corner_name = args.corner if args.delays == "sdf" else "nodelay"
+    excerpt = work / f"capture_waveform_{corner_name}.txt"
+    blocks = []
+    span = cases.get(EXCERPT_CASE)
+    first, second = EXCERPT_CASE.split()[1:]
+    tail = root_pulses(second, span["start"], span["stop"]) if span else []
+    start = first_change(f"port.test_trig_{first}", "1", span["start"], span["stop"]) if span else None
+    if start is None or len(tail) < 2:
+        case_failures.append(f"FAIL waveform excerpt: case {EXCERPT_CASE} not in the trace")
+    else:
+        signals = []
+        for domain in (first, second):
+            signals += [(f"port.{domain}_clk", False), (f"port.test_trig_{domain}", False)]
+            signals += [(f"{domain}.{role}", nodes[f"{domain}.{role}"][1])
+                        for role in ("gate", "root", "sink0")]
+        blocks.append(waveform(f"case {EXCERPT_CASE} ({corner})", math.floor(start) - 2.0,
+                               math.ceil(tail[-1][1]) + 4.0, signals))
+    domain, point = SWEEP_EXCERPT
+    span = cases.get(next((name for name in cases if name.split()[:3] == ["sweep", domain, point]), ""))
+    fall = first_change("port.scan_en", "0", span["start"], span["stop"]) if span else None
+    pulses = root_pulses(domain, fall, span["stop"]) if fall is not None else []
+    if fall is None or len(pulses) < 2:
+        case_failures.append(f"FAIL waveform excerpt: case sweep {domain} {point} not in the trace")
+    else:
+        signals = [(f"port.{domain}_clk", False), ("port.scan_en", False), (f"{domain}.select", False),
+                   (f"port.test_trig_{domain}", False), (f"{domain}.sample", False)]
+        signals += [(f"{domain}.{role}", nodes[f"{domain}.{role}"][1])
+                    for role in ("gate", "root", "sink0")]
+        blocks.append(waveform(f"case sweep {domain} {point}, the trigger at the first flop as the "
+                               f"select falls ({corner})", math.floor(fall) - 4.0,
+                               math.ceil(pulses[-1][1]) + 4.0, signals))
+    excerpt_result = "PASS" if len(blocks) == 2 else "FAIL"
+    if blocks:
+        excerpt.write_text("\n\n".join("\n".join(lines) for lines, _ in blocks) + "\n")
         print()
-        print(f"waveform of the case {EXCERPT_CASE} in {excerpt}:")
-        for line in lines[:len(rows) + 2]:
-            print("  " + line)
+        print(f"waveforms in {excerpt}:")
+        for lines, rows in blocks:
+            for line in lines[:rows]:
+                print("  " + line)
 
     print()
     for failure in case_failures:
         print(failure)
     summary = {kind: f"{values.count('PASS')} of {len(values)}" for kind, values in results.items()}
     print(f"{len(nodes) - failed} of {len(nodes)} nodes pass; scan_en cases {summary['scan_en']}, "
-          f"retriggers {summary['retrigger']}, handovers {summary['handover']} pass; "
-          f"domains in turn {order_result}; waveform excerpt {excerpt_result}")
+          f"retriggers {summary['retrigger']}, handovers {summary['handover']}, "
+          f"sweeps {summary['sweep']} pass; domains in turn {order_result}; "
+          f"waveform excerpt {excerpt_result}")
     bad = failed or case_failures or any("FAIL" in values for values in results.values())
     return 1 if bad else 0
 

@@ -163,7 +163,9 @@ proc measure_mode {mode} {
   set block [ord::get_db_block]
 
   # CONSTRAINTS
+  # With both corners loaded, the SDC takes the slow corner's port charge.
   set ::clock_tree_built 1
+  set ::SIGNOFF_ROLE slow
   read_sdc [require_file [env_or SDC_DIR constraints]/$mode.sdc]
   set_propagated_clock [all_clocks]
 

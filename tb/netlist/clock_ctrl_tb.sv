@@ -9,6 +9,10 @@ module clock_ctrl_tb;
   localparam int TRIGGER_CYCLES = 6;    // trigger held high this many cycles of its clock
   localparam int QUIET_CYCLES = 10;     // trigger low this long before the next domain
   localparam real SCAN_EN_LEAD = 0.25;  // trigger this far before and after the fall of scan_en
+  // The sweep steps the trigger across one whole period of its clock by at
+  // most this, 2 ps under 0.1 ns for the 1 ps rounding of the delays.
+  localparam real SWEEP_STEP_MAX = 0.098;
+  localparam int SWEEP_QUIET_CYCLES = 2;  // trigger low this long before shift in the sweep
 
   // PORTS
   logic        adc_clk = 1'b0;
@@ -115,8 +119,25 @@ module clock_ctrl_tb;
 
   // The included block prints every change of the watched tree nodes (gate
   // output, tree root and some clock pins behind the tree), of the mux select
-  // and of the clock pin of the first synchronizer flop as E lines.
+  // and of the clock pin of the first synchronizer flop as E lines. It also
+  // names each mux select (select_core, select_adc, select_apb) and gives the
+  // rise delay from each trigger port to its first synchronizer flop
+  // (TRIGGER_DELAY_CORE, _ADC, _APB) in the simulation copy of the netlist.
   `include "clock_ctrl_watch.svh"
+
+  // Delay from the fall of scan_en at the port to the fall of each mux
+  // select, measured at every fall of scan_en, for the sweep.
+  realtime scan_en_fell = -1.0;
+  real select_delay_core = -1.0;
+  real select_delay_adc = -1.0;
+  real select_delay_apb = -1.0;
+  always @(negedge scan_en) scan_en_fell = $realtime;
+  always @(negedge select_core) if (scan_en_fell >= 0.0 && !scan_en)
+    select_delay_core = $realtime - scan_en_fell;
+  always @(negedge select_adc) if (scan_en_fell >= 0.0 && !scan_en)
+    select_delay_adc = $realtime - scan_en_fell;
+  always @(negedge select_apb) if (scan_en_fell >= 0.0 && !scan_en)
+    select_delay_apb = $realtime - scan_en_fell;
 
   // SEQUENCE
   task automatic shift(input int cycles);
@@ -221,6 +242,68 @@ module clock_ctrl_tb;
     #(SCAN_PERIOD / 4);
   endtask
 
+  // SWEEP
+  // One trigger per case, from shift, across one whole period of the
+  // domain's clock around the fall of its mux select: scan_en falls a third
+  // of a cycle after an edge, and the trigger arrives at the first
+  // synchronizer flop index steps after the select falls (index 0 at the
+  // instant the select falls). Index n (one past the last) places the
+  // trigger at the port at that instant instead. lead is the time from the
+  // fall of scan_en to the trigger at the port, negative if before.
+  function automatic real select_delay(input string domain);
+    real value;
+    if (domain == "core") value = select_delay_core;
+    else if (domain == "adc") value = select_delay_adc;
+    else value = select_delay_apb;
+    return value < 0.0 ? 0.0 : value;   // select never fell: the trace shows it
+  endfunction
+
+  function automatic real trigger_delay(input string domain);
+    if (domain == "core") return TRIGGER_DELAY_CORE;
+    if (domain == "adc") return TRIGGER_DELAY_ADC;
+    return TRIGGER_DELAY_APB;
+  endfunction
+
+  task automatic capture_sweep(input string domain, input string point, input real lead);
+    mark($sformatf("case sweep %s %s %0.4f", domain, point, lead));
+    #(SCAN_PERIOD / 4);
+    clock_edge(domain);
+    if (lead < 0.0) begin
+      #(period(domain) * 4.0 / 3.0 + lead) set_trigger(domain, 1'b1);
+      mark({"trigger ", domain});
+      #(-lead) scan_en = 1'b0;
+      mark("capture");
+    end else begin
+      #(period(domain) * 4.0 / 3.0) scan_en = 1'b0;
+      mark("capture");
+      #(lead) set_trigger(domain, 1'b1);
+      mark({"trigger ", domain});
+    end
+    repeat (TRIGGER_CYCLES) clock_edge(domain);
+    #(period(domain) / 4) set_trigger(domain, 1'b0);
+    repeat (SWEEP_QUIET_CYCLES) clock_edge(domain);
+    #(SCAN_PERIOD / 4);
+  endtask
+
+  task automatic sweep(input string domain);
+    int points;
+    real step, lead;
+    points = $rtoi($ceil(period(domain) / SWEEP_STEP_MAX));
+    step = period(domain) / points;
+    for (int index = -points / 2; index <= points - points / 2; index++) begin
+      if (index < points - points / 2) begin
+        lead = select_delay(domain) - trigger_delay(domain) + index * step;
+        capture_sweep(domain, $sformatf("%0d", index), lead);
+      end else if (trigger_delay(domain) > 0.0005) begin
+        lead = select_delay(domain);
+        capture_sweep(domain, "port", lead);
+      end else
+        break;   // no trigger delay: index 0 has the trigger at the select already
+      set_scan_en(1'b1);
+      shift(1);
+    end
+  endtask
+
   task automatic scan_en_cases(input string domain);
     capture_at_scan_en(domain, -SCAN_EN_LEAD);
     set_scan_en(1'b1);
@@ -281,6 +364,12 @@ module clock_ctrl_tb;
     scan_en_cases("core");
     scan_en_cases("adc");
     scan_en_cases("apb");
+
+    // Each trigger swept across one period of its clock around the fall of
+    // the mux select, each from shift.
+    sweep("core");
+    sweep("adc");
+    sweep("apb");
 
     // Functional mode last, to measure the free-running clock at every node.
     set_scan_en(1'b0);

@@ -72,7 +72,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make check-timing-model`` | times sample ports of every interface and clock on the routed design and through the Liberty model at the same corner, in func and shift |
 | ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
 | ``make check-clock-table``, ``check-tm2``, ``check-utilization`` | insertion and skew per domain, mode and corner; TopMetal2 spacing on the GDS; utilization |
-| ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back, with triggers at the fall of ``scan_en`` and during the second pulse of a capture, and the domains pulsed in turn |
+| ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back, with triggers at the fall of ``scan_en``, during the second pulse of a capture and swept across one period of their clock around the fall of the clock select, and the domains pulsed in turn, at the typical, slow (maximum RC) and fast (minimum RC) corners side by side (``sim-clock-ctrl-typ``, ``-slow``, ``-fast`` run one) |
 | ``make check-shift-proof`` | proves on the final database that no flop captures D on ``scan_clk`` (so the hold false paths of ``constraints/shift.sdc`` are false); ``check-shift-proof-place`` does it on the placed database in CI |
 | ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``check-timing-model-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
@@ -106,4 +106,4 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 - The tuner plan's largest image or alias (-21.21 dB) has 1.2 dB of margin on the stated -20 dB; the crossover dip of 4.7 dB is the cubic Farrow's, which the requirements fix.
 - The timing models hold one table per arc, so the earliest clock-to-output equals the latest (up to 0.011 ns later than the routed design at the slow corner), they assume an ideal clock edge at the ports, and the capture-mode models are written but not checked.
 - The ECO's trim of the functional clock legs repeats the insert and undo steps of ``flow/clock_latency.tcl`` rather than sharing them, since that script runs its sizing loop when it is sourced.
-- The clock controller simulation runs at the typical corner only, does not time the trigger inputs ahead of their synchronizers, and has no trigger at the instant the clock select switches.
+- The clock controller simulation times cells only, not wires (the SDF's INTERCONNECT delays are dropped), its flops have no setup or hold window (a trigger inside the first synchronizer flop's window is taken as an ideal flop would; the sweep counts such triggers), and its sweep keeps the fall of ``scan_en`` at one phase of each clock (a third of a cycle after an edge) and moves only the trigger. Its bad case runs at the slow corner.
