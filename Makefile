@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-timing-model check-timing-model-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -209,6 +209,29 @@ handoff: finish
 	[ $$failed -eq 0 ] || { echo "a hand-off session failed"; exit 1; }
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/orvieto_bag.gds
 	ls -l $(HANDOFF)
+
+# SCAN ENABLE
+# The shift mode holds scan_en high, so its paths to every SCE pin and clock
+# select are timed here at the slow and fast corners, with the flow's
+# extraction at the sign-off's RC corners. The bad case shifts at 8 ns.
+SCAN_ENABLE := $(WORK)/scan_enable
+scan_enable_check = CORNER=$(1) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+  FLOW_DIR=$(CURDIR)/flow WORK_DIR=$(SCAN_ENABLE) SDC=$(2)
+
+check-scan-enable: finish
+	mkdir -p $(SCAN_ENABLE)
+	@pids=; for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  $(call scan_enable_check,$$corner,constraints/shift.sdc) LIBS="$$libs" \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit tools/check_scan_enable.tcl \
+	    > $(SCAN_ENABLE)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow fast; do grep -E '^(PASS|FAIL|CANNOT|scan_en|select|SCE)' $(SCAN_ENABLE)/$$corner.log; done; \
+	exit $$failed
+
+check-scan-enable-bad: finish
+	$(call expect_faults,scan_enable_bad,$(call scan_enable_check,slow,tests/cases/scan_enable_bad/shift.sdc) \
+	  LIBS="$(SLOW_LIBS)" $(OPENROAD) -no_init -no_splash -threads 2 -exit tools/check_scan_enable.tcl)
 
 # TIMING MODEL AGAINST THE ROUTED DESIGN
 # Sample ports of every interface and clock, timed on the routed database and
@@ -391,7 +414,7 @@ sim-clock-ctrl-bad: finish
 SIGNOFF_OUT := build/signoff/orvieto_bag
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-timing-model check-timing-model-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
+OWN_CHECKS := check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
   check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
 
 signoff: handoff
