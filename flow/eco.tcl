@@ -52,13 +52,17 @@ proc report_state { title } {
   }
 }
 
-# Data inputs of the memory macros
+# Data and other non-clock inputs of the memory macros
 set sram_data_pins {}
+set sram_input_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if { [regexp {/[AB]_DIN\[} [get_full_name $pin]] } {
         lappend sram_data_pins $pin
+      }
+      if { [get_property $pin direction] eq "input" && ![regexp {_CLK$} [get_full_name $pin]] } {
+        lappend sram_input_pins $pin
       }
     }
   }
@@ -211,6 +215,23 @@ foreach {iterm net} $diode_pins {
   $iterm connect $net
 }
 puts "Antenna diode pins off their nets during repair_design: [expr { [llength $diode_pins] / 2 }]"
+
+# The kit SRAMs allow 0.5952 ns of slew at each input, the last point of their
+# tables. repair_design judges the driver's slew, to which a long wire behind a
+# weak driver adds at the macro (run release-5: 0.5953 ns at an address pin,
+# behind a hold delay cell 230 um away), so an input over 90% of the limit
+# gets a buffer beside the pin.
+set macro_slew_limit [expr { 0.9 * 0.5952 }]
+set macro_slew_buffers 0
+foreach pin $sram_input_pins {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $macro_slew_limit } {
+    puts [format "Buffer at %s, slew %.4f ns" [get_full_name $pin] $slew]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name eco_slew -net_name eco_slew_net
+    incr macro_slew_buffers
+  }
+}
+puts "Buffers at macro inputs over [format %.4f $macro_slew_limit] ns: $macro_slew_buffers"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_pin_swap \
