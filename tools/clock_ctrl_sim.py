@@ -487,6 +487,8 @@ def main():
                          f"$fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
             lines.append(f"initial #0.001 $fdisplay(trace, \"E %0.4f {probe} %b\", $realtime, {reference});")
         lines.append(f"wire select_{domain} = {probes[0][1]};")
+        root = next(reference for node, reference, inverted in watched if node == f"{domain}.root")
+        lines.append(f"wire root_{domain} = {root};")
         lines.append(f"localparam real TRIGGER_DELAY_{domain.upper()} = {trigger_delays[domain][0]:.4f};")
     (work / "clock_ctrl_watch.svh").write_text("\n".join(lines) + "\n")
 

@@ -120,7 +120,8 @@ module clock_ctrl_tb;
   // The included block prints every change of the watched tree nodes (gate
   // output, tree root and some clock pins behind the tree), of the mux select
   // and of the clock pin of the first synchronizer flop as E lines. It also
-  // names each mux select (select_core, select_adc, select_apb) and gives the
+  // names each mux select (select_core, select_adc, select_apb) and tree root
+  // (root_core, root_adc, root_apb), and gives the
   // rise delay from each trigger port to its first synchronizer flop
   // (TRIGGER_DELAY_CORE, _ADC, _APB) in the simulation copy of the netlist.
   `include "clock_ctrl_watch.svh"
@@ -166,6 +167,19 @@ module clock_ctrl_tb;
     else @(posedge apb_clk);
   endtask
 
+  // A root that never pulses (the bad case) must not stall the bench.
+  task automatic root_edge(input string domain);
+    fork
+      begin
+        if (domain == "core") @(posedge root_core);
+        else if (domain == "adc") @(posedge root_adc);
+        else @(posedge root_apb);
+      end
+      #(4 * period(domain));
+    join_any
+    disable fork;
+  endtask
+
   task automatic set_trigger(input string domain, input logic value);
     if (domain == "core") test_trig_core = value;
     else if (domain == "adc") test_trig_adc = value;
@@ -188,7 +202,9 @@ module clock_ctrl_tb;
 
   // Same domain again during the second pulse. The first trigger is dropped a
   // quarter cycle after the second edge, so that the synchronizer samples it
-  // low before the new rise, a quarter cycle after the fifth edge.
+  // low before the new rise. The new rise comes a quarter cycle into the
+  // second pulse at the tree root, which lags the port by up to half a cycle
+  // at the slow corner.
   task automatic capture_retrigger(input string domain, input real offset);
     mark({"case retrigger ", domain});
     clock_edge(domain);
@@ -196,7 +212,7 @@ module clock_ctrl_tb;
     mark({"trigger ", domain});
     repeat (2) clock_edge(domain);
     #(period(domain) / 4) set_trigger(domain, 1'b0);
-    repeat (3) clock_edge(domain);
+    repeat (2) root_edge(domain);
     #(period(domain) / 4) set_trigger(domain, 1'b1);
     mark({"retrigger ", domain});
     release_trigger(domain, offset);
