@@ -118,9 +118,9 @@ Second review of the plan
    * - 5
      - The trees were aimed at 2.3 ns (core) and 1.5 ns (adc), while the neighbours' trees are 2.7 ns from the same roots. A tuner word launched at 2.7 ns and captured on a 1.5 ns tree has 2.68 ns from pin to flop, not the 3.9 ns that the sign-off counts from the mean arrival.
      - serious
-     - Both fast trees are aimed at a mean of 2.5 +- 0.1 ns by delay cells in each functional leg, ahead of the controller's gate, and the remaining 0.2 ns is taken from the port budgets (3.68 ns on the ``tnr_*`` inputs).
+     - Both fast trees are aimed at a mean of 2.5 +- 0.1 ns by delay cells in each functional leg, ahead of the controller's gate, and the SDCs charge the remaining difference to the port budgets at each corner (case R2 below).
      - insertion and skew table, sign-off port timing
-     - passes in release-4: mean arrivals at the slow corner in func and capture of 2.559 ns (core, 2.388 to 2.607 ns) and 2.548 ns (adc, 2.444 to 2.592 ns), skew at most 0.220 ns per tree and 0.281 ns over the three trees in shift, from the clock table on the final database. Earlier runs fell short: route-1 had 2.223 and 1.898 ns, route-3 2.250 and 2.012 ns, and release-3, with the legs sized at the tree stage only, 2.446 and 2.310 ns. The ECO now trims the legs on the extraction.
+     - passes in release-7: mean arrivals at the slow corner in func and capture of 2.546 ns (core, 2.404 to 2.588 ns) and 2.573 ns (adc, 2.479 to 2.612 ns), skew at most 0.185 ns per tree and 0.260 ns over the three trees in shift. Release-4 had 2.559 ns (core, 2.388 to 2.607 ns) and 2.548 ns (adc, 2.444 to 2.592 ns), skew at most 0.220 ns per tree and 0.281 ns over the three trees in shift, from the clock table on the final database. Earlier runs fell short: route-1 had 2.223 and 1.898 ns, route-3 2.250 and 2.012 ns, and release-3, with the legs sized at the tree stage only, 2.446 and 2.310 ns. The ECO now trims the legs on the extraction.
 
 Review of the 5-point combiner
 ------------------------------
@@ -169,3 +169,43 @@ Model figures come from ``python3 -m pytest model`` at commit c2058e3, and bench
      - model test at the full-scale corners (the example gives -163,989 with the project's twiddles); bench run datapath, whose case opens with 200 words of every slice at those corners
      - passes: the model test, and bench-6 datapath bit-exact over the full-scale stretch (0 of 4,800 samples differ)
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 10fc372, run release-4) was read once more as the chip's integrators would read it.
+Results come from run release-6, the clean build of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - The shift SDC left ``scan_en`` free. The sign-off's crossings check takes a free scan enable as 0, and at 0 every clock mux selects its stopped functional clock, so no clock reached a register and the check stopped in shift mode.
+     - serious
+     - The shift SDC holds ``scan_en`` at 1, as it is for the whole shift. The ``scan_en`` tree is timed instead by ``make check-scan-enable`` against the next ``scan_clk`` edge and the first capture pulse, and every exception of the shift SDC still covers paths in shift.
+     - sign-off crossings and exceptions checks; ``make check-scan-enable`` and its bad case
+     - passes in release-7: crossings 12 of 12, with func and capture listed and shift reported as only shifting the chains; every exception of the shift SDC covers paths in shift (run cons-1); ``make check-scan-enable`` passes at both corners (worst SCE setup 5.969 ns at slow with the change at 30 ns, selects moving 2.7 to 3.7 ns after the port) and its bad case fails at four items
+   * - R2
+     - The port budgets counted from our mean arrival (2.55 ns at the slow corner), while the neighbours clock their flops at 2.7 ns, so 0.15 ns of ``tnr_*`` setup, 0.14 ns of ``dmd_pilot`` setup and 0.14 ns of ``dmd_*`` output hold were left to the chip.
+     - moderate
+     - The SDCs of func and capture charge the difference at each corner, computed from the tree's own mean against the neighbours' 2.7, 1.72 and 1.17 ns (slow, typical, fast). The flow charges 0.2 ns.
+     - sign-off port timing
+     - passes in release-7: charges of 0.136 and 0.154 ns at slow, 0.079 and 0.058 ns at fast (``tnr_*``, ``dmd_*``), with worst slacks of 2.247 ns (``tnr_*`` setup), 3.006 ns (``dmd_pilot`` setup) and 0.302 ns (``dmd_*`` output hold, fast) under them (run ports-2); setup WNS +0.107 ns and hold WNS +0.012 ns over every mode and corner
+   * - R3
+     - The worst data slew was 2.492 ns against Liberty's 2.507 ns, in the widest step of the library's tables, and the SDCs set no limit of their own. 664 pins were over 1.0 ns.
+     - moderate
+     - ``set_max_transition 1.0`` in every mode and in the flow's SDC, so that the flow's repair and the ECO buffer or resize the weak drivers of long nets.
+     - sign-off electrical check
+     - passes in release-7: 0 pins over 1.0 ns in every mode and corner, worst data slew 0.925 ns at the slow corner (``u_ebuf_rd.rd_data[7]`` SCD); one SRAM address pin at 0.5953 ns against its own 0.5952 ns, left by release-5's ECO behind a hold delay cell, now gets a buffer in the ECO
+   * - R4
+     - The controller simulation ran at the typical corner only, with triggers at a few fixed instants, while a runt comes from delays.
+     - moderate
+     - The simulation runs at the typical, slow and fast corners with the final database's delays, and sweeps each trigger across one period of its clock in steps of at most 0.1 ns, the instant at which the select switches included.
+     - ``make sim-clock-ctrl`` and its bad case at the slow corner
+     - passes in run ctrl-2 on release-7's netlist: 380 triggers swept at each of the typical, slow and fast corners, 380 full pairs each, no runt, miss or overlap; the bad case fails as expected at the slow corner. The first run at the slow corner (release-7, bench of commit 20ae8b6) failed its retrigger case, which placed the trigger by the port clock while the root lags it by 4.2 ns, and the bench was fixed

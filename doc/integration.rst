@@ -34,7 +34,7 @@ Notes on the timing models:
 - The models leave out the block's assumed input driver (``sg13g2_buf_4``) and output load (20 fF), which the chip's own cells replace. The SDC files leave them out for the same reason.
 - The clock ports are characterized with an ideal edge. A clock slew of 0.1 ns at the port moves the arcs by 0.05 to 0.07 ns.
 - The port delays in the SDC files count from a register clock pin near the mean arrival (``-reference_pin``). That pin lies inside the block, so a flat chip analysis must read the file under the block's instance.
-- Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure is up to 0.011 ns earlier at the slow corner and 0.002 ns at the fast corner (run handoff-1).
+- Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure was up to 0.011 ns earlier at the slow corner in run handoff-1, and within 0.001 ns in release-7.
 
 ``make check-timing-model`` times sample ports of every interface and clock on the routed design and through the model at the same corner, in func and shift, under the same constraints, and fails where a setup, hold or clock-to-output figure differs by more than 0.02 ns.
 The capture models are written but not checked.
@@ -42,7 +42,7 @@ The capture models are written but not checked.
 Pins and sides
 --------------
 
-The die is 2400.96 x 1500.66 um. Pin positions count from its lower left corner (run release-4, LEF of the hand-off).
+The die is 2400.96 x 1500.66 um. Pin positions count from its lower left corner (run release-7, LEF of the hand-off; the floorplan is release-4's).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The windows follow the outline by query in the floorplan (flow/pins.tcl), so the
 Clocks
 ------
 
-.. list-table:: Insertion from the port, final database (run release-4, ns)
+.. list-table:: Insertion from the port, final database (run release-7, ns)
    :header-rows: 1
 
    * - clock
@@ -85,31 +85,31 @@ Clocks
      - notes
    * - ``core_clk``
      - 8.333 ns
-     - 2.559 (2.388 to 2.607)
-     - 1.106 (1.028 to 1.147)
-     - 2.118 / 0.918
+     - 2.546 (2.404 to 2.588)
+     - 1.112 (1.041 to 1.146)
+     - 2.104 / 0.912
      - from the chip tree
    * - ``adc_clk``
      - 8.3325 ns (120 MHz + 100 ppm)
-     - 2.548 (2.444 to 2.592)
-     - 1.107 (1.051 to 1.128)
-     - 2.097 / 0.900
+     - 2.573 (2.479 to 2.612)
+     - 1.095 (1.045 to 1.106)
+     - 2.110 / 0.910
      - from the tuner card, asynchronous to ``core_clk``
    * - ``apb_clk``
      - 20 ns
-     - 1.088 (1.084 to 1.092)
-     - 0.460 (0.456 to 0.465)
-     - 2.224 / 0.944
+     - 1.100 (1.097 to 1.104)
+     - 0.466 (0.463 to 0.469)
+     - 2.217 / 0.952
      - asynchronous, no cap
    * - ``scan_clk``
      - 40 ns
      - 
      - 
-     - 2.119 / 0.918 over all three trees
+     - 2.105 / 0.913 over all three trees
      - shift mode only
 
 The shift column gives each tree's mean arrival from ``scan_clk``.
-Skew is at most 0.220 ns per domain in func and capture and 0.281 ns over the three trees in shift, against a limit of 0.6 ns.
+Skew is at most 0.185 ns per domain in func and capture and 0.260 ns over the three trees in shift, against a limit of 0.6 ns.
 The chip's tree balances against these figures, and the timing models carry the same latency in their arcs.
 Each functional clock passes through the block's own clock controller before its tree, so the chip drives plain clocks into the ports and controls test clocking only through the pins given under "Test".
 
@@ -145,49 +145,41 @@ The back end asserts ``dmd_pilot`` PILOT_LEAD cycles ahead of the pilot frames, 
 Insertion against the neighbours
 --------------------------------
 
-The neighbours' trees are 2.7 ns from the same roots.
+The neighbours' trees are 2.7 ns from the same roots at the slow corner.
 The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
-The external delays above count from our own mean arrival, so the chip sees the remaining difference on top of them.
-The figures below are at the slow corner, from the clock table of run release-4 (the final database).
+The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
+The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - our mean arrival
-     - difference to 2.7 ns
-     - at the chip
+     - charged at slow / typical / fast (release-7)
+     - sign-off budget
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 2.55 ns
-     - 0.15 ns
-     - setup from the tuner's flops shorter, hold longer, by the difference
-   * - ``dmd_*`` outputs
-     - ``core_clk``
-     - 2.56 ns
-     - 0.14 ns
-     - hold at the back end's flops shorter, setup longer, by the difference
+     - 0.136 / 0.100 / 0.079 ns
+     - input ``-max`` 4.2 ns plus the charge
    * - ``dmd_pilot`` input
      - ``core_clk``
-     - 2.56 ns
-     - 0.14 ns
-     - setup shorter by the difference
+     - 0.154 / 0.094 / 0.058 ns
+     - input ``-max`` 3.8 ns plus the charge
+   * - ``dmd_*`` outputs
+     - ``core_clk``
+     - 0.154 / 0.094 / 0.058 ns
+     - output ``-min`` of minus the charge
    * - ``apb_*``
      - ``apb_clk``
-     - 1.09 ns
-     - 1.61 ns
-     - no cap on this tree; taken from the 10.4 ns that each way leaves
+     - none
+     - no cap on this tree; 1.09 ns mean at slow, taken from the 10.4 ns that each way leaves
    * - ``scan_*``, ``test_*``
      - ``scan_clk`` (shift)
-     - 2.12 ns
-     - 0.58 ns
-     - taken from the 24 ns that the 16 ns budgets leave
+     - none
+     - 2.12 ns mean at slow, taken from the 24 ns that the 16 ns budgets leave
 
-A tuner word launches at 2.7 ns and is captured at our mean arrival, so the ``tnr_*`` paths have 8.333 + 2.55 - 0.25 - 2.7 - 4.2 = 3.73 ns from pin to flop, against the 3.88 ns that the SDC counts.
-The sign-off times the inputs against the SDC's count, which does not hold the 0.15 ns difference, so the chip must take it from the tuner side's budget.
-On the ``dmd_*`` outputs our data launches 0.14 ns earlier than the back end's clock edge, and the back end's hold check must include it.
-The flow's SDC holds the ``dmd_*`` outputs 0.2 ns past the edge that the sign-off SDCs count from, so the block keeps that margin at the fast corner in its own repair.
+The charges follow the tree of the final database, since each SDC computes its own mean.
+The SDCs of the hand-off are written at the slow corner and hold its charges as numbers.
 
 Resets
 ------
@@ -225,10 +217,11 @@ In test mode the reset synchronizers are bypassed, so the tester drives the rese
 For at-speed capture the chip test controller lowers ``scan_en`` while ``scan_clk`` is low and then raises one of ``test_trig_core``, ``test_trig_adc`` or ``test_trig_apb``.
 That domain's controller gives exactly two full-width pulses of its functional clock, so the functional clocks must run during capture.
 The domains are pulsed in turn, one at a time.
-``scan_en`` may change only while ``scan_clk`` is low and no capture pulse is pending.
+``scan_en`` may change only in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise at the port) and while no capture pulse is pending.
+Each controller's select follows ``scan_en`` by 2.7 to 3.7 ns at the slow corner and 1.0 to 1.4 ns at the fast one (run release-7), so it then moves while both clock inputs of its mux are low, and every SCE pin meets setup and hold at the ``scan_clk`` edges on either side (make check-scan-enable).
 
 The trigger is synchronized by two flops on the domain's free-running clock, and the first pulse comes on the fourth clock edge after the trigger rises.
-A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 2.6 ns after ``scan_en`` (4.7 ns at the slow corner, 1.6 ns at the fast) and well before that edge.
+A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 1.7 ns after ``scan_en`` at the typical corner (3.0 ns at the slow corner, 1.1 ns at the fast; run ctrl-2) and well before that edge.
 A second trigger of the same domain that rises during the second pulse gives a second full pair, and a trigger of another domain in that cycle gives its own pair after the first pair has ended.
 A trigger at any phase of its clock, the instant at which the select switches included, gives exactly one full pair.
 The simulation of the final netlist (make sim-clock-ctrl) shows these cases, with each trigger swept across one period of its clock in steps of at most 0.1 ns, at the typical, slow and fast corners with no runt and no overlap of domains at the tree roots.
@@ -242,7 +235,7 @@ The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so the ch
 The chip's TopMetal2 over the block must keep the kit's TM2.bR spacing, like any other TopMetal2 on the die.
 
 The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload.
-The plan expects 60 to 110 mW, and run release-4 measured 120.2 mW (46.3 mW of it in the clock network) with a drop of 0.15% on VDD and 0.10% on VSS.
+The plan expects 60 to 110 mW, and run release-7 measured 120.4 mW with a drop of 0.115% on VDD and 0.114% on VSS (release-4: 120.2 mW, 46.3 mW of it in the clock network).
 That figure treats the block as the one level and feeds it at every TopMetal1 strap.
 The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
 
@@ -257,16 +250,16 @@ A stage of the flow is redone only when the content of its inputs changes.
 What was run and what was not
 -----------------------------
 
-Run release-4 built the block from a clean checkout and ran the whole sign-off in func, shift and capture at the slow, typical and fast corners: bench, coverage, mutants, gate-level simulation, equivalence, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC.
-The release run on the same database (release-1.0) ends SIGNOFF FAIL with 29 checks passed and crossings failed, since a release admits no open item.
-Run handoff-1 wrote these views from its database and checked the func and shift models against the routed design.
-The project's own checks ran on the same database: the clock table, the scan shift simulation, the four-state reset simulation, the clock controller simulation, TM2.bR, utilization and the shift-mode proof.
+Run release-7 ran the whole sign-off in func, shift and capture at the slow, typical and fast corners on the final database: bench, coverage, mutants, gate-level simulation, equivalence, crossings, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC.
+It ends SIGNOFF PASS, and the release run on the same database (release-1.1) ends SIGNOFF PASS as well, with 30 checks passed.
+Release-7 reused the stages through detailed routing of release-5, a clean build of commit 9269f33 whose stage keys up to routing equal those of the final database's commit.
+Release-7 wrote these views and checked the func and shift models against the routed design.
+The project's own checks ran on the same database: the clock table, the ``scan_en`` timing, the scan shift simulation, the four-state reset simulation, the clock controller simulation at three corners (run ctrl-2, with the bench of commit 9aecc2d), TM2.bR, utilization and the shift-mode proof.
 
 Not run or not checked:
 
 - the kit's extra DRC rule decks and the density check,
-- the sign-off's crossings check in shift mode, which stops on the tool's own setting (func and capture pass),
 - the capture-mode timing models,
 - any timing of the block inside the chip, flat or through the models,
-- IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap).
-
+- IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap),
+- a whole ``make signoff`` from a clean checkout of the final commit.

@@ -547,7 +547,7 @@ Both fast trees meet the mean of 2.5 +- 0.1 ns at the slow corner, every sink is
      - normal operation
    * - shift
      - 1 (case)
-     - free, timed as a scan port
+     - 1 (case); its own paths are timed by ``make check-scan-enable``
      - ``scan_clk``
      - every chain shifts through the three controllers
    * - capture
@@ -557,6 +557,11 @@ Both fast trees meet the mean of 2.5 +- 0.1 ns at the slow corner, every sink is
      - two pulses per domain on ``test_trig_core``, ``test_trig_adc`` or ``test_trig_apb``, one domain at a time
 
 Case analysis on ``test_mode`` and ``scan_en`` selects the controller paths in each mode.
+Because shift holds ``scan_en`` at 1, no mode of the sign-off times the ``scan_en`` tree.
+``make check-scan-enable`` times it at the slow and fast corners on the shift SDC with ``scan_en`` set free.
+The tester moves ``scan_en`` in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise at the port), and a trigger may lead its fall by 0.25 ns.
+Every SCE pin must then meet setup and hold at the ``scan_clk`` edges on either side, and each controller's select must move after the fall of ``scan_clk`` has reached its mux and settle 1 ns (the setup uncertainty) before the next rise reaches it.
+Both the SCE pins and the selects must settle within 3 x 8.3325 - 0.25 - 1 = 23.75 ns of the port, before the first capture pulse of the fastest domain.
 
 Every domain synchronizes its own reset port and the "in reset" flags of its peers with two flops on its own clock.
 Assertion and release are both synchronized, so the clocks must run during reset, and no register changes between clock edges.
@@ -619,6 +624,7 @@ Crossings
      - synchronizer, two flops
 
 Every crossing is bounded by a ``set_max_delay -ignore_clock_latency`` with a false path for hold, in every mode.
+The sign-off's crossings check lists them in func and capture. In shift every flop takes its scan input, since the SDC holds ``scan_en`` at 1, so the check reports that the mode only shifts the chains and does not search it.
 In shift every domain runs on ``scan_clk``, so these hold false paths lie inside one clock; there they end on the capture flops' D pins only.
 They are false because a flop is clocked by ``scan_clk`` only while its scan enable is 1, when it captures its scan input and never D: ``tools/shift_proof.py`` proves this on the final database (``make check-shift-proof``), and its bad case ``tests/cases/shift_bad`` fails on four planted faults.
 The Gray pointer bits get 5.0 ns, so that the delay plus 0.6 ns of launch and capture skew stays below one adc period and the pointer keeps its Gray order.
@@ -674,9 +680,71 @@ Ports, counted from the mean clock arrival at the registers as the sign-off meas
      - no cap on the apb tree
      - bridge flops at the south pins
 
-We close the inputs to the tighter figure of the two columns, and the ``dmd_*`` outputs must keep 0.2 ns of hold margin at the fast corner beyond what the sign-off counts from the mean arrival.
-
 Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period (0.42 ns) before routing starts.
+
+Port budgets at the neighbours' latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tuner card and the back end clock their flops 2.7 ns after the shared roots at the slow corner.
+We take their trees to shrink at the faster corners as ours does, so their arrival is 2.7 ns times our mean at that corner over our mean at the slow corner.
+The sign-off's means on release-4's trees are 2.559, 1.627 and 1.106 ns on ``core_clk`` and 2.539, 1.620 and 1.103 ns on ``adc_clk`` (slow, typical, fast), so the ratios are 0.637 and 0.433 and the neighbours arrive at 2.7, 1.72 and 1.17 ns.
+These three figures are fixed in the SDCs of func and capture.
+
+Each of those SDCs computes our own mean at its corner and charges the difference to the budgets:
+
+- ``tnr_*`` inputs: ``-max`` of 4.2 ns plus the neighbours' arrival less our ``adc_clk`` mean,
+- ``dmd_pilot``: ``-max`` of 3.8 ns plus the neighbours' arrival less our ``core_clk`` mean,
+- ``dmd_*`` outputs: ``-min`` of minus the neighbours' arrival less our ``core_clk`` mean.
+
+The inputs' ``-min`` and the outputs' ``-max`` stay at the budgets, since a later edge at the neighbour only adds margin there.
+A charge is never negative, and ideal clocks (before the tree) take no charge.
+A session that loads both corners, such as the clock table, takes the slow corner's charge, which is the larger.
+On release-4's trees the charges are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - neighbours' arrival
+     - ``adc_clk`` mean
+     - ``tnr_*`` charge
+     - ``core_clk`` mean
+     - ``dmd_*`` charge
+   * - slow
+     - 2.70 ns
+     - 2.539 ns
+     - 0.161 ns
+     - 2.559 ns
+     - 0.141 ns
+   * - typical
+     - 1.72 ns
+     - 1.620 ns
+     - 0.100 ns
+     - 1.627 ns
+     - 0.093 ns
+   * - fast
+     - 1.17 ns
+     - 1.103 ns
+     - 0.067 ns
+     - 1.106 ns
+     - 0.064 ns
+
+The flow charges a fixed 0.2 ns on the same three port groups at every stage, since its estimate of the mean before routing can read high and so hide the charge.
+This replaces the flow's former 0.2 ns hold margin on the ``dmd_*`` outputs.
+The block thus meets its port budgets at the neighbours' latency by itself, and leaves no remainder to the chip.
+
+Data slew
+~~~~~~~~~
+
+Every pin is held to 1.0 ns of slew in every mode (``set_max_transition`` on the design, in the flow's SDC too).
+The library's delay and constraint tables are indexed at 0.64, 1.26 and 2.51 ns of input slew, and its own limit is the last point, 2.507 ns, so a pin near that limit is read in the widest step of the tables.
+A limit of 1.0 ns keeps every lookup below the 1.26 ns point and is 12% of the 8.333 ns period.
+The flow repairs to 0.8 ns (``SLEW_MARGIN`` of 20%) and the ECO to 0.9 ns, for the nets that it routes again.
+The limit covers clock pins as well, which stay far below it (0.289 ns at worst at the typical corner on release-4), so the sign-off's electrical check reads it at every pin of the trees, at each mode and corner.
+
+On release-4, 664 pins were over 1.0 ns at the slow corner, up to 2.492 ns.
+Each was a weak cell on a long net that Liberty's limit never flagged: the register read-back gates in regbank (``sg13g2_a22oi_1``, 560 to 860 um to the ``rdata`` flops), the combiner's operand gates (``sg13g2_nand4_1``, 470 to 610 um), reset fanout buffers (``sg13g2_buf_1`` with 10 loads), hold delay cells and synchronizer flops on long nets.
+The flow's own repair now buffers or resizes them.
 
 Sizing
 ------
@@ -841,7 +909,8 @@ Our own scripts cover what the sign-off command does not measure:
 
 - a scan shift simulation through every chain,
 - a short four-state simulation (Icarus) in which no control output is unknown after reset,
-- a simulation of the clock controllers in the final netlist through shift, capture and back, in which every capture gives exactly two full-width pulses and no runt reaches a tree,
+- a simulation of the clock controllers in the final netlist through shift, capture and back, at the typical, slow and fast corners with each trigger swept across one period of its clock, in which every capture gives exactly two full-width pulses and no runt reaches a tree,
+- the timing of ``scan_en`` to every SCE pin and clock select, which the shift mode holds constant,
 - a table of insertion delay and skew per domain and mode from the signed-off database,
 - the TopMetal2 spacing rule TM2.bR (5 um between lines wider than 5 um that run side by side for over 50 um), measured on the final layout,
 - the starting utilization,

@@ -135,3 +135,5 @@ Run route-3 is ``make finish`` in a clean checkout of commit 9402350 (an empty b
 Signoff-3 met every timing and electrical limit: setup WNS +0.190 ns and hold WNS +0.004 ns (shift, fast corner) over every mode and corner, and slew, capacitance and fanout pass.
 It passed 26 checks: lock, design, size, structure, equiv, placement, bench, antenna, parasitics, electrical, slack, corners, grid, coverage, constrained, clocks, sdc, exceptions, routing, macros, gatesim, rtl, power, mutants, ir, drc (0 errors in the main, front-end, back-end and well rules; the extra rules not run, density not checked), lvs and goals; slack and electrical failed only on their pending rows, which had nothing left under them and are removed.
 Still open: crossings in shift mode (the ``tool:`` row). ``runs/signoff.csv`` holds signoff-3's figures, and the picture in the README is route-3's.
+
+Correction, release 1.1: the crossings stop in shift mode came from the shift SDC, which left ``scan_en`` free, and not from the tool (run record "Release 1.1", section "Constraints on release-4's database").

@@ -154,3 +154,5 @@ Not run
 - No whole sign-off has run on the ECO of d7cadf4: signoff-3b ran four of its checks on eco-7's database, and no clean ``make signoff`` has run on the final commit.
 - The fanout report still lists drivers over 8 loads, all with antenna diodes among their loads; the sign-off passed fanout on release-3.
 - The ECO's repairs still cannot see the parasitics of nets that they create; only the extraction after the ECO shows them.
+
+Correction, release 1.1: the crossings stop in shift mode came from the shift SDC, which left ``scan_en`` free, and not from the tool (run record "Release 1.1", section "Constraints on release-4's database").

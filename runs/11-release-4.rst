@@ -161,3 +161,5 @@ Not run
 - The kit's extra DRC rule decks and the density check (``[decks] extra_rules = false``).
 - The crossings check in shift mode (tool row).
 - A check of the capture-mode timing models.
+
+Correction, release 1.1: the crossings stop in shift mode came from the shift SDC, which left ``scan_en`` free, and not from the tool (run record "Release 1.1", section "Constraints on release-4's database").

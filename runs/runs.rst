@@ -461,7 +461,7 @@ Area is the flow's design area (cells and macros).
      - Runs release-3, eco-7 and signoff-3b: the 5-point combiner from a clean checkout
    * - cross-4
      - 330d7e2 checkout on signoff-3b's database
-     - ``signoff run --only crossings``: func and capture pass, shift stops (tool)
+     - ``signoff run --only crossings``: func and capture pass, shift stops (then taken for a tool fault; the shift SDC left ``scan_en`` free)
      - 
      - 
      - 
@@ -501,7 +501,7 @@ Area is the flow's design area (cells and macros).
      - Runs release-4 and release-4b
    * - release-4b
      - c0da636, release-4's checkout and stages (equal keys)
-     - ``make signoff`` again after the stale rows were dropped: SIGNOFF OPEN, 28 passed, crossings open (tool); 16 of 16 own checks pass
+     - ``make signoff`` again after the stale rows were dropped: SIGNOFF OPEN, 28 passed, crossings open (then a ``tool:`` row; the cause was the shift SDC); 16 of 16 own checks pass
      - +0.184
      - 0.0
      - +0.024
@@ -511,7 +511,7 @@ Area is the flow's design area (cells and macros).
      - Runs release-4 and release-4b
    * - release-1.0
      - c0da636 on release-4's database
-     - ``signoff run --release``: SIGNOFF FAIL, 29 passed, crossings failed (its tool row does not hold at a release)
+     - ``signoff run --release``: SIGNOFF FAIL, 29 passed, crossings failed (its row does not hold at a release; the cause was the shift SDC)
      - +0.184
      - 0.0
      - +0.024
@@ -529,3 +529,123 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Runs release-4 and release-4b
+   * - cons-1
+     - 9269f33 constraints on release-4's database
+     - ``signoff run --only timing,crossings,lock,goals``: crossings searched in func and capture, shift only shifts the chains; one stale entry name; 664 pins over the new 1.0 ns slew limit
+     - +0.184
+     - 0.0
+     - +0.024
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - cons-2
+     - the same, entry fixed
+     - ``signoff run --only crossings``: 12 of 12 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ports-1
+     - release-4's database, old and new func SDC
+     - port slacks fall by the charge: ``tnr_*`` setup 1.856 to 1.695 ns, ``dmd_*`` output hold 0.923 to 0.782 ns (slow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ctrl-1
+     - 9269f33 bench on release-4's netlist
+     - controller simulation at typ, slow and fast with the trigger sweep: 380 of 380 full pairs each, no runt; bad case fails at slow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - sce-1
+     - 85464fa on release-4's database
+     - ``make check-scan-enable``: passes at slow and fast; its bad case fails at 4 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - release-5
+     - 9269f33, clean clone, empty build folder
+     - ``make signoff``: SIGNOFF FAIL, 28 passed, electrical fails at one SRAM address pin (0.5953 ns against 0.5952 ns); controller simulation fails its retrigger case at slow
+     - +0.107
+     - 0.0
+     - +0.012
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,364,900
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - release-6
+     - 85464fa, clean clone
+     - stopped in detailed routing, since its stages equal release-5's and release-5 had shown the SRAM pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ci-12
+     - 20ae8b6, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 32 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - release-7
+     - 20ae8b6, release-5's stages through detailed routing (equal keys)
+     - ``make signoff``: ECO with the SRAM input buffer, **SIGNOFF PASS**, 29 passed; 17 of 18 own checks pass, the controller simulation's retrigger case fails at slow
+     - +0.107
+     - 0.0
+     - +0.012
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,364,902
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ports-2
+     - release-7's database
+     - port slacks under the charges: ``tnr_*`` setup 2.247 ns, ``dmd_pilot`` 3.006 ns (slow), ``dmd_*`` output hold 0.302 ns (fast)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ctrl-2
+     - 9aecc2d bench on release-7's netlist
+     - ``make sim-clock-ctrl``: typ, slow and fast each 380 of 380 full pairs, no runt; ``sim-clock-ctrl-bad`` fails as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - release-1.1
+     - 20ae8b6 on release-7's database
+     - ``signoff run --release``: **SIGNOFF PASS**, 30 passed (the record check compares release-7's figures)
+     - +0.107
+     - 0.0
+     - +0.012
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,364,902
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner

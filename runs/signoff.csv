@@ -1,15 +1,15 @@
 name,figure,value
 orvieto_bag,bench_samples_per_cycle,1
-orvieto_bag,cell_area_um2,1.34878e+06
+orvieto_bag,cell_area_um2,1.3649e+06
 orvieto_bag,core_area_um2,3.43544e+06
 orvieto_bag,die_area_um2,3.60302e+06
-orvieto_bag,excepted_endpoints,18392
-orvieto_bag,exceptions,75
-orvieto_bag,hold_slack_ns,0.023703
+orvieto_bag,excepted_endpoints,18372
+orvieto_bag,exceptions,76
+orvieto_bag,hold_slack_ns,0.012054
 orvieto_bag,max_delays_ns,13
 orvieto_bag,period_ns,8.333
-orvieto_bag,power_mw,120.181
-orvieto_bag,setup_slack_ns,0.184226
+orvieto_bag,power_mw,120.438
+orvieto_bag,setup_slack_ns,0.107018
 orvieto_bag,synth_cells,155786
-orvieto_bag,timed_endpoints,77350
-orvieto_bag,wire_length_um,3.8628e+06
+orvieto_bag,timed_endpoints,68863
+orvieto_bag,wire_length_um,3.86378e+06
