@@ -209,7 +209,7 @@ Clocks and modes
      - two functional pulses per domain after a rising edge of its trigger, one domain at a time
 
 In test mode the reset synchronizers are bypassed, so the tester drives every domain's reset from the reset ports.
-``scan_en`` may change only while ``scan_clk`` is low and no capture pulse is pending.
+``scan_en`` may change only in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise) and while no capture pulse is pending.
 
 Tuner stream
 ------------

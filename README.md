@@ -107,6 +107,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
+- A whole ``make signoff`` from a clean checkout of the last commit was not run: release-7 reused the routed stages of release-5, a clean build of 9269f33 with equal stage keys, and the controller simulation was repeated after its bench fix (ctrl-2).
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
 - The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and charges a fixed 0.2 ns to the port budgets at the neighbours' latency; the SRAM margin covers the estimate's remaining error on long nets (runs cts-1 to cts-5).
 - The ECO's repairs cannot see the parasitics of the nets that they create; only its extraction afterwards shows them.
