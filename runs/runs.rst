@@ -649,3 +649,13 @@ Area is the flow's design area (cells and macros).
      - 0 (main decks; extra rules not run)
      - 1,364,902
      - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - ci-13
+     - 3308ceb, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 29 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
