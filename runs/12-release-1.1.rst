@@ -206,6 +206,8 @@ Of the own checks (those of commit 9269f33), only the controller simulation fail
 Commit 9aecc2d places the retrigger by the root instead (run ctrl-2).
 
 
+Run release-6, a clean clone of commit 85464fa started beside release-5, was stopped in detailed routing: its stage keys equal release-5's, and release-5 had already shown the SRAM pin.
+
 Release-7
 ---------
 

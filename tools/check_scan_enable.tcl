@@ -25,7 +25,7 @@ proc verdict { name ok text } {
 }
 
 # Arrival at a pin, in ns, over both transitions: side max gives the latest,
-# min the earliest. With clock set, only the paths of that clock's edge.
+# min the earliest. With clock_only set, only the paths of a clock edge.
 proc arrival { pin side {edges {rise fall}} {clock_only 0} } {
   set found {}
   foreach vertex [$pin vertices] {
