@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
+.PHONY: check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean
 
 all: ci-flow
 
@@ -414,15 +414,30 @@ sim-clock-ctrl-bad: finish
 SIGNOFF_OUT := build/signoff/orvieto_bag
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
+OWN_CHECKS := check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
   check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad
+
+# The verdict line goes on after its first two words ("SIGNOFF PASS
+# orvieto_bag: 30 passed; ..."), so only those two are compared.
+verdict_passes = [ "$$(tail -n 1 $(1) | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]
+
+# The verdict test: the passing case must pass, every other case must fail.
+VERDICT_CASES := tests/cases/signoff_verdict
+
+check-signoff-verdict:
+	@failed=0; for case in pass open fail partial; do \
+	  if $(call verdict_passes,$(VERDICT_CASES)/$$case.txt); then result=pass; else result=fail; fi; \
+	  expected=fail; [ $$case = pass ] && expected=pass; \
+	  echo "verdict case $$case: $$result, expected $$expected"; \
+	  [ $$result = $$expected ] || failed=1; \
+	done; exit $$failed
 
 signoff: handoff
 	mkdir -p build/logs
 	@set +e; failed=0; summary=build/logs/signoff_summary.txt; : > $$summary; \
 	signoff run signoff/orvieto_bag.toml $(SIGNOFF_ARGS) > build/logs/signoff_run.log 2>&1; \
 	verdict=$$(tail -n 1 build/logs/signoff_run.log); echo "signoff run: $$verdict" >> $$summary; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	$(call verdict_passes,build/logs/signoff_run.log) || failed=1; \
 	$(MAKE) --no-print-directory check-clock-table SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/logs/check-clock-table.log 2>&1; \
 	status=$$?; echo "check-clock-table: exit $$status" >> $$summary; [ $$status -eq 0 ] || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -446,7 +461,7 @@ runs/img/placed.png: $(STAMPS)/place.$(PLACE_KEY) flow/scripts/layout_shapes.py 
 	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/3_place.odb $(WORK)/placed_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/placed_shapes.json -rd image=$(CURDIR)/$@
 
-ci-flow: place check-floorplan check-shift-proof-place check-shift-proof-bad check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad
+ci-flow: check-signoff-verdict place check-floorplan check-shift-proof-place check-shift-proof-bad check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad
 
 clean:
 	rm -rf $(WORK)
