@@ -174,7 +174,7 @@ Review of release 1.0
 ---------------------
 
 Release 1.0 (commit 10fc372, run release-4) was read once more as the chip's integrators would read it.
-Results come from run release-6, the clean build of release 1.1.
+Results come from run release-7, the signed-off build of release 1.1, and from run ctrl-2, the controller simulation on its netlist.
 
 .. list-table::
    :header-rows: 1
