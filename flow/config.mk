@@ -69,10 +69,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SLEW_MARGIN = 20
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the
-# hook, after the SDC is read again with the tree built.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 250
+# The tree plan (Orvieto-BAG plan, section "Clock trees"): sg13g2_buf_8 at
+# the root and on the trunk, sg13g2_buf_2 at the leaves, clusters of at most
+# 8 sinks (Liberty's fanout limit binds the tree too), a buffer every 250 um
+# on the trunk. Timing is repaired in the hook, after the SDC is read again
+# with the tree built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -distance_between_buffers 250 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -6,9 +6,13 @@ puts "Clock buffers added for fanout: [split_clock_fanout 8 cts]"
 # In shift, scan_clk enters every tree at its controller's mux, and the core
 # tree is far deeper than the adc and apb trees. The legs into the shallower
 # trees get delay cells, so that the three trees arrive together in shift.
-# The functional trees are left as built.
+# The functional trees are left as built. Cells go in largest first, and a
+# cell that takes a leg more than the tolerance past the core tree is taken
+# out again and the next smaller one is tried: with the tree of small
+# buffers, two of the largest cells took the adc leg 0.42 ns past core.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set scan_leg_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set scan_leg_tolerance 0.05
 
 # Sinks of a tree: clock pins reached from a net through clock buffers
 proc tree_sinks { net } {
@@ -81,19 +85,30 @@ foreach domain {adc apb} {
   set mux [$block findInst u_clock_ctrl_$domain.u_clock_mux.u_cell]
   set leg [$mux findITerm A1]
   set cells 0
-  while { $target - [dict get $means $domain] > 0.15 && $cells < 12 } {
-    set net [$leg getNet]
-    set cell [odb::dbInst_create $block $delay_master scan_clk_pad_${domain}_$cells]
-    set location [$mux getLocation]
-    $cell setLocation [lindex $location 0] [lindex $location 1]
-    $cell setPlacementStatus PLACED
-    set padded [odb::dbNet_create $block scan_clk_${domain}_$cells]
-    $leg disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $padded
-    $leg connect $padded
-    incr cells
-    set means [shift_means {core adc apb}]
+  foreach master $scan_leg_cells {
+    while { $target - [dict get $means $domain] > $scan_leg_tolerance } {
+      set net [$leg getNet]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_clk_pad_${domain}_$cells]
+      set location [$mux getLocation]
+      $cell setLocation [lindex $location 0] [lindex $location 1]
+      $cell setPlacementStatus PLACED
+      set padded [odb::dbNet_create $block scan_clk_${domain}_$cells]
+      $leg disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $padded
+      $leg connect $padded
+      set trial [shift_means {core adc apb}]
+      if { [dict get $trial $domain] - $target > $scan_leg_tolerance } {
+        $leg disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $padded
+        $leg connect $net
+        set means [shift_means {core adc apb}]
+        break
+      }
+      set means $trial
+      incr cells
+    }
   }
   puts "Scan clock leg of $domain: $cells delay cells, shift arrival [format %.3f [dict get $means $domain]] ns\
     against [format %.3f $target] ns on core."

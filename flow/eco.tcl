@@ -137,19 +137,28 @@ foreach port {core_clk adc_clk} {
       lappend legs [$inst getName]
     }
   }
-  if { [llength $legs] == 0 } {
-    utl::error FLW 9712 "No delay cell on the functional leg of $port."
-  }
   set legs [lsort -dictionary $legs]
+  # A tree that reached the aim by itself at the tree stage has no leg cell:
+  # the first cell then goes in at the controller gate's clock pin.
+  set gate [$block findInst u_clock_ctrl_[string map {_clk {}} $port].u_clock_gate.u_cell]
+  if { $gate eq "NULL" } {
+    utl::error FLW 9712 "No controller gate for $port."
+  }
   set mean [mean_clock_arrival $port slow]
   set start $mean
   foreach master $leg_cells {
     while { $leg_aim - $mean > $leg_tolerance } {
-      set last [$block findInst [lindex $legs end]]
-      set feed [[$last findITerm X] getNet]
+      if { [llength $legs] > 0 } {
+        set last [$block findInst [lindex $legs end]]
+        set feed [[$last findITerm X] getNet]
+      } else {
+        set last $gate
+        set feed [[$gate findITerm CLK] getNet]
+      }
+      # The gate's own net also clocks the controller flops, which stay on it.
       set gate_pins {}
       foreach iterm [$feed getITerms] {
-        if { [$iterm isInputSignal] } {
+        if { [$iterm isInputSignal] && ([llength $legs] > 0 || [$iterm getInst] eq $gate) } {
           lappend gate_pins $iterm
         }
       }
