@@ -1,7 +1,7 @@
 Orvieto-BAG design review
 =========================
 
-The plan was reviewed against the requirements twice, and the combiner of the 24 MHz tuner plan once more on its own, and every finding was shown with a failing case worked through the plan.
+The plan was reviewed against the requirements twice, the combiner of the 24 MHz tuner plan once more on its own, and the clock tree plan and power budget of release 1.2 once, and every finding was shown with a failing case worked through the plan.
 A serious finding breaks a function or a target, and a moderate one overstates a margin or a size.
 No requirement was eased.
 The results below come from the first full pass: run route-1 (the layout to GDS) and run signoff-1 (the whole sign-off on it, with the bench of commit 01136b9, 18 of 18 bench items passed); runs/ gives the figures.
@@ -209,3 +209,57 @@ Results come from run release-7, the signed-off build of release 1.1, and from r
      - The simulation runs at the typical, slow and fast corners with the final database's delays, and sweeps each trigger across one period of its clock in steps of at most 0.1 ns, the instant at which the select switches included.
      - ``make sim-clock-ctrl`` and its bad case at the slow corner
      - passes in run ctrl-2 on release-7's netlist: 380 triggers swept at each of the typical, slow and fast corners, 380 full pairs each, no runt, miss or overlap; the bad case fails as expected at the slow corner. The first run at the slow corner (release-7, bench of commit 20ae8b6) failed its retrigger case, which placed the trigger by the port clock while the root lags it by 4.2 ns, and the bench was fixed
+
+
+Review of the clock tree plan and the power budget
+--------------------------------------------------
+
+Release 1.2 changed the plan's clock tree (``sg13g2_buf_8`` root and trunk, ``sg13g2_buf_2`` leaves, in place of ``sg13g2_buf_16`` throughout) and added a power budget by group.
+The changed sections were read once by a reader who had only the requirements and those sections, checked against the kit's Liberty.
+Results come from run release-8, the clean build of release 1.2, from run ports-3 on its database, and from runs power-steady-1 and power-steady-2 on the databases of release 1.1 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - The macro row (4 mW) was far below the kit's energy per access. A read of a 256x32 macro takes 26.0 pJ, so the tap and sine reads alone, in every cycle, take 3 x 26.0 pJ x 120 MHz = 9.4 mW, and the elastic buffer and the delay lines at their data rates bring the group to about 25 mW.
+     - serious
+     - The sign-off's power averages over the whole workload run, which gives steady output only for its last 34 us. The budget gives both figures, and the steady one is measured with the sign-off's power check in that window.
+     - run power-steady-1 (release 1.1) and power-steady-2 (release 1.2): ``signoff run --only power`` with the activity counted from 74,100 to 108,500 ns
+     - release 1.1 in steady output: 165.8 mW, of which macros 20.95 mW, against 120.4 mW over the whole run. Release 1.2: 138.4 mW in steady output, macros 20.95 mW, against 92.9 mW over the whole run. The steady figure is over the 110 mW that the plan holds for the whole run, and the README lists it as open
+   * - T2
+     - The register row took 45 fJ a cycle for each flop, while the clock pin of ``sg13g2_sdfrbpq_1`` has 19 to 22 fJ a cycle in its own table.
+     - moderate
+     - The row now says that 45 fJ is the sign-off's measured figure on release 1.1 and where the clock pin's share ends.
+     - sign-off power by group
+     - release-8: registers 47.6 mW over the whole run and 57.6 mW in steady output, against the budget's 48 and 58 mW
+   * - T3
+     - With the functional leg down to at most one small cell, the controller flops ahead of each gate would arrive about 2 ns before the rest of their domain.
+     - moderate
+     - None needed in the design: the tree builder balances the branch to the controller flops with delay buffers (30 on core, 16 on adc, 6 on apb). The plan now says so.
+     - the clock table's controller rows
+     - release-8: the controller flops arrive at 2.520 ns (core) and 2.144 ns (adc) at the slow corner, against tree means of 2.467 and 2.576 ns, with 30 and 16 balancing buffers
+   * - T4
+     - The leaf slew was derived at the typical corner only, while the requirements have the tree built to meet its limit at the slow corner. ``sg13g2_buf_2`` gives 129 ps at 36 fF at the slow corner.
+     - minor
+     - The plan gives the slow-corner figure, and the design's 1.0 ns limit holds at every pin at every corner, clock pins included.
+     - sign-off electrical check at every corner; clock-pin slew figure
+     - release-8: 0 pins over 1.0 ns at every corner and mode, worst data slew 0.971 ns at slow; clock-pin slew 119.7 ps at typical
+   * - T5
+     - The adc tree was said to lie along the south edge, while the floorplan puts tuner_if between the west pins and EB.
+     - minor
+     - The table gives the placed spread. The placed tuner_if flops lie along the south edge (x 263 to 1,379 um, y 45 to 321 um), not at the west pins as the floorplan section says. This is listed as open in the README.
+     - sign-off port timing on ``tnr_*``
+     - release-8: ``tnr_*`` setup slack 1.981 ns at slow and hold slack 0.027 ns at fast (run ports-3 on the same database)
+   * - T6
+     - The IR drop limit was taken as 3% of 1.2 V (36 mV), while the requirements list it among the slow-corner targets (3% of 1.08 V is 32.4 mV).
+     - minor
+     - None needed: the measured drop is about 0.1% of the supply, far inside either figure. The sign-off's IR check runs at the typical corner.
+     - sign-off ir check
+     - release-8: 0.081% of the supply (0.97 mV) at the typical corner

@@ -34,7 +34,7 @@ Notes on the timing models:
 - The models leave out the block's assumed input driver (``sg13g2_buf_4``) and output load (20 fF), which the chip's own cells replace. The SDC files leave them out for the same reason.
 - The clock ports are characterized with an ideal edge. A clock slew of 0.1 ns at the port moves the arcs by 0.05 to 0.07 ns.
 - The port delays in the SDC files count from a register clock pin near the mean arrival (``-reference_pin``). That pin lies inside the block, so a flat chip analysis must read the file under the block's instance.
-- Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure was up to 0.011 ns earlier at the slow corner in run handoff-1, and within 0.001 ns in release-7.
+- Each model holds one table per arc, so its earliest clock-to-output on an edge equals its latest. The routed design's earliest figure was up to 0.011 ns earlier at the slow corner in run handoff-1, and within 0.001 ns in release-8.
 
 ``make check-timing-model`` times sample ports of every interface and clock on the routed design and through the model at the same corner, in func and shift, under the same constraints, and fails where a setup, hold or clock-to-output figure differs by more than 0.02 ns.
 The capture models are written but not checked.
@@ -42,7 +42,7 @@ The capture models are written but not checked.
 Pins and sides
 --------------
 
-The die is 2400.96 x 1500.66 um. Pin positions count from its lower left corner (run release-7, LEF of the hand-off; the floorplan is release-4's).
+The die is 2400.96 x 1500.66 um. Pin positions count from its lower left corner (run release-8, LEF of the hand-off; the floorplan is release-4's).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The windows follow the outline by query in the floorplan (flow/pins.tcl), so the
 Clocks
 ------
 
-.. list-table:: Insertion from the port, final database (run release-7, ns)
+.. list-table:: Insertion from the port, final database (run release-8, ns)
    :header-rows: 1
 
    * - clock
@@ -85,31 +85,32 @@ Clocks
      - notes
    * - ``core_clk``
      - 8.333 ns
-     - 2.546 (2.404 to 2.588)
-     - 1.112 (1.041 to 1.146)
-     - 2.104 / 0.912
+     - 2.467 (2.245 to 2.524)
+     - 1.011 (0.921 to 1.037)
+     - 2.280 / 0.922
      - from the chip tree
    * - ``adc_clk``
      - 8.3325 ns (120 MHz + 100 ppm)
-     - 2.573 (2.479 to 2.612)
-     - 1.095 (1.045 to 1.106)
-     - 2.110 / 0.910
+     - 2.576 (2.472 to 2.665)
+     - 1.085 (1.038 to 1.114)
+     - 2.326 / 0.953
      - from the tuner card, asynchronous to ``core_clk``
    * - ``apb_clk``
      - 20 ns
-     - 1.100 (1.097 to 1.104)
-     - 0.466 (0.463 to 0.469)
-     - 2.217 / 0.952
+     - 1.044 (1.037 to 1.053)
+     - 0.432 (0.428 to 0.437)
+     - 2.314 / 0.964
      - asynchronous, no cap
    * - ``scan_clk``
      - 40 ns
      - 
      - 
-     - 2.105 / 0.913 over all three trees
+     - 2.282 / 0.923 over all three trees
      - shift mode only
 
 The shift column gives each tree's mean arrival from ``scan_clk``.
-Skew is at most 0.185 ns per domain in func and capture and 0.260 ns over the three trees in shift, against a limit of 0.6 ns.
+Skew is at most 0.279 ns per domain in func and capture and 0.357 ns over the three trees in shift, against a limit of 0.6 ns.
+The trees are built of ``sg13g2_buf_8`` on the root and trunk and ``sg13g2_buf_2`` at the leaves (Orvieto-BAG plan, section "Clock tree plan"), and the worst clock-pin slew is 119.7 ps at the typical corner.
 The chip's tree balances against these figures, and the timing models carry the same latency in their arcs.
 Each functional clock passes through the block's own clock controller before its tree, so the chip drives plain clocks into the ports and controls test clocking only through the pins given under "Test".
 
@@ -146,7 +147,7 @@ Insertion against the neighbours
 --------------------------------
 
 The neighbours' trees are 2.7 ns from the same roots at the slow corner.
-The flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells until the mean arrival of its tree reaches 2.5 ns at the slow corner (flow/clock_latency.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built.
+The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In release-8 the core tree needed no leg cell (2.467 ns) and the adc leg has three.
 The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
 The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 
@@ -155,28 +156,28 @@ The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the ty
 
    * - ports
      - clock
-     - charged at slow / typical / fast (release-7)
+     - charged at slow / typical / fast (release-8)
      - sign-off budget
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 0.136 / 0.100 / 0.079 ns
+     - 0.135 / 0.108 / 0.090 ns
      - input ``-max`` 4.2 ns plus the charge
    * - ``dmd_pilot`` input
      - ``core_clk``
-     - 0.154 / 0.094 / 0.058 ns
+     - 0.233 / 0.183 / 0.159 ns
      - input ``-max`` 3.8 ns plus the charge
    * - ``dmd_*`` outputs
      - ``core_clk``
-     - 0.154 / 0.094 / 0.058 ns
+     - 0.233 / 0.183 / 0.159 ns
      - output ``-min`` of minus the charge
    * - ``apb_*``
      - ``apb_clk``
      - none
-     - no cap on this tree; 1.09 ns mean at slow, taken from the 10.4 ns that each way leaves
+     - no cap on this tree; 1.04 ns mean at slow, taken from the 10.4 ns that each way leaves
    * - ``scan_*``, ``test_*``
      - ``scan_clk`` (shift)
      - none
-     - 2.12 ns mean at slow, taken from the 24 ns that the 16 ns budgets leave
+     - 2.28 ns mean at slow, taken from the 24 ns that the 16 ns budgets leave
 
 The charges follow the tree of the final database, since each SDC computes its own mean.
 The SDCs of the hand-off are written at the slow corner and hold its charges as numbers.
@@ -218,10 +219,10 @@ For at-speed capture the chip test controller lowers ``scan_en`` while ``scan_cl
 That domain's controller gives exactly two full-width pulses of its functional clock, so the functional clocks must run during capture.
 The domains are pulsed in turn, one at a time.
 ``scan_en`` may change only in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise at the port) and while no capture pulse is pending.
-Each controller's select follows ``scan_en`` by 2.7 to 3.7 ns at the slow corner and 1.0 to 1.4 ns at the fast one (run release-7), so it then moves while both clock inputs of its mux are low, and every SCE pin meets setup and hold at the ``scan_clk`` edges on either side (make check-scan-enable).
+Each controller's select follows ``scan_en`` by 2.7 to 3.7 ns at the slow corner and 1.0 to 1.4 ns at the fast one (run release-8), so it then moves while both clock inputs of its mux are low, and every SCE pin meets setup and hold at the ``scan_clk`` edges on either side (make check-scan-enable).
 
 The trigger is synchronized by two flops on the domain's free-running clock, and the first pulse comes on the fourth clock edge after the trigger rises.
-A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 1.7 ns after ``scan_en`` at the typical corner (3.0 ns at the slow corner, 1.1 ns at the fast; run ctrl-2) and well before that edge.
+A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 1.7 ns after ``scan_en`` at the typical corner (3.0 ns at the slow corner, 1.1 ns at the fast; run release-8) and well before that edge.
 A second trigger of the same domain that rises during the second pulse gives a second full pair, and a trigger of another domain in that cycle gives its own pair after the first pair has ended.
 A trigger at any phase of its clock, the instant at which the select switches included, gives exactly one full pair.
 The simulation of the final netlist (make sim-clock-ctrl) shows these cases, with each trigger swept across one period of its clock in steps of at most 0.1 ns, at the typical, slow and fast corners with no runt and no overlap of domains at the tree roots.
@@ -235,7 +236,38 @@ The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so the ch
 The chip's TopMetal2 over the block must keep the kit's TM2.bR spacing, like any other TopMetal2 on the die.
 
 The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload.
-The plan expects 60 to 110 mW, and run release-7 measured 120.4 mW with a drop of 0.115% on VDD and 0.114% on VSS (release-4: 120.2 mW, 46.3 mW of it in the clock network).
+
+.. list-table:: Power at the typical corner (runs release-8 and power-steady-2, mW)
+   :header-rows: 1
+
+   * - group
+     - whole workload run
+     - steady output
+   * - clock network
+     - 19.5
+     - 19.5
+   * - registers
+     - 47.6
+     - 57.6
+   * - combinational
+     - 22.1
+     - 40.3
+   * - macros
+     - 3.8
+     - 21.0
+   * - leakage
+     - 0.02
+     - 0.02
+   * - total
+     - 92.9
+     - 138.4
+
+The whole-run figure is the sign-off's, averaged over a workload run whose first 72 us write the registers and memories and fill the pipeline.
+The steady figure is the same power check counted over the last 34 us, while the block streams, and is the one to plan the chip's supply for.
+The drop at the whole-run figure is 0.081% (release 1.1: 120.4 mW and 0.115%).
+
+The block has no register clock gating.
+Its only clock gates are the three controller gates (``sg13g2_lgcp_1`` behind the ``clock_gate`` wrapper, one in each ``clock_ctrl``), which are open whenever ``test_mode`` is 0, so every register is clocked in every cycle of its domain and the clock power does not fall when the tuner stream pauses.
 That figure treats the block as the one level and feeds it at every TopMetal1 strap.
 The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
 
@@ -250,11 +282,10 @@ A stage of the flow is redone only when the content of its inputs changes.
 What was run and what was not
 -----------------------------
 
-Run release-7 ran the whole sign-off in func, shift and capture at the slow, typical and fast corners on the final database: bench, coverage, mutants, gate-level simulation, equivalence, crossings, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC.
-It ends SIGNOFF PASS, and the release run on the same database (release-1.1) ends SIGNOFF PASS as well, with 30 checks passed.
-Release-7 reused the stages through detailed routing of release-5, a clean build of commit 9269f33 whose stage keys up to routing equal those of the final database's commit.
-Release-7 wrote these views and checked the func and shift models against the routed design.
-The project's own checks ran on the same database: the clock table, the ``scan_en`` timing, the scan shift simulation, the four-state reset simulation, the clock controller simulation at three corners (run ctrl-2, with the bench of commit 9aecc2d), TM2.bR, utilization and the shift-mode proof.
+Run release-8 is one ``make signoff`` from a clean checkout of commit ab5f484 with an empty build folder: the whole flow, the views, the whole sign-off in func, shift and capture at the slow, typical and fast corners on the final database (bench, coverage, mutants, gate-level simulation, equivalence, crossings, timing, electrical limits, power, IR drop, routing, antennas, LVS and DRC) and every project check.
+It ends SIGNOFF PASS, and the release run on the same database (release-1.2) ends SIGNOFF PASS as well.
+Release-8 wrote these views and checked the func and shift models against the routed design.
+The project's own checks ran on the same database: the clock table, the ``scan_en`` timing, the scan shift simulation, the four-state reset simulation, the clock controller simulation at three corners, TM2.bR, utilization and the shift-mode proof.
 
 Not run or not checked:
 
@@ -262,4 +293,5 @@ Not run or not checked:
 - the capture-mode timing models,
 - any timing of the block inside the chip, flat or through the models,
 - IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap),
-- a whole ``make signoff`` from a clean checkout of the final commit.
+- a build of the commits after ab5f484, which change documents and records only,
+- the power of steady output at any corner but the typical one, and the IR drop at the steady figure.

@@ -436,7 +436,7 @@ In shift mode all three trees hang from ``scan_clk``.
 The ``scan_clk`` legs into the muxes of the shorter trees are padded so that all three trees arrive within 0.3 ns of each other.
 Chains never hop between trees, so no lockup latches are needed.
 
-The clock table of run release-4 gives the trees on the final database (insertion from the port to each flop and macro clock pin, rising edge, ns; "ctrl" is the controller's own flops):
+The clock table of run release-8 gives the trees on the final database (insertion from the port to each flop and macro clock pin, rising edge, ns; "ctrl" is the controller's own flops):
 
 .. list-table::
    :header-rows: 1
@@ -453,84 +453,116 @@ The clock table of run release-4 gives the trees on the final database (insertio
      - slow
      - core
      - 8,206
-     - 2.388
-     - 2.559
-     - 2.607
-     - 0.220
+     - 2.245
+     - 2.467
+     - 2.524
+     - 0.279
    * - func, capture
      - slow
      - core ctrl
      - 5
-     - 2.429
-     - 2.429
-     - 2.429
+     - 2.519
+     - 2.520
+     - 2.520
      - 0.001
    * - func, capture
      - slow
      - adc
      - 192
-     - 2.444
-     - 2.548
-     - 2.592
-     - 0.148
+     - 2.472
+     - 2.576
+     - 2.665
+     - 0.193
    * - func, capture
      - slow
      - adc ctrl
      - 5
-     - 2.172
-     - 2.173
-     - 2.174
+     - 2.144
+     - 2.144
+     - 2.145
      - 0.001
    * - func, capture
      - slow
      - apb
      - 90
-     - 1.084
-     - 1.088
-     - 1.092
-     - 0.008
+     - 1.037
+     - 1.044
+     - 1.053
+     - 0.016
    * - func, capture
      - fast
      - core
      - 8,206
-     - 1.028
-     - 1.106
-     - 1.147
-     - 0.119
+     - 0.921
+     - 1.011
+     - 1.037
+     - 0.117
    * - func, capture
      - fast
      - adc
      - 192
-     - 1.051
-     - 1.107
-     - 1.128
-     - 0.077
+     - 1.038
+     - 1.085
+     - 1.114
+     - 0.076
    * - func, capture
      - fast
      - apb
      - 90
-     - 0.456
-     - 0.460
-     - 0.465
-     - 0.009
+     - 0.428
+     - 0.432
+     - 0.437
+     - 0.008
    * - shift
      - slow
      - all on ``scan_clk``
      - 8,488
-     - 1.947
-     - 2.119
-     - 2.228
-     - 0.281
+     - 2.058
+     - 2.282
+     - 2.415
+     - 0.357
    * - shift
      - fast
      - all on ``scan_clk``
      - 8,488
-     - 0.840
-     - 0.918
-     - 0.959
-     - 0.119
+     - 0.831
+     - 0.923
+     - 0.982
+     - 0.150
 
 Both fast trees meet the mean of 2.5 +- 0.1 ns at the slow corner, every sink is within 2.7 ns, and the skew stays under 0.6 ns in every mode.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The trees are built from the sinks' spread and three targets (the controller flops ahead of each gate are not counted as sinks): at most 8 loads on a net (Liberty's fanout limit), at most 150 ps of slew at every clock pin at the typical corner, and a mean insertion of 2.5 ns at the slow corner.
+Insertion is part of the clock contract, so the tree may be slow, and the cheapest tree is the one whose own stages make up the 2.5 ns with the smallest cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - spread
+     - leaf clusters
+   * - ``core_clk``
+     - 8,206 (8,196 flops, 10 macro clock pins)
+     - whole core, 2,360 x 1,455 um
+     - 1,213 of up to 8 sinks within 50 um
+   * - ``adc_clk``
+     - 192 (191 flops, EB port A)
+     - 1,120 x 280 um along the south edge, as placed
+     - 32
+   * - ``apb_clk``
+     - 90 flops
+     - 270 x 60 um at the south pins, as placed
+     - 16
+
+- Leaves. A leaf drives at most 8 scan-flop clock pins of 2.94 fF and about 100 um of wire at 0.125 fF/um, so about 36 fF. ``sg13g2_buf_2`` gives about 85 ps of output slew there at the typical corner (its table reads 104 ps at 47 fF) and about 130 ps at the slow corner, while ``sg13g2_buf_1`` would give about 150 ps at the typical corner, at the limit. The leaf cell is therefore ``sg13g2_buf_2``. The design's own slew limit of 1.0 ns holds at every pin at every corner, clock pins included. It takes about 20 fJ a cycle and loads its driver with 2.6 fF, against 150 fJ and 17 fF for the ``sg13g2_buf_16`` that the tree builder picks by default.
+- Trunk. The trunk is an H-tree with a buffer every 250 um, so a segment carries about 31 fF of wire and up to 8 buffer inputs. ``sg13g2_buf_8`` is the trunk and root cell. A trunk of ``sg13g2_buf_4`` made the core tree 2.95 ns long at the slow corner on the placement estimate, past the 2.7 ns cap (run tree-1).
+- Levels. The core tree has 8 or 9 buffers from its controller to a flop. With ``sg13g2_buf_8`` and ``sg13g2_buf_2`` it reaches a mean of 2.47 ns at the slow corner on its own (run tree-1), so the functional leg needs at most one small cell.
+- The tree builder balances the leaf loads with dummy inverters, and the branch to the controller flops ahead of each gate with delay buffers (about 30 on core), so that those flops arrive with the tree. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
+- In shift mode the ``scan_clk`` legs into the adc and apb muxes get delay cells, largest first, until each tree is within 0.05 ns of the core tree.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +677,7 @@ SRAM reads:
 Clock trees:
 
 - Insertion on ``core_clk`` and ``adc_clk`` is at most 2.7 ns from the port to every flop and macro clock pin, controller included, in func and capture mode. The neighbours run trees of 2.7 ns from the same roots.
-- We aim both fast trees at a mean arrival of 2.5 +- 0.1 ns at the slow corner in func and capture mode. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The builder leaves both trees short of that (about 2.3 ns on core and 2.1 to 2.2 ns on adc), so delay cells go into each functional clock leg between the port and its controller's gate (``flow/clock_latency.tcl``), sized on the tree's own estimate. The shift-mode tree and the controller flops, which branch off ahead of the gate, keep their arrival.
+- We aim both fast trees at a mean arrival of 2.5 +- 0.1 ns at the slow corner in func and capture mode. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The tree of small buffers (section "Clock tree plan") spends most of the 2.5 ns in its own stages. Where it falls short, delay cells go into the functional clock leg between the port and its controller's gate (``flow/clock_latency.tcl`` at the tree stage, ``flow/eco.tcl`` on the extraction). The shift-mode tree and the controller flops, which branch off ahead of the gate, keep their arrival.
 - Skew is at most 0.6 ns per domain in every mode, and we aim at 0.4 ns. Skew is the spread of arrival over every flop and macro clock pin behind a controller, and in shift mode over all three trees together. Note that the latest sink must still meet 2.7 ns, so with a 2.5 ns mean the tree must be balanced to span about 2.3 to 2.7 ns.
 - The few controller flops that run on the free clock ahead of the gate exchange data only among themselves and with the gate, and are tabulated apart with their own arrival.
 
@@ -861,9 +893,54 @@ Power grid
 - A ring runs on Metal5 and TopMetal1. The block's supply pins are its TopMetal1 straps, and nothing is drawn on TopMetal2, which belongs to the chip.
 - Signals are routed on Metal1 to Metal5.
 
-The static IR drop is at most 3% of the supply per rail (36 mV at the typical 1.2 V), at the power of the workload run, which we expect at 60 to 110 mW.
+The static IR drop is at most 3% of the supply per rail (36 mV at the typical 1.2 V), at the power of the workload run, which we hold to 110 mW (section "Power budget").
 We hold the block to the whole 3% as the one level.
 When the chip shares the budget out between its levels, the block's share is the figure that the chip gives.
+
+Power budget
+------------
+
+The workload power is that of the workload run on the final netlist, in func mode at the typical corner (1.2 V, 25 C), with extracted parasitics, averaged over the whole run as the sign-off measures it.
+We hold it to 110 mW.
+The run spends its first 72 us writing the registers and memories over APB and filling the pipeline, and gives steady output for the last 34 us, so the block takes more while it streams.
+That steady figure is what the chip must plan its supply for, and it is budgeted here as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - derivation
+     - whole run
+     - steady output
+   * - registers
+     - 8,492 flops, almost all ``sg13g2_sdfrbpq_1``, at about 45 fJ a cycle each as release 1.1 measured (the clock pin's own table gives about 21 fJ, the rest comes from the cell's other arcs), and their outputs at a mean toggle rate of 0.13 over the run
+     - 48 mW
+     - 58 mW
+   * - clock network
+     - 1,213 leaf ``sg13g2_buf_2`` at about 20 fJ a cycle and about 560 trunk ``sg13g2_buf_8`` at about 75 fJ, about 3 and 5 mW, and about 65 pF switched in every cycle (8,206 clock pins of 2.94 fF, the leaf and trunk wires and the buffer inputs), about 11 mW
+     - 20 mW
+     - 20 mW
+   * - combinational
+     - the datapath's multipliers and adders at the workload's activity, as release 1.1 measured over the run and in steady output (runs release-7 and power-steady-1)
+     - 23 mW
+     - 41 mW
+   * - macros
+     - as release 1.1 measured. As a check, the kit's energy per access (26 pJ for a read of a 256x32 macro, 36 pJ for a 512x32 one, 33 and 42 pJ for writes) at the data flow's rates in steady output (TAP0, TAP1 and SIN read in every cycle, EB written and read at 112 M words/s, DL0 and DL1 written and read at 60 M words/s each) gives 25 mW
+     - 4 mW
+     - 21 mW
+   * - leakage
+     - typical corner
+     - 0.1 mW
+     - 0.1 mW
+   * - total
+     -
+     - 95 mW
+     - 140 mW
+
+Release 1.2 measured 92.9 mW over the whole run (clock network 19.5, registers 47.6, combinational 22.1, macros 3.8 mW; run release-8) and 138.4 mW in steady output (run power-steady-2).
+The whole-run figure meets the 110 mW that we hold, while the steady figure does not.
+Every register is clocked in every cycle of its domain, and the tap and sine reads run in every cycle, so these two groups fall only with clock gating.
+Gating the combiner's history of v at its once-a-frame enable would take about 6 mW from the registers and the leaves.
 
 Verification
 ------------
