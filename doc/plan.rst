@@ -917,7 +917,7 @@ That steady figure is what the chip must plan its supply for, and it is budgeted
      - 48 mW
      - 58 mW
    * - clock network
-     - 1,213 leaf ``sg13g2_buf_2`` at about 20 fJ a cycle and about 560 trunk ``sg13g2_buf_8`` at about 75 fJ, about 3 and 5 mW, and about 65 pF switched in every cycle (8,206 clock pins of 2.94 fF, the leaf and trunk wires and the buffer inputs), about 11 mW
+     - 1,213 leaf ``sg13g2_buf_2`` at about 20 fJ a cycle and about 460 ``sg13g2_buf_8`` on the trunks, roots and balancing branches at about 75 fJ, about 3 and 4 mW, about 65 pF switched in every cycle (8,206 clock pins of 2.94 fF, the leaf and trunk wires and the buffer inputs), about 11 mW, and the builder's dummy loads, about 1 mW
      - 20 mW
      - 20 mW
    * - combinational

@@ -659,3 +659,63 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.1: constraints at the neighbours' latency, scan enable, data slew and the controllers at every corner
+   * - power-steady-1
+     - 20ae8b6 on release-7's database
+     - ``signoff run --only power`` with the activity counted from 74.1 to 108.5 us (steady output): 165.83 mW, against 120.44 mW over the whole run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power
+   * - tree-1
+     - trial script on release-7's placement
+     - ``clock_tree_synthesis`` with five buffer plans and the tree stage's leg steps, no repair; clock network 27.6 mW (``buf_16``) to 11.7 mW (``buf_8`` trunk, ``buf_2`` leaves) on the placement estimate; a ``buf_4`` trunk 2.95 ns long
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power
+   * - ci-14
+     - ab5f484, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 32 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power
+   * - tree-2
+     - ab5f484, release-7's stages through placement (equal keys)
+     - ``make signoff``: every check passes but record (power 92.95 against the recorded 120.44 mW, as expected without ``--record``); every own check passes
+     - +0.189
+     - 0.0
+     - +0.008
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,309,772
+     - Release 1.2: workload power
+   * - ports-3
+     - tree-2's database
+     - port slacks under the charges: ``tnr_*`` setup 1.981 ns, ``dmd_pilot`` 2.912 ns (slow), ``dmd_*`` output hold 0.169 ns, ``tnr_*`` hold 0.027 ns (fast)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power
+   * - power-steady-2
+     - ab5f484 on tree-2's database
+     - ``signoff run --only power`` in the steady window: 138.39 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power

@@ -7,64 +7,66 @@ It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in
 
 <img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, TopMetal1 straps in red">
 
-The picture is the routed design of run release-7 (see runs/), without its fill cells.
+The picture is the routed design of run release-8 (see runs/), without its fill cells.
 
 ## State
 
-The design is **signed off**: ``signoff run signoff/orvieto_bag.toml`` on the database of run release-7 ends SIGNOFF PASS with 29 checks passed, and the release bars (``--release``, run release-1.1) end SIGNOFF PASS as well, with 30 checks passed.
-Release-7 is ``make signoff SIGNOFF_ARGS=--record`` at commit 20ae8b6. Its build folder held the stages of run release-5 through detailed routing: release-5 is the same command in a clean clone of commit 9269f33 with an empty build folder, and every stage key up to routing is equal at both commits, so release-7 reused them and rebuilt the ECO, the GDS and the views, then ran the whole sign-off and every own check.
-Release-5 itself ended SIGNOFF FAIL on one pin (an SRAM address input at 0.5953 ns of slew against its 0.5952 ns), which the ECO of commit 20ae8b6 mends.
-A whole ``make signoff`` from a clean checkout of the last commit was not run.
-In release-7 every own check passed except the controller simulation at the slow corner, whose retrigger case placed the trigger by the port clock; with the bench of commit 9aecc2d it passes at all three corners and its bad case fails as expected (run ctrl-2).
+The design is **signed off as release 1.2**: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ab5f484 with an empty build folder (run release-8) ends SIGNOFF PASS, and the release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.2) end SIGNOFF PASS on its database.
+Every own check of ``make signoff`` passes on it.
+Later commits change only the documents and the records.
 
-**Release 1.1** is the design and database of commit 20ae8b6 (run release-7; later commits change only the controller bench and the records), handed over with the views of ``make handoff`` and the notes of doc/integration.rst.
-It is signed off in every mode at the slow, typical and fast corners, with no open row: runs release-7 and release-1.1 both end SIGNOFF PASS.
+**Release 1.2** is the design and database of commit ab5f484 (run release-8).
+Its workload power is 92.9 mW, against 120.4 mW for release 1.1 and the 110 mW that the plan holds.
+Changes since release 1.1:
 
-Changes since release 1.0 (commit 10fc372, run release-4, which was not signed off):
+- The clock trees follow a plan of their own (Orvieto-BAG plan, section "Clock tree plan"): ``sg13g2_buf_8`` at the root and on the trunk and ``sg13g2_buf_2`` at the leaves, in place of the tree builder's default of ``sg13g2_buf_16`` everywhere. The clock network fell from 46.2 to 19.5 mW, and the tree's own stages now make up most of the 2.5 ns insertion.
+- The ``scan_clk`` legs of the adc and apb trees are sized largest cell first within 0.05 ns of the core tree, and the ECO's leg trim starts at the controller gate where the tree stage added no leg cell.
+- ``make signoff`` takes the verdict from the first two words of the sign-off's last line (``check-signoff-verdict`` tests it on a passing, an open, a failing and a partial line).
+- The plan gives a power budget by group, for the whole workload run and for steady output.
+- ``tools/power_breakdown.py`` breaks a sign-off run's power down by group, unit and clock tree.
 
-- The shift SDC holds ``scan_en`` at 1, so the crossings check searches func and capture and reports that shift only shifts the chains; its ``tool:`` row is gone. ``make check-scan-enable`` times the ``scan_en`` tree against the ``scan_clk`` edges and the first capture pulse.
-- The SDCs of func and capture charge the difference between the neighbours' 2.7 ns trees (1.72 and 1.17 ns at the typical and fast corners) and our mean arrival to the ``tnr_*`` and ``dmd_pilot`` setup and the ``dmd_*`` output hold budgets, so no remainder is left to the chip.
-- Every pin is held to 1.0 ns of slew in every mode and in the flow, and the ECO buffers an SRAM input that is over 90% of its own 0.5952 ns limit.
-- The clock controller simulation runs at the typical, slow and fast corners with a sweep of every trigger across one period of its clock.
-- The crossings entry of the Gray pointers no longer names ``u_tuner_if.wptr[6]``, which starts no crossing in this netlist, and the limits carry the die-area goal.
+**Release 1.1** (commit 20ae8b6, runs release-7 and release-1.1) stays buildable from its commit: setup +0.107 ns, hold +0.012 ns, workload power 120.4 mW, the same die and pins, SIGNOFF PASS (29 checks, and 30 at the release bars).
+Its ``make signoff`` reports failure on its own passing run: the target compared the whole verdict line (``SIGNOFF PASS orvieto_bag: 30 passed; ...``) with ``SIGNOFF PASS``, so it exits 1 even when the sign-off and every own check pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-7 |
-| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone | release-4, model-4 |
-| samples per cycle (workload run) | 1.0 | 1.0 | release-7 |
-| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | release-7 |
-| mutants | 85% of all, 70% in control logic | 96.7% and 95.0% with the design's own bench | release-7 |
-| gate-level simulation | every run on both netlists | 24 of 24 items pass | release-7 |
-| planned size | about 32,000 cells | 74,675 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner | release-7, synth-6 |
-| outline | 1.6:1, long side east-west, 53% at start; die at most 3,610,000 um2 | die 2400.96 x 1500.66 um (1.600:1, 3,603,025 um2), core 2360.64 x 1455.30 um, 53.35% at start | release-7 |
-| setup, every mode and corner | met | WNS +0.107 ns (func, slow corner) | release-7 |
-| hold, every mode and corner | met | WNS +0.012 ns (shift, fast corner) | release-7 |
-| port budgets at the neighbours' latency | ``tnr_*`` 4.2 ns, ``dmd_pilot`` 3.8 ns, ``dmd_*`` 3.3 ns, from trees of 2.7 ns | charged 0.136 to 0.154 ns at slow and 0.058 to 0.079 ns at fast; worst slacks 2.247 ns (``tnr_*`` setup), 3.006 ns (``dmd_pilot``), 0.302 ns (``dmd_*`` output hold) | release-7, ports-2 |
-| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.546 ns (2.404 to 2.588 ns), adc mean 2.573 ns (2.479 to 2.612 ns) | release-7 |
-| skew per domain, every mode | at most 0.6 ns | at most 0.185 ns per tree; shift over all three trees 0.260 ns | release-7 |
-| slew, capacitance, fanout | Liberty's limits and 1.0 ns of slew on every pin | met; worst slew 0.925 ns (slow corner), worst capacitance and fanout well inside | release-7 |
-| static IR drop | at most 3% per rail | VDD 0.115%, VSS 0.114% (ideal supplies on the TopMetal1 pins) | release-7 |
-| power of the workload | 60 to 110 mW expected | 120.4 mW | release-7 |
-| routing, antennas, LVS | clean | clean | release-7 |
-| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-7 |
-| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | release-7 |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains, 8,477 flops; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | release-7 |
-| scan enable | settles within the shift period and before the first capture pulse | worst SCE setup 5.969 ns at slow; selects move 2.7 to 3.7 ns after the port, inside the low phase of ``scan_clk`` | release-7 |
-| clock controllers | two full pulses per capture, domains in turn, no runt | passes at the typical, slow and fast corners, 380 swept triggers each | ctrl-2 |
-| crossings | every crossing listed and of its scheme | 12 of 12 (func and capture listed, shift only shifts the chains) | release-7 |
-| timing models | agree with the routed design | within 0.001 ns at sample ports of every interface, func and shift, both corners (limit 0.02 ns) | release-7 |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | release-8 |
+| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone | release-4, model-4 (RTL unchanged since) |
+| samples per cycle (workload run) | 1.0 | 1.0 | release-8 |
+| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | release-8 |
+| mutants | 85% of all, 70% in control logic | 96.7% and 95.0% with the design's own bench | release-8 |
+| gate-level simulation | every run on both netlists | 24 of 24 items pass | release-8 |
+| planned size | about 32,000 cells | 74,675 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner | release-8, synth-6 |
+| outline | 1.6:1, long side east-west, 53% at start; die at most 3,610,000 um2 | die 2400.96 x 1500.66 um (1.600:1, 3,603,025 um2), core 2360.64 x 1455.30 um, 53.35% at start | release-8 |
+| setup, every mode and corner | met | WNS +0.189 ns (func, slow corner) | release-8 |
+| hold, every mode and corner | met | WNS +0.008 ns (shift, fast corner) | release-8 |
+| port budgets at the neighbours' latency | ``tnr_*`` 4.2 ns, ``dmd_pilot`` 3.8 ns, ``dmd_*`` 3.3 ns, from trees of 2.7 ns | charged 0.135 to 0.233 ns at slow and 0.090 to 0.159 ns at fast; worst slacks 1.981 ns (``tnr_*`` setup), 2.912 ns (``dmd_pilot``), 0.169 ns (``dmd_*`` output hold, fast), 0.027 ns (``tnr_*`` hold, fast) | release-8, ports-3 |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.467 ns (2.245 to 2.524 ns), adc mean 2.576 ns (2.472 to 2.665 ns) | release-8 |
+| skew per domain, every mode | at most 0.6 ns | at most 0.279 ns per tree; shift over all three trees 0.357 ns | release-8 |
+| clock-pin slew, typical corner | at most 150 ps | 119.7 ps | release-8 |
+| slew, capacitance, fanout | Liberty's limits and 1.0 ns of slew on every pin | met; worst data slew 0.971 ns (slow corner), worst capacitance and fanout well inside | release-8 |
+| workload power (whole workload run, typical corner) | at most 110 mW | 92.9 mW: clock network 19.5, registers 47.6, combinational 22.1, macros 3.8 mW | release-8 |
+| power in steady output (last 34 us of the workload run) | budgeted at 140 mW in the plan; no limit | 138.4 mW (release 1.1: 165.8 mW) | power-steady-2, power-steady-1 |
+| static IR drop | at most 3% per rail | 0.081% (ideal supplies on the TopMetal1 pins) | release-8 |
+| routing, antennas, LVS | clean | clean | release-8 |
+| DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | release-8 |
+| TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | release-8 |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains, 8,477 flops; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | release-8 |
+| scan enable | settles within the shift period and before the first capture pulse | worst SCE setup 6.390 ns at slow; selects move 2.7 to 3.7 ns after the port, inside the low phase of ``scan_clk`` | release-8 |
+| clock controllers | two full pulses per capture, domains in turn, no runt | passes at the typical, slow and fast corners, 380 swept triggers each | release-8 |
+| crossings | every crossing listed and of its scheme | 12 of 12 (func and capture listed, shift only shifts the chains) | release-8 |
+| timing models | agree with the routed design | within 0.001 ns at sample ports of every interface, func and shift, both corners (limit 0.02 ns) | release-8 |
 
-Insertion and skew per domain, mode and corner (clock table of release-7, ns):
+Insertion and skew per domain, mode and corner (clock table of release-8, ns):
 
 | mode | corner | core mean (min to max) | adc mean (min to max) | apb mean | skew core / adc / apb |
 |---|---|---|---|---|---|
-| func, capture | slow | 2.546 (2.404 to 2.588) | 2.573 (2.479 to 2.612) | 1.100 | 0.185 / 0.133 / 0.007 |
-| func, capture | fast | 1.112 (1.041 to 1.146) | 1.095 (1.045 to 1.106) | 0.466 | 0.105 / 0.061 / 0.006 |
-| shift (all on scan_clk) | slow | 2.104 | 2.110 | 2.217 | 0.260 over all three trees |
-| shift (all on scan_clk) | fast | 0.912 | 0.910 | 0.952 | 0.114 over all three trees |
+| func, capture | slow | 2.467 (2.245 to 2.524) | 2.576 (2.472 to 2.665) | 1.044 | 0.279 / 0.193 / 0.016 |
+| func, capture | fast | 1.011 (0.921 to 1.037) | 1.085 (1.038 to 1.114) | 0.432 | 0.117 / 0.076 / 0.008 |
+| shift (all on scan_clk) | slow | 2.280 | 2.326 | 2.314 | 0.357 over all three trees |
+| shift (all on scan_clk) | fast | 0.922 | 0.953 | 0.964 | 0.150 over all three trees |
 
-The run record "Release 1.1" in runs/ gives the stages, the causes and the figures, and the table of runs lists every run.
+The run record "Release 1.2: workload power" in runs/ gives the breakdown before and after, the estimates and the trials, and the table of runs lists every run.
 
 ## Using it
 
@@ -84,6 +86,8 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain; four-state reset; the clock controllers through shift, capture and back, with triggers at the fall of ``scan_en``, during the second pulse of a capture and swept across one period of their clock around the fall of the clock select, and the domains pulsed in turn, at the typical, slow (maximum RC) and fast (minimum RC) corners side by side (``sim-clock-ctrl-typ``, ``-slow``, ``-fast`` run one) |
 | ``make check-scan-enable`` | times ``scan_en`` to every SCE pin and clock select at the slow and fast corners, which the shift mode holds at 1: setup and hold at the ``scan_clk`` edges with the tester's change 20 to 30 ns after the rise, the selects while both mux inputs are low, and everything settled before the first capture pulse |
 | ``make check-shift-proof`` | proves on the final database that no flop captures D on ``scan_clk`` (so the hold false paths of ``constraints/shift.sdc`` are false); ``check-shift-proof-place`` does it on the placed database in CI |
+| ``make check-signoff-verdict`` | the verdict test of ``make signoff`` on the cases in ``tests/cases/signoff_verdict``: the passing line passes, the open, failing and partial ones fail |
+| ``openroad -python tools/power_breakdown.py --signoff build/signoff/orvieto_bag --odb build/signoff/orvieto_bag/layout/final.odb --out FILE`` | the workload power of a sign-off run by group, by unit (registers, power, toggle rate) and by clock tree (cells by role and drive, switched capacitance) |
 | ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``check-timing-model-bad``, ``check-scan-enable-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
 | ``make image-final`` | the routed picture in ``runs/img/final.png`` |
@@ -107,11 +111,14 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- A whole ``make signoff`` from a clean checkout of the last commit was not run: release-7 reused the routed stages of release-5, a clean build of 9269f33 with equal stage keys, and the controller simulation was repeated after its bench fix (ctrl-2).
+- Release-8 is a whole ``make signoff`` from a clean checkout of ab5f484 with an empty build folder. The commits after it change documents and records only (README, doc/, runs/), so their stage keys equal ab5f484's, but they were not built again themselves.
+- The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so the 92.9 mW, averages over the whole run. In steady output the block takes 138.4 mW (run power-steady-2), over the 110 mW that the plan holds for the whole run; registers (57.6 mW) and macros (21.0 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
+- Register clock gating was judged and not taken in release 1.2 (run record "Release 1.2: workload power"): the only clock gates are the three controller gates, and every register is clocked in every cycle.
+- The placed tuner_if flops lie along the south edge (x 263 to 1,379 um, y 45 to 321 um), not between the west pins and EB as the plan's floorplan section says; the ``tnr_*`` budgets are still met with 1.981 ns of setup slack at slow and 0.027 ns of hold slack at fast.
+- Hold has 8 ps of margin at the fast corner in shift (release-8), against 12 ps in release 1.1.
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
 - The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and charges a fixed 0.2 ns to the port budgets at the neighbours' latency; the SRAM margin covers the estimate's remaining error on long nets (runs cts-1 to cts-5).
 - The ECO's repairs cannot see the parasitics of the nets that they create; only its extraction afterwards shows them.
-- The power of the workload, 120.4 mW, is above the plan's expected 60 to 110 mW; the IR drop is 0.115% on VDD.
 - The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; the sign-off's shift SDC ends them on D pins.
 - The tuner plan's largest image or alias (-21.21 dB) has 1.2 dB of margin on the stated -20 dB; the crossover dip of 4.7 dB is the cubic Farrow's, which the requirements fix.
 - The timing models hold one table per arc, so the earliest clock-to-output equals the latest, they assume an ideal clock edge at the ports, and the capture-mode models are written but not checked.
