@@ -719,3 +719,23 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.2: workload power
+   * - release-8
+     - ab5f484, clean clone, empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record`` (flow, views, whole sign-off, own checks) in 3 h 39 min beside tree-2 and ci-14: **SIGNOFF PASS**, 29 passed, power 92.95 mW; 19 of 19 own checks pass and the target exits 0; every figure, netlist and DEF equal to tree-2's
+     - +0.189
+     - 0.0
+     - +0.008
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,309,772
+     - Release 1.2: workload power
+   * - release-1.2
+     - ab5f484 on release-8's database, with release-8's runs/signoff.csv
+     - ``signoff run --release`` (own ``--out``): **SIGNOFF PASS**, 30 passed, record 16 of 16
+     - +0.189
+     - 0.0
+     - +0.008
+     - 0
+     - 0 (main decks; extra rules not run)
+     - 1,309,772
+     - Release 1.2: workload power

@@ -11,12 +11,12 @@ The picture is the routed design of run release-8 (see runs/), without its fill 
 
 ## State
 
-The design is **signed off as release 1.2**: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ab5f484 with an empty build folder (run release-8) ends SIGNOFF PASS, and the release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.2) end SIGNOFF PASS on its database.
+The design is **signed off as release 1.2**: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ab5f484 with an empty build folder (run release-8) ends SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable), and the release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.2) end SIGNOFF PASS on its database with 30 checks passed.
 Every own check of ``make signoff`` passes on it.
 Later commits change only the documents and the records.
 
 **Release 1.2** is the design and database of commit ab5f484 (run release-8).
-Its workload power is 92.9 mW, against 120.4 mW for release 1.1 and the 110 mW that the plan holds.
+Its workload power, the sign-off's figure over the whole workload run, is 92.9 mW, against 120.4 mW for release 1.1 and the 110 mW that the plan holds. In steady output it is 138.4 mW (see Open).
 Changes since release 1.1:
 
 - The clock trees follow a plan of their own (Orvieto-BAG plan, section "Clock tree plan"): ``sg13g2_buf_8`` at the root and on the trunk and ``sg13g2_buf_2`` at the leaves, in place of the tree builder's default of ``sg13g2_buf_16`` everywhere. The clock network fell from 46.2 to 19.5 mW, and the tree's own stages now make up most of the 2.5 ns insertion.
