@@ -172,7 +172,7 @@ Changes and estimates
      - under 2 mW each, by the group figures above
      - no
 
-Run tree-1 tried buffer lists on release-7's placement (``clock_tree_synthesis`` and the tree stage's leg steps, without repair), with the clock network's power from an OpenSTA session at the typical corner on the placement estimate:
+Run tree-1 tried buffer lists on release-7's placement with a trial script outside the repository, which is not committed: ``clock_tree_synthesis`` and the tree stage's own hooks up to the repair, then the clock network's power from an OpenSTA session at the typical corner on the placement estimate:
 
 .. list-table:: Run tree-1
    :header-rows: 1
@@ -358,6 +358,8 @@ The 89 ``sg13g2_buf_8`` dummy loads (0.76 mW) are the largest waste left in the 
      - 2.282
      - 0.260
      - 0.357
+
+Port slacks under the charges come from run ports-3, a session a corner with the sign-off's parasitics and the func SDC on tree-2's database (a script outside the repository, not committed): ``tnr_*`` setup 1.981 ns and ``dmd_pilot`` setup 2.912 ns at slow, ``dmd_*`` output hold 0.169 ns and ``tnr_*`` hold 0.027 ns at fast (release 1.1, run ports-2: 2.247, 3.006, 0.302 and 0.044 ns).
 
 Other figures, 1.1 against 1.2: setup +0.107 and +0.189 ns, hold +0.012 and +0.008 ns (shift, fast corner), clock-pin slew at typical 82.6 and 119.7 ps (limit 150), worst data slew 0.925 and 0.971 ns (limit 1.0), IR drop 0.115% and 0.081%, port skew 0.116 and 0.179 ns.
 The skew and the slew rose with the small leaves, and both stay well inside their limits.
