@@ -739,3 +739,13 @@ Area is the flow's design area (cells and macros).
      - 0 (main decks; extra rules not run)
      - 1,309,772
      - Release 1.2: workload power
+   * - ci-15
+     - c313ec4, clean clone, empty HOME
+     - ``bash .ci/run``: 6 passed, 0 failed in 33 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2: workload power
