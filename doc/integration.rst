@@ -265,11 +265,11 @@ The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 
 The whole-run figure is the sign-off's, averaged over a workload run whose first 72 us write the registers and memories and fill the pipeline.
 The steady figure is the same power check counted over the last 34 us, while the block streams, and is the one to plan the chip's supply for.
 The drop at the whole-run figure is 0.081% (release 1.1: 120.4 mW and 0.115%).
+That figure treats the block as the one level and feeds it at every TopMetal1 strap.
+The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
 
 The block has no register clock gating.
 Its only clock gates are the three controller gates (``sg13g2_lgcp_1`` behind the ``clock_gate`` wrapper, one in each ``clock_ctrl``), which are open whenever ``test_mode`` is 0, so every register is clocked in every cycle of its domain and the clock power does not fall when the tuner stream pauses.
-That figure treats the block as the one level and feeds it at every TopMetal1 strap.
-The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
 
 Rebuilding the views
 --------------------

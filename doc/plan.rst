@@ -558,9 +558,9 @@ Insertion is part of the clock contract, so the tree may be slow, and the cheape
      - 270 x 60 um at the south pins, as placed
      - 16
 
-- Leaves. A leaf drives at most 8 scan-flop clock pins of 2.94 fF and about 100 um of wire at 0.125 fF/um, so about 36 fF. ``sg13g2_buf_2`` gives about 85 ps of output slew there at the typical corner (its table reads 104 ps at 47 fF) and about 130 ps at the slow corner, while ``sg13g2_buf_1`` would give about 150 ps at the typical corner, at the limit. The leaf cell is therefore ``sg13g2_buf_2``. The design's own slew limit of 1.0 ns holds at every pin at every corner, clock pins included. It takes about 20 fJ a cycle and loads its driver with 2.6 fF, against 150 fJ and 17 fF for the ``sg13g2_buf_16`` that the tree builder picks by default.
+- Leaves. A leaf drives at most 8 scan-flop clock pins of 2.94 fF and about 100 um of wire at 0.125 fF/um, so about 36 fF. ``sg13g2_buf_2`` gives about 85 ps of output slew there at the typical corner (its table reads 104 ps at 47 fF) and about 130 ps at the slow corner, while ``sg13g2_buf_1`` would give about 150 ps at the typical corner, at the limit. The leaf cell is therefore ``sg13g2_buf_2``. It takes about 20 fJ a cycle and loads its driver with 2.6 fF, against 150 fJ and 17 fF for the ``sg13g2_buf_16`` that the tree builder picks by default. The design's own slew limit of 1.0 ns holds at every pin at every corner, clock pins included.
 - Trunk. The trunk is an H-tree with a buffer every 250 um, so a segment carries about 31 fF of wire and up to 8 buffer inputs. ``sg13g2_buf_8`` is the trunk and root cell. A trunk of ``sg13g2_buf_4`` made the core tree 2.95 ns long at the slow corner on the placement estimate, past the 2.7 ns cap (run tree-1).
-- Levels. The core tree has 8 or 9 buffers from its controller to a flop. With ``sg13g2_buf_8`` and ``sg13g2_buf_2`` it reaches a mean of 2.47 ns at the slow corner on its own (run tree-1), so the functional leg needs at most one small cell.
+- Levels. The core tree has 8 or 9 buffers from its controller to a flop. With ``sg13g2_buf_8`` and ``sg13g2_buf_2`` it reaches a mean of 2.47 ns at the slow corner on its own (run tree-1), so its functional leg needs no cell (release-8). The shallower adc tree still takes three small cells on its leg.
 - The tree builder balances the leaf loads with dummy inverters, and the branch to the controller flops ahead of each gate with delay buffers (about 30 on core), so that those flops arrive with the tree. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
 - In shift mode the ``scan_clk`` legs into the adc and apb muxes get delay cells, largest first, until each tree is within 0.05 ns of the core tree.
 
@@ -939,7 +939,7 @@ That steady figure is what the chip must plan its supply for, and it is budgeted
 
 Release 1.2 measured 92.9 mW over the whole run (clock network 19.5, registers 47.6, combinational 22.1, macros 3.8 mW; run release-8) and 138.4 mW in steady output (run power-steady-2).
 The whole-run figure meets the 110 mW that we hold, while the steady figure does not.
-Every register is clocked in every cycle of its domain, and the tap and sine reads run in every cycle, so these two groups fall only with clock gating.
+Every register is clocked in every cycle of its domain, so the register group falls only with clock gating. The tap and sine reads run in every cycle that the function needs, so the macro group falls only with fewer accesses.
 Gating the combiner's history of v at its once-a-frame enable would take about 6 mW from the registers and the leaves.
 
 Verification
