@@ -15,6 +15,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk adc_clk apb_clk scan_clk}
 # flow alone holds the paths into the SRAMs to 0.06 ns more; the sign-off SDCs
 # keep the specification's 0.05 ns.
 set_clock_uncertainty -hold 0.11 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+# An uncertainty on a pin replaces the clock's at that pin, for setup too, so
+# the setup uncertainty of the SRAMs' clocks (core_clk and adc_clk) is named
+# there again. Without it the flow read every path into an SRAM 0.25 ns better
+# than the sign-off (run release-10: DL0 B_ADDR[6] at +0.135 ns here, -0.115
+# ns in the sign-off).
+set_clock_uncertainty -setup 0.25 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
 
 # scan_en and test_mode are left free here so that shift paths are repaired
 # together with the functional ones. Every clock_ctrl mux then passes scan_clk
@@ -75,6 +81,16 @@ set_input_delay {*}$outside -max 16.0 [get_ports {scan_en scan_in* test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in* test_mode}]
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# The functional ports keep the tester's timing against scan_clk, as in the
+# shift SDC, so that their hold paths into flops on scan_clk are repaired here
+# too (run release-10: apb_pwdata[30] to its request flop met hold in shift at
+# the fast corner by 0.6 ps, a path that this SDC did not time).
+set_input_delay {*}$outside -max 16.0 -add_delay [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q* dmd_pilot}]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {tnr_valid tnr_tag* tnr_i* tnr_q* dmd_pilot}]
+set_input_delay {*}$outside -max 16.0 -add_delay [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$outside -max 16.0 -add_delay [get_ports {dmd_valid dmd_i* dmd_q* apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0.0 -add_delay [get_ports {dmd_valid dmd_i* dmd_q* apb_prdata* apb_pready apb_pslverr}]
 
 # RESETS
 # Each reset port gets a zero input delay on every clock that samples it, so

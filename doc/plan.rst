@@ -876,7 +876,7 @@ The coordinates below are for the plan's example core of about 1,996 x 1,248 um,
 
 The kit macros have every signal pin on their south edge at R0, which sets these orientations.
 
-- Data flows west to east. The tuner pins sit on the west edge (y 760 to 1,000), with tuner_if between them and the pin edge of EB. A placement region holds tuner_if there: a box along the tuner pins, 100 um deep, and a strip 40 um wide down the edge of EB's halo to its port A pins (``flow/global_place_pre.tcl``). Without it the placer drew the pointers and their synchronizers to the register bank at the south window, together with ebuf_rd, because the two pointer sets and the fill levels tie them there more strongly than EB's few port A pins do (release 1.2: the tuner_if flops lay along the south edge from x 263 to 1,379 um). The resampler is placed east of EB, the align_delay logic between DL0 and DL1, the rotator, nco and pilot_loop under SIN, the equalizer between TAP0 and TAP1, and the combiner at the east edge beside the ``dmd_*`` pins (y 300 to 1,000).
+- Data flows west to east. The tuner pins sit on the west edge (y 760 to 1,000), with tuner_if between them and the pin edge of EB. A placement region holds tuner_if there: a box along the tuner pins, 100 um deep, and a strip 40 um wide down the edge of EB's halo to its port A pins (``flow/global_place_pre.tcl``). Without it the placer drew the pointers and their synchronizers to the register bank at the south window, together with ebuf_rd, because the two pointer sets and the fill levels tie them there more strongly than EB's few port A pins do (release 1.2: the tuner_if flops lay along the south edge from x 263 to 1,379 um). The adc domain's two reset synchronizers (u_reset_sync_adc, u_reset_sync_core_in_adc) are in the same region: left free, the one on ``core_rst_n`` went to that pin at the south edge, and both were the adc tree's latest sinks (run release-10: 2.768 ns at the slow corner against the 2.7 ns limit). The resampler is placed east of EB, the align_delay logic between DL0 and DL1, the rotator, nco and pilot_loop under SIN, the equalizer between TAP0 and TAP1, and the combiner at the east edge beside the ``dmd_*`` pins (y 300 to 1,000).
 - The north row needs 685 + 60 + 417 + 60 + 703 = 1,925 um, which fits the smallest core width of 1,935 um.
 - The south pin window runs between DL1 and TAP1 (x 950 to 1,250), with apb_bridge and regbank above it. ``core_clk`` enters at the middle of the south edge.
 - Macros sit flush with the core edges. Channels between macros are at least 60 um, macro halos are 40 um, and soft blockages keep cells out of the channel mouths.

@@ -261,13 +261,108 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_con
 
 set drt_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$drt_args
-set rounds 0
-while { [check_antennas] && $rounds < 4 } {
-  repair_antennas
-  detailed_route {*}$drt_args
-  incr rounds
+
+# ANTENNAS
+# A diode that repair_antennas puts by an SRAM input stands outside the halo
+# and joins the pin only through a higher metal, so it does not shield the
+# pin's own lower-metal run (run release-10: four rounds put four diodes on
+# the net into EB A_DIN[21], which stayed at a ratio of 200.93 against 200 on
+# Metal2, and their load took the pin's slew to 0.618 ns against 0.5952 ns).
+# Such a net gets a buffer just outside the halo in front of the pin instead,
+# so that the pin's wire is only as long as the halo is wide, and is routed
+# again; the nets left over go to repair_antennas.
+proc macro_antenna_pins { report } {
+  set found {}
+  set pin ""
+  set file [open $report r]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line match name] } {
+      set pin $name
+    } elseif { [regexp {VIOLATED} $line] && $pin ne "" && $pin ni $found } {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if { $iterm eq "NULL" } {
+        utl::error FLW 9713 "Antenna report names $pin, which is not an instance pin."
+      }
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend found $pin
+      }
+    }
+  }
+  close $file
+  return $found
 }
-puts "Antenna repair rounds: $rounds"
+
+proc buffer_macro_pin { name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [$block findITerm $name]
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set px [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set py [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  # In front of the nearest macro edge, 2 um past the halo
+  set out [expr { round(($::macro_halo + 2.0) * $dbu) }]
+  set edges [list \
+    [list [expr { $py - [$macro yMin] }] $px [expr { [$macro yMin] - $out }]] \
+    [list [expr { [$macro yMax] - $py }] $px [expr { [$macro yMax] + $out }]] \
+    [list [expr { $px - [$macro xMin] }] [expr { [$macro xMin] - $out }] $py] \
+    [list [expr { [$macro xMax] - $px }] [expr { [$macro xMax] + $out }] $py]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  set net [$iterm getNet]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_antenna -net_name eco_antenna_net
+  puts [format "Antenna buffer at %s, (%.1f, %.1f) um" $name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  return $net
+}
+
+set rounds 0
+set antenna_buffers 0
+set antenna_report $::env(REPORT_DIR)/eco_antennas_round.log
+while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
+  incr rounds
+  set pins [macro_antenna_pins $antenna_report]
+  if { [llength $pins] == 0 } {
+    repair_antennas
+    detailed_route {*}$drt_args
+    continue
+  }
+  # Buffers at the macro pins, legalized alone, and their nets routed again
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set nets {}
+  foreach pin $pins {
+    lappend nets [buffer_macro_pin $pin]
+    incr antenna_buffers
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      $inst setPlacementStatus [dict get $before $name]
+    } else {
+      lappend nets {*}[lmap iterm [$inst getITerms] { $iterm getNet }]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$drt_args
+}
+puts "Antenna repair rounds: $rounds, buffers at macro pins: $antenna_buffers"
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
@@ -292,3 +387,16 @@ read_rc_corners eco_after
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_state "after the ECO (routed, extracted)"
+
+# The SRAM inputs' slews on the extraction, against the kit tables' last
+# point of 0.5952 ns (reported here; the sign-off judges them).
+set macro_slew_worst 0.0
+set macro_slew_pin ""
+foreach pin $sram_input_pins {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $macro_slew_worst } {
+    set macro_slew_worst $slew
+    set macro_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "Worst SRAM input slew after the ECO: %.4f ns at %s (table limit 0.5952 ns)" $macro_slew_worst $macro_slew_pin]

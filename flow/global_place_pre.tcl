@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] macro_plan.tcl]
 # fill levels bind them there more strongly than the buffer's few address
 # pins do. The region has two boxes: one along the pins, and one down the
 # buffer's halo edge to its port A pins.
+# The adc domain's two reset synchronizers join the region: left free, the
+# one on core_rst_n went to that pin at the south edge, 800 um from the adc
+# tree, and both were the adc tree's latest sinks (run release-10: 2.768 ns
+# at the slow corner against the 2.7 ns limit).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -89,14 +93,26 @@ odb::dbBox_create $region $port_x1 $port_y1 $port_x2 $port_y2
 odb::dbBox_create $region $link_x1 $link_y1 $link_x2 $link_y2
 set group [odb::dbGroup_create $region tuner_if]
 set members 0
+set patterns {u_tuner_if.* u_reset_sync_adc.* u_reset_sync_core_in_adc.*}
+set found [dict create]
+foreach pattern $patterns {
+  dict set found $pattern 0
+}
 foreach inst [$block getInsts] {
-  if { [string match u_tuner_if.* [$inst getName]] } {
-    $group addInst $inst
-    incr members
+  set name [$inst getName]
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      $group addInst $inst
+      dict incr found $pattern
+      incr members
+      break
+    }
   }
 }
-if { $members == 0 } {
-  utl::error FLW 9703 "No u_tuner_if cells."
+dict for {pattern count} $found {
+  if { $count == 0 } {
+    utl::error FLW 9703 "No cells match $pattern for the tuner_if region."
+  }
 }
 puts "Region tuner_if: $members cells in\
   ([format %.0f [expr { $port_x1 / double($dbu) }]] [format %.0f [expr { $port_y1 / double($dbu) }]])-([format %.0f [expr { $port_x2 / double($dbu) }]] [format %.0f [expr { $port_y2 / double($dbu) }]]) and\
