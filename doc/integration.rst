@@ -74,7 +74,7 @@ The windows follow the outline by query in the floorplan (flow/pins.tcl), so the
 Clocks
 ------
 
-.. list-table:: Insertion from the port, final database (run release-8, ns)
+.. list-table:: Insertion from the port, final database (run release-11, release 1.3, ns)
    :header-rows: 1
 
    * - clock
@@ -85,32 +85,32 @@ Clocks
      - notes
    * - ``core_clk``
      - 8.333 ns
-     - 2.467 (2.245 to 2.524)
-     - 1.011 (0.921 to 1.037)
-     - 2.280 / 0.922
+     - 2.476 (2.255 to 2.534)
+     - 1.022 (0.930 to 1.042)
+     - 2.502 / 1.003
      - from the chip tree
    * - ``adc_clk``
      - 8.3325 ns (120 MHz + 100 ppm)
-     - 2.576 (2.472 to 2.665)
-     - 1.085 (1.038 to 1.114)
-     - 2.326 / 0.953
+     - 2.563 (2.499 to 2.600)
+     - 1.057 (1.033 to 1.071)
+     - 2.488 / 1.016
      - from the tuner card, asynchronous to ``core_clk``
    * - ``apb_clk``
      - 20 ns
-     - 1.044 (1.037 to 1.053)
-     - 0.432 (0.428 to 0.437)
-     - 2.314 / 0.964
+     - 1.086 (1.077 to 1.108)
+     - 0.449 (0.443 to 0.458)
+     - 2.444 / 1.013
      - asynchronous, no cap
    * - ``scan_clk``
      - 40 ns
      - 
      - 
-     - 2.282 / 0.923 over all three trees
+     - 2.501 / 1.003 over all three trees
      - shift mode only
 
 The shift column gives each tree's mean arrival from ``scan_clk``.
-Skew is at most 0.279 ns per domain in func and capture and 0.357 ns over the three trees in shift, against a limit of 0.6 ns.
-The trees are built of ``sg13g2_buf_8`` on the root and trunk and ``sg13g2_buf_2`` at the leaves (Orvieto-BAG plan, section "Clock tree plan"), and the worst clock-pin slew is 119.7 ps at the typical corner.
+Skew is at most 0.279 ns per domain in func and capture and 0.279 ns over the three trees in shift, against a limit of 0.6 ns.
+The trees are built of ``sg13g2_buf_8`` on the root and trunk and ``sg13g2_buf_2`` at the leaves (Orvieto-BAG plan, section "Clock tree plan"), and the worst clock-pin slew is 102.1 ps at the typical corner.
 The chip's tree balances against these figures, and the timing models carry the same latency in their arcs.
 Each functional clock passes through the block's own clock controller before its tree, so the chip drives plain clocks into the ports and controls test clocking only through the pins given under "Test".
 
@@ -147,7 +147,7 @@ Insertion against the neighbours
 --------------------------------
 
 The neighbours' trees are 2.7 ns from the same roots at the slow corner.
-The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In release-8 the core tree needed no leg cell (2.467 ns) and the adc leg has three.
+The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In release-11 the core tree needed no leg cell (2.476 ns) and the adc leg has three.
 The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
 The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 
@@ -156,19 +156,19 @@ The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the ty
 
    * - ports
      - clock
-     - charged at slow / typical / fast (release-8)
+     - charged at slow / fast (release-11, run ports-6)
      - sign-off budget
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 0.135 / 0.108 / 0.090 ns
+     - 0.164 / 0.123 ns
      - input ``-max`` 4.2 ns plus the charge
    * - ``dmd_pilot`` input
      - ``core_clk``
-     - 0.233 / 0.183 / 0.159 ns
+     - 0.224 / 0.148 ns
      - input ``-max`` 3.8 ns plus the charge
    * - ``dmd_*`` outputs
      - ``core_clk``
-     - 0.233 / 0.183 / 0.159 ns
+     - 0.224 / 0.148 ns
      - output ``-min`` of minus the charge
    * - ``apb_*``
      - ``apb_clk``
@@ -237,21 +237,21 @@ The chip's TopMetal2 over the block must keep the kit's TM2.bR spacing, like any
 
 The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload.
 
-.. list-table:: Power at the typical corner (runs release-8 and power-steady-2, mW)
+.. list-table:: Power at the typical corner (runs release-11 and power-steady-5, release 1.3, mW)
    :header-rows: 1
 
    * - group
      - whole workload run
      - steady output
    * - clock network
-     - 19.5
-     - 19.5
+     - 19.8
+     - 19.8
    * - registers
-     - 47.6
-     - 57.6
+     - 47.9
+     - 58.1
    * - combinational
-     - 22.1
-     - 40.3
+     - 22.7
+     - 41.7
    * - macros
      - 3.8
      - 21.0
@@ -259,12 +259,12 @@ The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 
      - 0.02
      - 0.02
    * - total
-     - 92.9
-     - 138.4
+     - 94.2
+     - 140.5
 
 The whole-run figure is the sign-off's, averaged over a workload run whose first 72 us write the registers and memories and fill the pipeline.
 The steady figure is the same power check counted over the last 34 us, while the block streams, and is the one to plan the chip's supply for.
-The drop at the whole-run figure is 0.081% (release 1.1: 120.4 mW and 0.115%).
+The drop at the whole-run figure is 0.087% (release 1.2: 92.9 mW and 0.081%; release 1.1: 120.4 mW and 0.115%).
 That figure treats the block as the one level and feeds it at every TopMetal1 strap.
 The drops of the levels add, so when the chip shares the budget out between its levels, the block's share is the figure that the chip gives, and the block is checked again against it.
 
@@ -322,7 +322,7 @@ It ends SIGNOFF PASS, and the release run on the same database (release-1.2) end
 Release-8 wrote these views and checked the func and shift models against the routed design.
 The project's own checks ran on the same database: the clock table, the ``scan_en`` timing, the scan shift simulation, the four-state reset simulation, the clock controller simulation at three corners, TM2.bR, utilization and the shift-mode proof.
 
-Release 1.3 (run release-10, commit 81c7c0d, with spare cells and the tuner_if region) is built to GDS but not signed off: the sign-off fails on one antenna and one slew miss at EB's ``A_DIN[21]`` and 0.115 ns of setup at DL0's read address, and its adc tree reaches 2.768 ns. The views for the chip remain release 1.2's until a release 1.3 build passes, and the spare-cell list is first written for that build.
+Release 1.3 is run release-11: one ``make signoff`` from a clean checkout of commit 8fcd679 with an empty build folder, with the same sign-off and project checks; it ends SIGNOFF PASS, and every project check passes. The hand-off views and the spare-cell list come from that run.
 
 Not run or not checked:
 
@@ -330,5 +330,5 @@ Not run or not checked:
 - the capture-mode timing models,
 - any timing of the block inside the chip, flat or through the models,
 - IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap),
-- a build of the commits after ab5f484, which change documents and records only,
+- a build of the commits after 8fcd679 (release 1.3),
 - the power of steady output at any corner but the typical one, and the IR drop at the steady figure.

@@ -167,3 +167,87 @@ The region is to take the adc domain's reset synchronizers too, and the adc leg 
      - 864 in 54 groups, PASS
 
 Not run or not checked on release 1.3: the release bars (the sign-off failed), a clean run of the commit that mends the spare check (the continuation reused release-10's stages, whose keys are the same), the extra DRC decks and density, and the capture-mode timing models.
+
+Causes read after release-10
+----------------------------
+
+Each of release-10's four misses was read on its final database before the next clean run (commit 8fcd679 mends all four):
+
+- slack (run cmp-1): release-10's database and the ECO's own slow-corner SPEF, timed once with the sign-off's func SDC and once with the flow's SDC, give -0.115 ns and +0.135 ns on the same path. The difference is 0.25 ns, the setup uncertainty: the flow's SDC sets an extra hold uncertainty on the SRAMs' clock pins (``set_clock_uncertainty -hold 0.11``), and an uncertainty on a pin replaces the clock's at that pin for setup as well, so every flow step had timed the paths into the SRAMs with no setup uncertainty. The flow's SDC now names the setup uncertainty on those pins again. The path itself (``u_resampler.r_slot[0]`` to DL0 ``B_ADDR[6]``) carries five hold delay cells (3.8 ns at the slow corner) that serve other endpoints of its fan-out; the hold of ``B_ADDR[6]`` itself had 0.444 ns to spare at the fast corner.
+- hold in shift (cmp-1): the 0.6 ps path runs from ``apb_pwdata[30]``, which the shift SDC times against ``scan_clk``, to its request flop. The flow's SDC gave the functional ports delays against their own clocks only, so no flow step saw that path. It now gives them the shift SDC's delays against ``scan_clk`` too; with it the flow reads the same +0.0005 ns as the sign-off on release-10.
+- antenna and electrical (run ant-2): on a copy of release-10's final database, the ECO's new antenna step found the one violation at an SRAM pin, put a ``sg13g2_buf_2`` 2 um outside the halo in front of ``A_DIN[21]`` (at 199.1, 536.7 um), legalized it alone, rerouted the two nets, and ended after one round with 0 antenna violations and 0 DRC (13 min at 8 threads). The ECO now does this for any net that breaks the rule at an SRAM input, and gives the nets left over to ``repair_antennas``; it also reports the worst SRAM input slew on its final extraction.
+- clock table: the adc domain's two reset synchronizers join the tuner_if region (``flow/global_place_pre.tcl``).
+
+Release-11: release 1.3
+-----------------------
+
+Release-11 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8fcd679 with an empty build folder, at 8 threads on cores 0 to 7, started at 23:48.
+The flow ran to GDS in 2 h 14 min without a stage error: synthesis and floorplan 5 min, placement 34 min, tree 12 min, global route 11 min without overflow, detailed route 55 min with 0 violations, ECO 23 min, finish 6 min.
+The region held 195 cells (tuner_if and the adc domain's two reset synchronizers, four flops and their four tie cells); the placed tuner_if flops lie at x 86 to 220 um, y 367 to 964 um (median 204, 544 um), and the synchronizers at x 197 to 219 um, y 359 to 386 um, beside the adc controller's branch.
+The ECO read setup -0.073 ns at the slow corner (four register bank endpoints) and hold +0.054 ns at the fast corner before its repair, and +0.068 and +0.053 ns after it; its detailed route left no antenna violation, so neither the buffer at an SRAM pin nor ``repair_antennas`` ran, and the worst SRAM input slew on its extraction was 0.506 ns.
+The sign-off ends::
+
+    SIGNOFF PASS orvieto_bag: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The clock table and the 21 own checks of ``make signoff`` then exit 0 (``build/logs/signoff_summary.txt``), among them ``make check-spares`` (864 cells in 54 groups as listed), the scan shift simulation through the eight chains (8,531 flops with the 54 spare flops), the clock controllers at three corners and the timing models (within 0.002 ns). ``make signoff`` ended at 03:00, 3 h 12 min after it started.
+The release bars on the same database (run release-1.3, ``signoff run signoff/orvieto_bag.toml --release``, started once the sign-off had passed, in a folder of its own) end::
+
+    SIGNOFF PASS orvieto_bag: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Release 1.2 against release 1.3 (sign-off figures of release-8 and release-11; clock tables; port slacks of ports-3 and ports-6)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - placed cells
+     - 87,944
+     - 89,377 (864 spares)
+   * - cell area
+     - 1,309,772 um2
+     - 1,329,692 um2 (spares 11,070 um2)
+   * - utilization (sign-off)
+     - 56.7%
+     - 57.3%
+   * - wire length
+     - 3.85 m
+     - 4.20 m
+   * - workload power
+     - 92.95 mW
+     - 94.19 mW (clock 19.80, registers 47.91, combinational 22.70, macros 3.78)
+   * - setup, slow
+     - +0.189 ns
+     - +0.068 ns (``u_regbank.cmd_addr[4]`` to ``u_regbank.freq[117]``)
+   * - hold, fast
+     - +0.008 ns (shift)
+     - +0.053 ns (func and capture, ``tnr_tag[0]``); +0.054 ns in shift
+   * - core tree, func slow (min, mean, max; skew)
+     - 2.245, 2.467, 2.524; 0.279
+     - 2.255, 2.476, 2.534; 0.279
+   * - adc tree, func slow
+     - 2.472, 2.576, 2.665; 0.193
+     - 2.499, 2.563, 2.600; 0.101
+   * - shift, all three trees, slow
+     - skew 0.357
+     - skew 0.279
+   * - clock-pin slew, typical
+     - 119.7 ps
+     - 102.1 ps
+   * - power in steady output (``make power-steady``)
+     - 138.39 mW
+     - 140.45 mW (run power-steady-5)
+   * - ``tnr_*`` setup (slow), hold (fast)
+     - 1.981, 0.027 ns
+     - 2.120, 0.053 ns
+   * - ``dmd_*`` output hold, fast
+     - 0.169 ns
+     - 0.166 ns
+   * - IR drop
+     - 0.081%
+     - 0.087%
+   * - spare cells (``make check-spares``)
+     - none
+     - 864 in 54 groups, PASS
+
+Not run or not checked on release 1.3: the extra DRC decks and density, and the capture-mode timing models.
+

@@ -929,3 +929,84 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - STATUS.SAT: metal-only patch
+   * - cmp-1
+     - release-10's final database and the ECO's slow and fast SPEF
+     - the DL0 ``B_ADDR[6]`` path and the worst shift hold timed with the sign-off's func SDC and with the flow's: -0.115 and +0.135 ns (the flow SDC's SRAM clock pins without setup uncertainty); shift hold from ``apb_pwdata[30]`` untimed by the flow SDC, +0.0005 ns once timed
+     - -0.115
+     - 
+     - +0.0005
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - ant-2
+     - 8fcd679's antenna step of flow/eco.tcl, on a copy of release-10's 6_final.odb, 8 threads
+     - one buffer in front of EB ``A_DIN[21]`` outside the halo, one round: 0 antenna violations, 0 DRC; 13 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.3
+   * - ci-19
+     - 8fcd679
+     - .ci/run: 6 passed (placement with the adc reset synchronizers in the tuner_if region and the new flow SDC)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-11
+     - 8fcd679, clean clone, empty build folder, 8 threads
+     - ``make signoff SIGNOFF_ARGS=--record``: flow to GDS in 2 h 14 min, SIGNOFF PASS (29 checks), the clock table and 21 own checks exit 0; 3 h 12 min in all; release 1.3
+     - +0.068
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,329,692 cells
+     - Release 1.3
+   * - release-1.3
+     - release-11's database
+     - ``signoff run signoff/orvieto_bag.toml --release --out build/signoff/release -j 7``: SIGNOFF PASS, 30 passed (record compared with release-11's figures), nothing pending
+     - +0.068
+     - 0
+     - +0.053
+     - 
+     - 0
+     - 
+     - Release 1.3
+   * - ct-11
+     - release-11's 5_4_eco.odb with the ECO's extraction
+     - ``tools/clock_table.tcl`` before the finish stage: 38 rows, none missed (adc 2.499 to 2.600 ns at slow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - ports-6
+     - release-11's database and sign-off SPEF
+     - ``make port-slacks``: ``tnr_*`` setup 2.120 ns, hold 0.053 ns (fast); ``dmd_*`` output hold 0.166 ns (fast); charges 0.164 / 0.224 ns at slow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - power-steady-5
+     - release-11's database
+     - ``make power-steady``: 140.45 mW (clock 19.80, registers 58.05, combinational 41.65, macros 20.95)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+

@@ -1,15 +1,15 @@
 name,figure,value
 orvieto_bag,bench_samples_per_cycle,1
-orvieto_bag,cell_area_um2,1.30977e+06
+orvieto_bag,cell_area_um2,1.32969e+06
 orvieto_bag,core_area_um2,3.43544e+06
 orvieto_bag,die_area_um2,3.60302e+06
-orvieto_bag,excepted_endpoints,18378
+orvieto_bag,excepted_endpoints,18462
 orvieto_bag,exceptions,76
-orvieto_bag,hold_slack_ns,0.007757
+orvieto_bag,hold_slack_ns,0.053227
 orvieto_bag,max_delays_ns,13
 orvieto_bag,period_ns,8.333
-orvieto_bag,power_mw,92.947
-orvieto_bag,setup_slack_ns,0.189385
+orvieto_bag,power_mw,94.1864
+orvieto_bag,setup_slack_ns,0.067841
 orvieto_bag,synth_cells,155786
-orvieto_bag,timed_endpoints,68866
-orvieto_bag,wire_length_um,3.85047e+06
+orvieto_bag,timed_endpoints,69124
+orvieto_bag,wire_length_um,4.20252e+06
