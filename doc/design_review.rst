@@ -297,13 +297,13 @@ Results come from run release-10, the build of release 1.3, and from run satpatc
      - moderate
      - The specification gives the exact latency, one core cycle, and the outcome of a clearing write in that cycle.
      - bench, STATUS.SAT checks (run regs sweeps a read and a clear across a saturated burst)
-     - in ``eco/status_sat.patch``; the bench passes on that RTL (18 of 18 items) and fails on release 1.3's in six runs; open until release 1.3.1
+     - in the RTL of release 1.3.1; the bench passes on it (18 of 18 items) and fails on release 1.3's in six runs; open until release 1.3.1
    * - S4
      - A combiner flag that holds its value like the output registers could stay 1 after the last saturated sample before ``RUN`` falls and defeat every clear.
      - moderate
      - The combiner's flag is loaded in every cycle with the valid term of ``dmd_valid`` and reset with the core domain, so it is a one-cycle pulse.
      - bench, STATUS.SAT checks; mutants of the new logic
-     - in ``eco/status_sat.patch``: mutants 30 of 30 and 20 of 20 caught with the patch applied, the two drawn in the SAT logic among them; open until release 1.3.1
+     - in the RTL of release 1.3.1: mutants 30 of 30 and 20 of 20 caught (satpatch-1, and so131-1 on the trial layout), the two drawn in the SAT logic among them; open until release 1.3.1
    * - S5
      - Spare flops keep their own names, so a check that paired registers by name would leave the two used flops unpaired.
      - moderate

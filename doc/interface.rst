@@ -361,7 +361,7 @@ Fields not listed read 0 and ignore writes.
      - ``STATUS``
      - RW1C
      - 0, except bit 9, which reads 1 until the core sees the adc domain out of reset
-     - [3:0] ``OVF`` per slice (write 1 to clear), [7:4] ``UDF`` per slice (write 1 to clear), [8] ``STARTED`` (RO, frame 0 has been processed since ``RUN`` rose), [9] ``ADC_RESET`` (RO, the core sees the adc domain in reset)
+     - [3:0] ``OVF`` per slice (write 1 to clear), [7:4] ``UDF`` per slice (write 1 to clear), [8] ``STARTED`` (RO, frame 0 has been processed since ``RUN`` rose), [9] ``ADC_RESET`` (RO, the core sees the adc domain in reset), [10] ``SAT`` (write 1 to clear, an output sample was saturated)
    * - 0x00C
      - ``RATE_NOM``
      - RW
@@ -441,6 +441,10 @@ With three taps, bits [31:16] of tap memory 1 are stored and not used.
 Writing 1 to ``STATUS.OVF[s]`` sends a clear request to the adc domain.
 The flag reads 1 until the clear has been carried out (at most 16 core cycles), and a word dropped after the clear sets it again.
 ``STATUS.UDF[s]`` is set when slice s had to repeat its last input sample because its region was empty, while the core was reading and saw the adc domain out of reset.
+``STATUS.SAT`` is set when an output sample with ``dmd_valid`` high was saturated on ``dmd_i`` or ``dmd_q``, that is, when the combiner's sum for that sample lay outside -32768 to 32767 on either component and the port carries 32767 or -32768 in its place.
+The flag reads 1 from the core cycle after the one in which that sample is on the ports, and every read that the core executes from then on returns 1 until the flag is cleared.
+Writing 1 to ``STATUS.SAT`` clears it, and writing 0 leaves it as it is.
+It resets to 0 with the core domain (``core_rst_n``).
 
 Changes while running
 ---------------------
@@ -476,6 +480,8 @@ Outcomes where requests meet
    * - APB transfer that starts while the bridge sees the core in reset
      - PSLVERR, not executed
    * - overflow clear request and a new drop in the same cycle
+     - the flag stays set
+   * - ``STATUS.SAT`` cleared by a write that takes effect in the core cycle after a saturated sample is on the ports, the cycle in which that sample sets the flag
      - the flag stays set
    * - ``core_rst_n`` and ``adc_rst_n`` together
      - each domain resets as alone; the buffer restarts empty

@@ -1067,15 +1067,15 @@ It has at most twelve runs, under 40 s together.
    * - run
      - checks
    * - workload
-     - four slices with every loop closed and no flags, which also gives the activity for power. It prints ``FIGURE samples_per_cycle N`` over at least 4,096 core cycles of steady output, and N must be 1.0
+     - four slices with every loop closed and no overflow or underflow flag, which also gives the activity for power. It prints ``FIGURE samples_per_cycle N`` over at least 4,096 core cycles of steady output, and N must be 1.0
    * - datapath
-     - every output sample bit for bit against the model, with a different tone, delay and tap set on every slice
+     - every output sample bit for bit against the model, with a different tone, delay and tap set on every slice. ``STATUS.SAT`` is set in the case's full-scale stretch and stays clear after a clear that follows it
    * - pilot
      - a different ``D_s`` on every slice and a strobe that leads by PILOT_LEAD. The detector gates exactly the pilot frames, and the loops of slices 1 to 3 lock to slice 0
    * - tagorder
      - the datapath case with another tag order on the tuner stream gives the same output
    * - reset runs
-     - each reset alone and all three together, at minimum length, in mid-traffic, from a random start state and in every cycle of a crossing transfer, with an access in the first cycle after each reset. A core reset falls in each apb cycle of a pending tap write, and every other tap set is read back
+     - each reset alone and all three together, at minimum length, in mid-traffic, from a random start state and in every cycle of a crossing transfer, with an access in the first cycle after each reset. A core reset falls in each apb cycle of a pending tap write, and every other tap set is read back. A core reset in mid-traffic clears ``STATUS.SAT``
    * - overflow
      - every dropped word is flagged, no flag is set without a drop, and the clear works, also with the core stopped in capture
    * - underflow
@@ -1083,7 +1083,10 @@ It has at most twelve runs, under 40 s together.
    * - tapcollide
      - tap writes that meet the equalizer's reads, also stepped on ``scan_clk`` in shift, and read-back of every tap word
    * - regs
-     - the register map, reset values, PSLVERR cases, and sine-table access while running. Each clock controller is taken through capture, where every trigger must give exactly two pulses (seen at RATE, FILL and ``apb_pready``), and through shift on ``scan_clk`` alone
+     - the register map, reset values, PSLVERR cases, and sine-table access while running. Each clock controller is taken through capture, where every trigger must give exactly two pulses (seen at RATE, FILL and ``apb_pready``), and through shift on ``scan_clk`` alone. ``STATUS.SAT`` stays clear after sums of exactly 32767 or -32768, is set by either component saturating alone, stays set after a clear inside sustained saturation and after writes of 0 or to the other bits, and stays set where a clear meets the setting sample
+
+Every STATUS read of every run is judged for ``SAT`` against the combiner sums of the bench model, where the model gives every sample on the rails since the last clear.
+The bench model does not follow closed loops, so ``SAT`` is not judged in the pilot and workload runs.
 
 The sign-off runs mutants on the bench from the first landing whose testbench passes, and surviving mutants get better tests.
 Coverage is collected from RTL freeze on.

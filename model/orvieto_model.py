@@ -268,16 +268,28 @@ def inverse_dft(z):
     return v
 
 
-def combine(transforms, n):
-    """transforms[i] is v[g - i], the transform of frame g - i; n = 4 g + m is the output index."""
+def combiner_sums(transforms, n):
+    """transforms[i] is v[g - i], the transform of frame g - i; n = 4 g + m is the output index.
+
+    Returns the rounded sums of output sample n ahead of the saturation.
+    """
     m = n % 4
     k = n - COMBINER_DELAY
     sign = -1 if k % 10 >= 5 else 1
     result = []
     for component in (0, 1):
         total = sum(PROTOTYPE[m + 4 * i] * v[k % 5][component] for i, v in enumerate(transforms))
-        result.append(sat16((sign * total + 1024) >> 11))
+        result.append((sign * total + 1024) >> 11)
     return tuple(result)
+
+
+def combine(transforms, n):
+    return tuple(sat16(total) for total in combiner_sums(transforms, n))
+
+
+def saturated(sums):
+    """True if either sum lies outside -32768 to 32767, the case in which STATUS.SAT is set."""
+    return any(total != sat16(total) for total in sums)
 
 
 # FRAME LOOP
@@ -296,6 +308,7 @@ class Trace:
     integrator: list = field(default_factory=lambda: [[] for _ in range(SLICES)])
     equalized: list = field(default_factory=lambda: [[] for _ in range(SLICES)])
     output: list = field(default_factory=list)
+    saturated: list = field(default_factory=list)
 
 
 def simulate(registers, inputs, frames, pilot=None, fill=None, taps=EQ_TAPS):
@@ -303,7 +316,8 @@ def simulate(registers, inputs, frames, pilot=None, fill=None, taps=EQ_TAPS):
 
     inputs[s] is the sequence of 12-bit (I, Q) words of slice s. pilot[g] is the delayed strobe of
     frame g. fill[g] is the fill of region 0 at slot 0 of frame g and is needed only with TLOOP_EN.
-    Returns a Trace whose output holds out[0] onward.
+    Returns a Trace whose output holds out[0] onward and whose saturated holds, for each of those
+    samples, whether it was clamped on I or Q.
     """
     if pilot is None:
         pilot = [0] * frames
@@ -374,6 +388,8 @@ def simulate(registers, inputs, frames, pilot=None, fill=None, taps=EQ_TAPS):
         # combiner
         transforms = [inverse_dft(z)] + transforms[:-1]
         for m in range(4):
-            trace.output.append(combine(transforms, 4 * g + m))
+            sums = combiner_sums(transforms, 4 * g + m)
+            trace.output.append(tuple(sat16(total) for total in sums))
+            trace.saturated.append(saturated(sums))
 
     return trace

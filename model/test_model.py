@@ -301,6 +301,31 @@ def test_combiner_puts_a_constant_slice_2_at_plus_12_mhz():
     assert abs(120 * cmath.phase(turn) / (2 * math.pi) - 12.0) < 0.01
 
 
+def test_saturation_flag_at_the_range_limits():
+    assert not model.saturated((32767, -32768))
+    assert model.saturated((32768, 0))
+    assert model.saturated((0, -32769))
+
+
+def test_full_scale_corners_saturate_some_samples_only():
+    z = [(32767, 0), (32767, -32767), (-32767, -32767), (-32767, 32767)]
+    transforms = [model.inverse_dft(z)] * model.BRANCH_TAPS
+    sums = [model.combiner_sums(transforms, n) for n in (200, 201, 202)]
+    assert sums == [(-32822, -172717), (20500, -75116), (20284, 24175)]
+    assert [model.saturated(pair) for pair in sums] == [True, True, False]
+    assert [model.combine(transforms, n) for n in (200, 201, 202)] == [(-32768, -32768), (20500, -32768),
+                                                                       (20284, 24175)]
+
+
+def test_datapath_case_saturates_in_its_full_scale_stretch_only():
+    _, _, _, trace = gen_cases.build("datapath")
+    assert len(trace.saturated) == len(trace.output)
+    flagged = [n for n, flag in enumerate(trace.saturated) if flag]
+    assert flagged
+    assert all(-32768 in trace.output[n] or 32767 in trace.output[n] for n in flagged)
+    assert not any(trace.saturated[len(trace.output) // 2:])
+
+
 # TUNER PLAN
 
 # Tone gains of the tuner plan in dB (interface specification, section "Tuner plan")

@@ -11,7 +11,8 @@ module combiner
   input  logic [15:0] eq_q,
   output logic        dmd_valid,
   output logic [15:0] dmd_i,
-  output logic [15:0] dmd_q
+  output logic [15:0] dmd_q,
+  output logic        dmd_sat
 );
 
   // MODULATION
@@ -429,8 +430,12 @@ module combiner
   end
 
   // SATURATION AND OUTPUT
+  function automatic logic in_range(input logic [4:0] sign_bits);
+    return sign_bits == 5'b00000 || sign_bits == 5'b11111;
+  endfunction
+
   function automatic logic [15:0] saturate(input logic [19:0] value);
-    if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111) begin
+    if (in_range(value[19:15])) begin
       return value[15:0];
     end
     return value[19] ? 16'h8000 : 16'h7FFF;
@@ -441,10 +446,12 @@ module combiner
       dmd_valid <= 1'b0;
       dmd_i <= '0;
       dmd_q <= '0;
+      dmd_sat <= 1'b0;
     end else begin
       dmd_valid <= sum_valid & run;
       dmd_i <= saturate(sum[0]);
       dmd_q <= saturate(sum[1]);
+      dmd_sat <= sum_valid & run & (!in_range(sum[0][19:15]) | !in_range(sum[1][19:15]));
     end
   end
 

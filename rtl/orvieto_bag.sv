@@ -206,6 +206,7 @@ module orvieto_bag (
   logic [95:0]  lf;
   logic [95:0]  pcorr;
   logic [3:0]   udf_event;
+  logic         sat_event;
 
   // RESAMPLER INPUT
   logic        rd_req;
@@ -380,7 +381,8 @@ module orvieto_bag (
     .eq_q      (eq_q),
     .dmd_valid (dmd_valid),
     .dmd_i     (dmd_i),
-    .dmd_q     (dmd_q)
+    .dmd_q     (dmd_q),
+    .dmd_sat   (sat_event)
   );
 
   // REGISTER BANK
@@ -419,6 +421,7 @@ module orvieto_bag (
     .started      (started),
     .pcorr        (pcorr),
     .udf_event    (udf_event),
+    .sat_event    (sat_event),
     .adc_in_reset (adc_in_reset),
     .ovf          (ovf),
     .ovf_clr_req  (ovf_clr_req),

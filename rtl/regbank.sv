@@ -34,6 +34,7 @@ module regbank
   input  logic         started,
   input  logic [95:0]  pcorr,
   input  logic [3:0]   udf_event,
+  input  logic         sat_event,
   input  logic         adc_in_reset,
   input  logic [3:0]   ovf,           // adc domain
   output logic [3:0]   ovf_clr_req,
@@ -276,6 +277,20 @@ module regbank
     end
   end
 
+  // SATURATION FLAG
+  // A saturated sample in the cycle of the clear keeps the flag set.
+  logic sat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat <= 1'b0;
+    end else if (sat_event) begin
+      sat <= 1'b1;
+    end else if (reg_write && word == STATUS_WORD && cmd_wdata[10]) begin
+      sat <= 1'b0;
+    end
+  end
+
   // OVERFLOW CLEAR REQUESTS
   // A clear written while a handshake is still running waits as pending and is
   // sent once the acknowledge has fallen.
@@ -312,7 +327,7 @@ module regbank
     case (word)
       ID_WORD: read_value = BLOCK_ID;
       CTRL_WORD: read_value = {29'd0, ploop_en, tloop_en, run};
-      STATUS_WORD: read_value = {22'd0, adc_in_reset, started, udf, ovf_sync};
+      STATUS_WORD: read_value = {21'd0, sat, adc_in_reset, started, udf, ovf_sync};
       RATE_NOM_WORD: read_value = {8'd0, rate_nom};
       TLOOP_WORD: read_value = {19'd0, tloop_ki, 3'd0, tloop_kp};
       PLOOP_WORD: read_value = {19'd0, ploop_ki, 3'd0, ploop_kp};

@@ -43,6 +43,8 @@ package bag_model_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4F42_4147;
 
+  localparam logic [31:0] STATUS_SAT = 32'h0000_0400;
+
   localparam logic [31:0] RUN      = 32'h1;
   localparam logic [31:0] TLOOP_EN = 32'h2;
   localparam logic [31:0] PLOOP_EN = 32'h4;
@@ -110,6 +112,10 @@ package bag_model_pkg;
       3: return int'($signed(word1[31:16]));
       default: return int'($signed(word2[15:0]));
     endcase
+  endfunction
+
+  function automatic bit on_rail(logic [15:0] value);
+    return value == 16'h7FFF || value == 16'h8000;
   endfunction
 
   function automatic int sign12(logic [11:0] value);

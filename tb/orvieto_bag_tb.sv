@@ -112,6 +112,8 @@ module orvieto_bag_tb;
   endfunction
 
   task automatic finish_run();
+    note($sformatf("STATUS reads: SAT predicted set in %0d, clear in %0d, left open in %0d",
+                   sat_counts[SAT_SET], sat_counts[SAT_CLEAR], sat_counts[SAT_EITHER]));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -192,6 +194,7 @@ module orvieto_bag_tb;
       case_tuner[n] = '0;
       case_expect[n] = '0;
       case_pilot[n] = '0;
+      case_sat[n] = RAIL_UNKNOWN;
     end
     $readmemh({dir, "regs.hex"}, case_regs);
     $readmemh({dir, "tuner.hex"}, case_tuner);
@@ -247,13 +250,28 @@ module orvieto_bag_tb;
   endtask
 
   // CYCLE COUNTERS
-  int core_cycle = 0;
-  int adc_edge = 0;
+  int      core_cycle = 0;
+  int      adc_edge = 0;
+  realtime core_edge_time = 0.0;     // latest rise of core_clk
+  realtime apb_edge_time = 0.0;      // latest rise of apb_clk
 
   // APB MASTER
   bit apb_master_reset = 1'b0;       // set while the bench holds the APB side in reset
   int apb_last_length = 0;           // cycles from setup to the cycle with apb_pready high
   bit apb_last_aborted = 1'b0;
+  int apb_start_cycle = 0;           // core cycle count at the first apb edge with apb_psel high
+
+  // STATUS accesses wait here for the core clock process, which judges them against the scoreboard. That
+  // keeps the scoreboard out of the many inlined copies of apb_access.
+  typedef struct packed {
+    bit          write;
+    bit          aborted;
+    logic        err;
+    logic [31:0] data;
+    int          start;
+    int          finish;
+  } status_access_t;
+  status_access_t status_log [$];
 
   task automatic apb_access(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err, input int max_length = 16);
@@ -273,6 +291,7 @@ module orvieto_bag_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     @(posedge apb_clk);
+    apb_start_cycle = core_cycle;
     #(drive_delay);
     if (!apb_master_reset)
       apb_penable = 1'b1;
@@ -292,6 +311,8 @@ module orvieto_bag_tb;
       end
     end
     apb_last_length = waited;
+    if (addr[13:2] == STATUS_ADDR[13:2])
+      status_log.push_back('{write, apb_last_aborted, apb_pslverr, write ? wdata : apb_prdata, apb_start_cycle, core_cycle});
     if (!apb_last_aborted) begin
       rdata = apb_prdata;
       err = apb_pslverr;
@@ -329,10 +350,55 @@ module orvieto_bag_tb;
       fail($sformatf("%s: read 0x%03h = 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, data, expected, mask));
   endtask
 
+  // The STATUS accesses of the SAT checks run in a process of their own, so that apb_access is not inlined
+  // once more at each of them
+  bit          sat_request = 1'b0;
+  bit          sat_request_write;
+  logic [31:0] sat_request_data;
+  logic [31:0] sat_answer_data;
+  bit          sat_answer_err;
+
+  initial begin : sat_server
+    forever begin
+      wait (sat_request);
+      apb_access(sat_request_write, STATUS_ADDR, sat_request_data, sat_answer_data, sat_answer_err);
+      sat_request = 1'b0;
+    end
+  end
+
+  task automatic sat_access(input bit write, input logic [31:0] wdata, output logic [31:0] rdata);
+    sat_request_write = write;
+    sat_request_data = wdata;
+    sat_request = 1'b1;
+    wait (!sat_request);
+    wait (status_log.size() == 0);
+    rdata = sat_answer_data;
+    if (!apb_last_aborted && sat_answer_err)
+      fail($sformatf("STATUS %s ended with PSLVERR", write ? "write" : "read"));
+  endtask
+
+  task automatic sat_write(input logic [31:0] value);
+    logic [31:0] data;
+    sat_access(1'b1, value, data);
+  endtask
+
+  // A STATUS read at a point where the bench model must leave no doubt about SAT
+  task automatic sat_check(input bit value, input string what);
+    logic [31:0] data;
+    sat_last = SAT_EITHER;
+    sat_context = what;
+    sat_access(1'b0, 32'h0, data);
+    sat_context = "";
+    if (sat_last != (value ? SAT_SET : SAT_CLEAR))
+      fail($sformatf("%s: the bench model predicts %s for STATUS.SAT where the check needs %0d", what, sat_last.name(),
+                     value));
+  endtask
+
   // APB MONITOR
   int apb_reset_edges = 0;
   int apb_quiet_edges = 0;
   always @(posedge apb_clk) begin
+    apb_edge_time = $realtime;
     if (!apb_rst_n)
       apb_reset_edges <= apb_reset_edges + 1;
     else
@@ -357,6 +423,40 @@ module orvieto_bag_tb;
                        apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_pready));
     end
   end
+
+  // WORD PROFILE
+  // Generated words are the full-scale stimulus unless the profile of the slice gives quiet words (the
+  // stimulus shifted down by three bits) or a constant word from some word index on.
+  typedef enum int {WORDS_FULL, WORDS_QUIET, WORDS_CONSTANT} word_kind_t;
+  localparam int PROFILE_PIECES = 256;
+  int          profile_count [4] = '{0, 0, 0, 0};
+  int          profile_from [4][PROFILE_PIECES];
+  word_kind_t  profile_kind [4][PROFILE_PIECES];
+  logic [23:0] profile_word [4][PROFILE_PIECES];
+
+  function automatic logic [23:0] tuner_word(int s, int k);
+    logic [23:0] w;
+    w = stimulus_word(s, k);
+    for (int p = profile_count[s] - 1; p >= 0; p--)
+      if (k >= profile_from[s][p])
+        case (profile_kind[s][p])
+          WORDS_QUIET:    return {12'($signed(w[23:12]) >>> 3), 12'($signed(w[11:0]) >>> 3)};
+          WORDS_CONSTANT: return profile_word[s][p];
+          default:        return w;
+        endcase
+    return w;
+  endfunction
+
+  function automatic void add_words(int s, int from, word_kind_t kind, logic [23:0] word);
+    if (profile_count[s] == PROFILE_PIECES) begin
+      fail("word profile full");
+      return;
+    end
+    profile_from[s][profile_count[s]] = from;
+    profile_kind[s][profile_count[s]] = kind;
+    profile_word[s][profile_count[s]] = word;
+    profile_count[s]++;
+  endfunction
 
   // TUNER STREAM
   bit          stream_on = 1'b0;
@@ -424,7 +524,7 @@ module orvieto_bag_tb;
             logic [23:0] w;
             pin_slice = s;
             pin_index = sent[s];
-            w = stimulus_word(s, sent[s]);
+            w = tuner_word(s, sent[s]);
             stream_tag <= 2'(s);
             stream_i <= w[23:12];
             stream_q <= w[11:0];
@@ -498,6 +598,7 @@ module orvieto_bag_tb;
     int rel;
     int g;
     core_cycle = core_cycle + 1;
+    core_edge_time = $realtime;
 
     if (!core_rst_n)
       core_reset_edges++;
@@ -529,6 +630,7 @@ module orvieto_bag_tb;
         out_q[sample_count] = dmd_q;
         out_time[sample_count] = $realtime;
       end
+      record_rail(sample_count);
       if (compare_case && sample_count < expect_count) begin
         if (dmd_i !== case_expect[sample_count][31:16] || dmd_q !== case_expect[sample_count][15:0]) begin
           compare_errors++;
@@ -557,7 +659,119 @@ module orvieto_bag_tb;
       dmd_pilot <= (case_pilot[g] == 4'h1) && (!pilot_single || rel % 4 == 0);
     else
       dmd_pilot <= 1'b0;
+
+    while (status_log.size() > 0) begin
+      status_access_t access;
+      access = status_log.pop_front();
+      if (access.write && access.data[10])
+        sat_cleared(access.start, access.aborted ? access.finish + 64 : access.finish, !access.aborted && access.err !== 1'b1);
+      else if (!access.write && !access.aborted && access.err === 1'b0)
+        judge_status(access.data, access.start, access.finish);
+    end
+    if (!core_rst_n)
+      sat_reset();
   end
+
+  // STATUS.SAT SCOREBOARD
+  // Every output sample on the rails (32767 or -32768 on either component) is kept with the core cycle in
+  // which the bench saw it. A sample off the rails cannot have saturated. For one on the rails the bench
+  // model decides, once the tracker or the case has placed its frame. Reads and clears are judged against
+  // these samples with SAT_MARGIN cycles of doubt on either side of an access.
+  typedef enum int {RAIL_UNSATURATED, RAIL_SATURATED, RAIL_UNKNOWN, RAIL_CONFLICT} rail_state_t;
+  typedef enum int {SAT_CLEAR, SAT_SET, SAT_EITHER} sat_prediction_t;
+  localparam int SAT_MARGIN = 3;
+
+  int              rail_cycle [$];
+  rail_state_t     rail_state [$];
+  int              rail_index [MAX_SAMPLES];          // entry of sample n of the segment, or -1
+  rail_state_t     case_sat [MAX_CASE];               // bench model of each expected sample of the case
+  int              sat_first = 0;                     // first entry that no clear or reset surely removed
+  int              sat_clear_start = -NEVER;          // window of the last clearing write, core cycles
+  int              sat_clear_end = -NEVER;
+  int              sat_reset_cycle = 0;
+  bit              sat_unseen = 1'b0;                 // the core ran in shift, where the bench sees no output
+  sat_prediction_t sat_last = SAT_EITHER;             // prediction for the last STATUS read
+  int              sat_evidence = 0;                  // saturated sample behind a SAT_SET prediction
+  int              sat_counts [3] = '{0, 0, 0};       // STATUS reads by prediction
+  string           sat_context = "";
+
+  function automatic void record_rail(int n);
+    rail_state_t state;
+    if (n < MAX_SAMPLES)
+      rail_index[n] = -1;
+    if (!on_rail(dmd_i) && !on_rail(dmd_q))
+      return;
+    state = RAIL_UNKNOWN;
+    if (compare_case && n < expect_count && dmd_i === case_expect[n][31:16] && dmd_q === case_expect[n][15:0])
+      state = case_sat[n];
+    rail_cycle.push_back(core_cycle);
+    rail_state.push_back(state);
+    if (n < MAX_SAMPLES)
+      rail_index[n] = rail_cycle.size() - 1;
+  endfunction
+
+  // Frame g matched the model: its samples on the rails take the model's verdict
+  function automatic void resolve_rails(int g);
+    for (int m = 0; m < 4; m++) begin
+      int n, e;
+      n = 4 * g + m;
+      if (n >= MAX_SAMPLES || rail_index[n] < 0)
+        continue;
+      e = rail_index[n];
+      if (rail_state[e] == RAIL_UNKNOWN)
+        rail_state[e] = sum_saturated(m) ? RAIL_SATURATED : RAIL_UNSATURATED;
+      else if (rail_state[e] != RAIL_CONFLICT && (rail_state[e] == RAIL_SATURATED) != sum_saturated(m))
+        rail_state[e] = RAIL_CONFLICT;
+    end
+  endfunction
+
+  function automatic void sat_cleared(int start, int finish, bit certain);
+    sat_clear_start = start;
+    sat_clear_end = finish;
+    if (!certain)
+      return;
+    while (sat_first < rail_cycle.size() && rail_cycle[sat_first] + SAT_MARGIN < start)
+      sat_first++;
+    sat_unseen = 1'b0;
+  endfunction
+
+  function automatic void sat_reset();
+    sat_first = rail_cycle.size();
+    sat_reset_cycle = core_cycle;
+    sat_unseen = 1'b0;
+  endfunction
+
+  // What a read that started in cycle start and ended in cycle finish must return
+  function automatic sat_prediction_t sat_predict(int start, int finish);
+    bit maybe;
+    maybe = sat_unseen;
+    for (int e = sat_first; e < rail_cycle.size() && rail_cycle[e] <= finish + SAT_MARGIN; e++)
+      if (rail_state[e] != RAIL_UNSATURATED) begin
+        maybe = 1'b1;
+        if (rail_state[e] == RAIL_SATURATED && rail_cycle[e] > sat_clear_end + SAT_MARGIN
+            && rail_cycle[e] + SAT_MARGIN < start) begin
+          sat_evidence = rail_cycle[e];
+          return SAT_SET;
+        end
+      end
+    return maybe ? SAT_EITHER : SAT_CLEAR;
+  endfunction
+
+  function automatic void judge_status(logic [31:0] data, int start, int finish);
+    string what;
+    what = (sat_context == "") ? "" : {sat_context, ": "};
+    sat_last = sat_predict(start, finish);
+    sat_counts[sat_last]++;
+    if (data[31:11] !== 21'h0)
+      fail($sformatf("%sSTATUS = 0x%08h: bits 31 to 11 are not 0", what, data));
+    if (sat_last == SAT_SET && data[10] !== 1'b1)
+      fail($sformatf("%sSTATUS = 0x%08h: SAT clear, but the output sample of core cycle %0d saturated after the last clear or core reset (cycle %0d) and before the read (cycles %0d to %0d)",
+                     what, data, sat_evidence, (sat_clear_end > sat_reset_cycle) ? sat_clear_end : sat_reset_cycle,
+                     start, finish));
+    else if (sat_last == SAT_CLEAR && data[10] !== 1'b0)
+      fail($sformatf("%sSTATUS = 0x%08h: SAT set, but no output sample saturated since the last clear or core reset (cycle %0d), read in cycles %0d to %0d",
+                     what, data, (sat_clear_start > sat_reset_cycle) ? sat_clear_start : sat_reset_cycle, start, finish));
+  endfunction
 
   // REFERENCE MODEL OF THE DATAPATH
   logic [31:0] m_sine [256];
@@ -616,9 +830,34 @@ module orvieto_bag_tb;
       wq = 0;
       return;
     end
-    w = stream_generated ? stimulus_word(s, k) : case_value[s][k];
+    w = stream_generated ? tuner_word(s, k) : case_value[s][k];
     wi = sign12(w[23:12]);
     wq = sign12(w[11:0]);
+  endfunction
+
+  // Combiner sums of the last model_frame call, before saturation
+  longint m_sum_i [4];
+  longint m_sum_q [4];
+
+  function automatic bit sum_saturated(int m);
+    return m_sum_i[m] != longint'(sat16(m_sum_i[m])) || m_sum_q[m] != longint'(sat16(m_sum_q[m]));
+  endfunction
+
+  function automatic longint excursion(longint sum);
+    return (sum >= 0) ? sum : -sum - 1;
+  endfunction
+
+  // Largest excursion of the last frame's sums: 32767 for a sum of exactly 32767 or -32768
+  function automatic longint frame_reach();
+    longint reach;
+    reach = 0;
+    for (int m = 0; m < 4; m++) begin
+      if (excursion(m_sum_i[m]) > reach)
+        reach = excursion(m_sum_i[m]);
+      if (excursion(m_sum_q[m]) > reach)
+        reach = excursion(m_sum_q[m]);
+    end
+    return reach;
   endfunction
 
   // Frames of history behind one output frame: eight of the combiner, four more of the equalizer
@@ -723,8 +962,10 @@ module orvieto_bag_tb;
         acc_i = -acc_i;
         acc_q = -acc_q;
       end
-      oi[m] = sat16((acc_i + 1024) >>> 11);
-      oq[m] = sat16((acc_q + 1024) >>> 11);
+      m_sum_i[m] = (acc_i + 1024) >>> 11;
+      m_sum_q[m] = (acc_q + 1024) >>> 11;
+      oi[m] = sat16(m_sum_i[m]);
+      oq[m] = sat16(m_sum_q[m]);
     end
   endfunction
 
@@ -735,6 +976,7 @@ module orvieto_bag_tb;
     for (int m = 0; m < 4; m++)
       if (oi[m] != sign16(out_i[4 * g + m]) || oq[m] != sign16(out_q[4 * g + m]))
         return 1'b0;
+    resolve_rails(g);
     return 1'b1;
   endfunction
 
@@ -1289,7 +1531,8 @@ module orvieto_bag_tb;
       int oi [4];
       int oq [4];
       model_frame(g, oi, oq);
-      for (int m = 0; m < 4; m++)
+      for (int m = 0; m < 4; m++) begin
+        case_sat[4 * g + m] = sum_saturated(m) ? RAIL_SATURATED : RAIL_UNSATURATED;
         if (oi[m] != sign16(case_expect[4 * g + m][31:16]) || oq[m] != sign16(case_expect[4 * g + m][15:0])) begin
           mismatches++;
           if (report && mismatches <= 4)
@@ -1297,6 +1540,7 @@ module orvieto_bag_tb;
                            4 * g + m, oi[m], oq[m], sign16(case_expect[4 * g + m][31:16]),
                            sign16(case_expect[4 * g + m][15:0])));
         end
+      end
     end
     if (report)
       note($sformatf("bench model against the case: %0d of %0d samples differ", mismatches, samples));
@@ -1543,6 +1787,7 @@ module orvieto_bag_tb;
       wait_apb(8);
     end
     func_clocks_on = 1'b0;
+    sat_unseen = 1'b1;
     #(2.0 * apb_period);
     scan_en = 1'b1;
     scan_clock_on = 1'b1;
@@ -1714,6 +1959,568 @@ module orvieto_bag_tb;
                    spectrum_db[worst], above, SPUR_LIMIT_DB));
   endfunction
 
+  // SATURATION STIMULUS
+  // Slice 0 alone at this word saturates every output sample once the combiner history is full: the
+  // weakest bin carries 32751 on both components, and the branch gains of the prototype exceed 1.05.
+  localparam logic [23:0] CORNER_WORD = {12'sd2047, 12'sd2047};
+  localparam int BURST_CONSUMES = 120;
+
+  // First consume that takes only words not yet sent, on every slice
+  function automatic int free_consume(int margin);
+    int j;
+    j = 0;
+    for (int s = 0; s < 4; s++)
+      if (sent[s] + margin - first_words[s] > j)
+        j = sent[s] + margin - first_words[s];
+    return j;
+  endfunction
+
+  // From consume j on: slice 0 takes word and the others 0, or every slice takes quiet words
+  function automatic void words_at(int j, word_kind_t kind, logic [23:0] word);
+    for (int s = 0; s < 4; s++)
+      add_words(s, first_words[s] + j, kind, (s == 0) ? word : 24'h0);
+  endfunction
+
+  function automatic void drop_words();
+    for (int s = 0; s < 4; s++)
+      profile_count[s]--;
+  endfunction
+
+  // First output frame that uses consume j, and the last one whose history still holds it
+  function automatic int first_frame_of(int j);
+    int f;
+    f = 0;
+    while (f < MAX_FRAMES - 1 && m_consumed[f] - 1 < j)
+      f++;
+    return f + m_delay[0];
+  endfunction
+
+  function automatic int last_frame_of(int j);
+    int g;
+    g = first_frame_of(j);
+    while (g < MAX_FRAMES - 1 && oldest_consume(g + 1) <= j)
+      g++;
+    return g;
+  endfunction
+
+  // The model runs for the checks below in a process of its own: Verilator inlines a function at every
+  // call, and this keeps one more copy of the model in the bench rather than one for each use.
+  bit     span_request = 1'b0;
+  int     span_from = 0;
+  int     span_to = -1;
+  bit     span_saturated [MAX_SAMPLES];             // samples of frames span_from to span_to
+  longint span_reach = 0;                           // largest frame_reach of those frames
+  bit     span_saturated_i = 1'b0;                  // some sum of those frames saturates on I, on Q
+  bit     span_saturated_q = 1'b0;
+
+  initial begin : span_server
+    int oi [4];
+    int oq [4];
+    forever begin
+      wait (span_request);
+      span_reach = 0;
+      span_saturated_i = 1'b0;
+      span_saturated_q = 1'b0;
+      for (int g = span_from; g <= span_to && 4 * g + 3 < MAX_SAMPLES; g++) begin
+        model_frame(g, oi, oq);
+        for (int m = 0; m < 4; m++) begin
+          span_saturated[4 * g + m] = sum_saturated(m);
+          if (m_sum_i[m] != longint'(sat16(m_sum_i[m])))
+            span_saturated_i = 1'b1;
+          if (m_sum_q[m] != longint'(sat16(m_sum_q[m])))
+            span_saturated_q = 1'b1;
+        end
+        if (frame_reach() > span_reach)
+          span_reach = frame_reach();
+      end
+      span_request = 1'b0;
+    end
+  end
+
+  // Every request takes 1 ps. A search makes many of them, and in one time step they would pass the
+  // simulator's limit of 100 iterations of the active region.
+  task automatic run_model(input int g_from, input int g_to);
+    span_from = g_from;
+    span_to = g_to;
+    span_request = 1'b1;
+    wait (!span_request);
+    #(0.001);
+  endtask
+
+  // First and last saturated sample of frames g_from to g_to in the bench model, -1 where there is none
+  task automatic model_saturation(input int g_from, input int g_to, output int first, output int last);
+    run_model(g_from, g_to);
+    first = -1;
+    last = -1;
+    for (int n = 4 * g_from; n <= 4 * g_to + 3; n++)
+      if (span_saturated[n]) begin
+        if (first < 0)
+          first = n;
+        last = n;
+      end
+  endtask
+
+  // First sample from n_from to n_to that the bench model does not saturate, -1 where all are
+  task automatic first_unsaturated(input int n_from, input int n_to, output int gap);
+    run_model(n_from / 4, n_to / 4);
+    gap = -1;
+    for (int n = n_from; n <= n_to && gap < 0; n++)
+      if (!span_saturated[n])
+        gap = n;
+  endtask
+
+  int rail_radius = 16;                              // variable, like the model's loop bounds
+
+  // Constant words on slice 0 for count consumes from j on, the other slices at 0, such that a combiner sum
+  // lands on exactly 32767 or -32768 and none goes beyond. The largest sum grows by about 17 for one LSB of
+  // a component, so the search predicts it from one step of each component and runs the model only where
+  // the prediction lies within 12 of the rail. Later starts give other transients if none fits.
+  task automatic place_rail_stretch(input int j, input int count, output int g_from, output int g_to, output bit found);
+    longint reach, step_i, step_q;
+    int     base, piece, start;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      start = j + 3 * attempt;
+      words_at(start, WORDS_CONSTANT, {12'sd1300, 12'sd1300});
+      words_at(start + count, WORDS_QUIET, '0);
+      piece = profile_count[0] - 2;
+      g_from = first_frame_of(start);
+      g_to = last_frame_of(start + count - 1);
+      run_model(g_from, g_to);
+      base = $rtoi(1300.0 * 32767.0 / real'(span_reach));
+      profile_word[0][piece] = {12'(base), 12'(base)};
+      run_model(g_from, g_to);
+      reach = span_reach;
+      profile_word[0][piece] = {12'(base + 1), 12'(base)};
+      run_model(g_from, g_to);
+      step_i = span_reach - reach;
+      profile_word[0][piece] = {12'(base), 12'(base + 1)};
+      run_model(g_from, g_to);
+      step_q = span_reach - reach;
+      for (int di = -rail_radius; di <= rail_radius && !found; di++)
+        for (int dq = -rail_radius; dq <= rail_radius && !found; dq++) begin
+          longint guess;
+          guess = reach + step_i * di + step_q * dq - 64'sd32767;
+          if (guess > 12 || guess < -12)
+            continue;
+          profile_word[0][piece] = {12'(base + di), 12'(base + dq)};
+          run_model(g_from, g_to);
+          if (span_reach == 64'sd32767) begin
+            note($sformatf("slice 0 at I %0d Q %0d from consume %0d: largest combiner sum exactly on the rails in frames %0d to %0d",
+                           base + di, base + dq, start, g_from, g_to));
+            found = 1'b1;
+          end
+        end
+      if (!found) begin
+        drop_words();
+        drop_words();
+      end
+    end
+  endtask
+
+  // A constant word on slice 0 for count consumes from j on that saturates one component alone: a real word
+  // drives I with a twiddle of 1 and Q with at most sin(72 degrees), and an imaginary one the other way
+  // round. Eight consumes of zero words ahead of it leave only the prototype's own overshoot.
+  task automatic place_one_component(input int j, input int count, input bit on_q, output int g_from, output int g_to,
+                                     output bit found);
+    int piece;
+    words_at(j, WORDS_CONSTANT, 24'h0);
+    words_at(j + 8, WORDS_CONSTANT, 24'h0);
+    words_at(j + 8 + count, WORDS_QUIET, '0);
+    piece = profile_count[0] - 2;
+    g_from = first_frame_of(j + 8);
+    g_to = last_frame_of(j + 8 + count - 1);
+    found = 1'b0;
+    for (int amplitude = 1800; amplitude <= 2047 && !found; amplitude += 4) begin
+      profile_word[0][piece] = on_q ? {12'h0, 12'(amplitude)} : {12'(amplitude), 12'h0};
+      run_model(g_from, g_to);
+      found = on_q ? (span_saturated_q && !span_saturated_i) : (span_saturated_i && !span_saturated_q);
+    end
+  endtask
+
+  // Rails in the scoreboard from entry first on, by state
+  function automatic int rails_in(int first, rail_state_t state, int from_cycle, int to_cycle);
+    int count;
+    count = 0;
+    for (int e = first; e < rail_cycle.size(); e++)
+      if (rail_state[e] == state && rail_cycle[e] >= from_cycle && rail_cycle[e] <= to_cycle)
+        count++;
+    return count;
+  endfunction
+
+  // STATUS.SAT with the own stimulus: quiet words, combiner sums on the rails without saturation, each
+  // component saturating alone, a clear inside sustained saturation, the write-one-to-clear rules, and a
+  // clear that meets a set
+  task automatic test_sat_flag();
+    int g_from, g_to, first, last, locks, j, entry, gap;
+    bit found;
+    own_setup();
+    for (int s = 0; s < 4; s++) begin
+      reg_write(FREQ_ADDR + 14'(4 * s), 32'h0);
+      reg_write(DELAY_ADDR + 14'(4 * s), 32'h1);
+      reg_write(TAPSET_ADDR + 14'(4 * s), 32'h0);
+    end
+    sat_write(STATUS_SAT);
+    for (int s = 0; s < 4; s++)
+      add_words(s, sent[s], WORDS_QUIET, '0);
+    track_enable = 1'b1;
+    locks = track_locks;
+    cut_low = stream_pos;
+    set_run(RUN);
+    start_stream(14, 15);
+    wait_locks(locks + 1, 20000, "start of the saturation checks");
+    wait_core(100);
+    sat_check(1'b0, "quiet words");
+
+    // sums of exactly 32767 or -32768 are not saturated
+    j = free_consume(4);
+    entry = rail_cycle.size();
+    place_rail_stretch(j, 16, g_from, g_to, found);
+    if (!found)
+      fail("no constant word on slice 0 puts a combiner sum exactly on the rails without saturating");
+    wait_samples(4 * g_to + 16, 4000, "output past the sums on the rails");
+    if (rails_in(entry, RAIL_UNSATURATED, 0, NEVER) == 0)
+      fail("no unsaturated sample on the rails seen after the search placed one");
+    if (rails_in(entry, RAIL_UNSATURATED, 0, NEVER) + rails_in(entry, RAIL_SATURATED, 0, NEVER) != rail_cycle.size() - entry)
+      fail("samples on the rails that the bench model did not place");
+    sat_check(1'b0, "after combiner sums of exactly 32767 or -32768");
+
+    // saturation on one component alone
+    for (int component = 0; component < 2; component++) begin
+      string name;
+      name = component ? "dmd_q" : "dmd_i";
+      j = free_consume(4);
+      place_one_component(j, 16, component, g_from, g_to, found);
+      if (!found)
+        fail($sformatf("no constant word on slice 0 saturates %s alone", name));
+      wait_samples(4 * g_to + 16, 4000, $sformatf("output past the saturation of %s", name));
+      sat_check(1'b1, $sformatf("after saturation of %s alone", name));
+      sat_write(STATUS_SAT);
+      sat_check(1'b0, $sformatf("after the clear that followed saturation of %s alone", name));
+    end
+
+    // sustained saturation, cleared inside it
+    j = free_consume(4);
+    words_at(j, WORDS_CONSTANT, CORNER_WORD);
+    words_at(j + BURST_CONSUMES, WORDS_QUIET, '0);
+    model_saturation(first_frame_of(j), last_frame_of(j + BURST_CONSUMES - 1), first, last);
+    first_unsaturated(first + 40, last - 40, gap);
+    if (first < 0 || gap >= 0)
+      fail($sformatf("slice 0 at the corner word does not saturate every sample of the burst (first %0d, last %0d, gap at %0d)",
+                     first, last, gap));
+    wait (core_cycle >= segment_t0 + first + 40);
+    sat_check(1'b1, "sustained saturation");
+    sat_write(STATUS_SAT);
+    if (sat_clear_start - SAT_MARGIN < segment_t0 + first + 40 || sat_clear_end + SAT_MARGIN > segment_t0 + last - 40)
+      fail($sformatf("clear in cycles %0d to %0d not inside the sustained saturation (%0d to %0d)", sat_clear_start,
+                     sat_clear_end, segment_t0 + first + 40, segment_t0 + last - 40));
+    wait_core(16);
+    sat_check(1'b1, "after a clear during sustained saturation");
+
+    // write one to clear
+    wait (core_cycle >= segment_t0 + last + 16);
+    sat_check(1'b1, "after the burst");
+    sat_write(32'h0);
+    sat_check(1'b1, "after a write of 0 to STATUS");
+    sat_write(~STATUS_SAT);
+    sat_check(1'b1, "after a write of 1 to every STATUS bit but SAT");
+    sat_write(STATUS_SAT);
+    sat_check(1'b0, "after a write of 1 to SAT");
+    wait_core(200);
+    sat_check(1'b0, "quiet words after the clear");
+
+    sat_meeting_sweep();
+
+    if (track_state != TRACK_LOCKED)
+      fail($sformatf("tracker ended in state %s", track_state.name()));
+    stop_stream();
+    set_run(32'h0);
+    track_enable = 1'b0;
+    profile_count = '{0, 0, 0, 0};
+  endtask
+
+  // The checks above run in a process of their own. Verilator builds every process as one C++ coroutine, and
+  // the compile time of the main one grows much faster than its size.
+  bit sat_flag_run = 1'b0;
+
+  initial begin : sat_flag_process
+    wait (sat_flag_run);
+    test_sat_flag();
+    sat_flag_run = 1'b0;
+  end
+
+  // CLEAR AND SET IN ONE CYCLE
+  // A read returns SAT if it executes after the cycle in which a saturated sample sets the flag, and a clear
+  // leaves the flag set if it executes in that cycle or before. The sweep takes the core to execute a read
+  // and a write in the same cycle after their start. At any offset from the start of an access to a sample,
+  // exactly one of the two then holds, and at the offset where a read first misses the flag, a clear meets
+  // the set. A read is placed before the first saturated sample of a burst and a clear before the last one,
+  // at offsets in core cycles from the apb edge that takes apb_psel to the cycle in which the bench sees the
+  // sample, and every access starts in the same phase to the core clock.
+  localparam int MEET_LOW = -8;
+  localparam int MEET_HIGH = 40;
+  localparam int MEET_BURST = 40;                    // consumes of a burst, at least
+  localparam int MEET_TRIALS = 40;
+
+  int      meet_offsets = MEET_HIGH - MEET_LOW + 1;  // variable, like the model's loop bounds
+  int      meet_read [MEET_HIGH - MEET_LOW + 1];     // SAT seen by the read at each offset, -1 not tried
+  int      meet_clear [MEET_HIGH - MEET_LOW + 1];    // SAT left by the clear at each offset, -1 not tried
+  realtime phased_time [$];
+  int      phased_cycle [$];
+
+  function automatic realtime cycle_time(int cycle);
+    return core_edge_time + real'(cycle - core_cycle) * core_period;
+  endfunction
+
+  // Rises of apb_clk from from_time to to_time that a rise of core_clk follows within 1.6 ns, with the core
+  // cycle count at each. Every access started on such an edge has the same phase to the core clock.
+  function automatic void phased_edges(realtime from_time, realtime to_time);
+    realtime t;
+    phased_time.delete();
+    phased_cycle.delete();
+    t = apb_edge_time;
+    while (t < from_time)
+      t += apb_period;
+    while (t <= to_time) begin
+      int      n;
+      realtime lag;
+      n = $rtoi((t - core_edge_time) / core_period);
+      lag = core_edge_time + real'(n + 1) * core_period - t;
+      if (lag > 0.05 && lag < 1.6) begin
+        phased_time.push_back(t);
+        phased_cycle.push_back(core_cycle + n);
+      end
+      t += apb_period;
+    end
+  endfunction
+
+  // Weight of an offset for the next trial. The reads bracket the offset of the meeting (reads at low and
+  // below saw SAT, those at high and above missed it), then the clears are taken on both sides of it.
+  function automatic int meet_want(bit clear, int x, int low, int high);
+    if (x < MEET_LOW || x > MEET_HIGH)
+      return -1;
+    if (!clear) begin
+      if (meet_read[x - MEET_LOW] >= 0)
+        return 0;
+      if (high - low > 1)
+        return (x > low && x < high) ? 100 - ((2 * x > low + high) ? 2 * x - low - high : low + high - 2 * x) : 0;
+      return (x == low - 1 || x == high + 1) ? 50 : 0;
+    end
+    if (meet_clear[x - MEET_LOW] >= 0)
+      return 0;
+    if (high - low > 1)
+      return (x > low && x < high) ? 10 : 1;
+    if (x == low || x == high)
+      return 100;
+    return (x == low - 1 || x == high + 1) ? 50 : 0;
+  endfunction
+
+  // The access's first apb edge with apb_psel high is the rise at edge_time
+  task automatic access_at(input realtime edge_time, input int cycle, input bit write, output logic [31:0] data);
+    while ($realtime < edge_time - 2.0 * apb_period - 0.01)
+      @(posedge apb_clk);
+    #(drive_delay);
+    sat_access(write, write ? STATUS_SAT : 32'h0, data);
+    if (apb_start_cycle != cycle)
+      fail($sformatf("sweep access started at core cycle %0d, planned for %0d", apb_start_cycle, cycle));
+  endtask
+
+  task automatic meet_trial(input int trial, inout int low, inout int high, output bit placed);
+    logic [31:0] data;
+    int          base, j, burst, first, last, score, best;
+    int          read_x, read_cycle, clear_x, clear_cycle, quiet_from, entry;
+    realtime     read_edge, clear_edge;
+
+    sat_check(1'b0, $sformatf("before burst %0d of the sweep", trial));
+    quiet_from = core_cycle;
+    entry = rail_cycle.size();
+
+    // burst start whose first saturated sample gives the read the most wanted offset
+    base = free_consume(4);
+    best = -2;
+    j = base;
+    first = -1;
+    for (int start = base; start < base + 12; start++) begin
+      int g, f, l;
+      words_at(start, WORDS_CONSTANT, CORNER_WORD);
+      words_at(start + MEET_BURST, WORDS_QUIET, '0);
+      g = first_frame_of(start);
+      model_saturation(g, g + 8, f, l);
+      drop_words();
+      drop_words();
+      if (f < 0)
+        continue;
+      phased_edges($realtime + 3.0 * apb_period, cycle_time(segment_t0 + f - MEET_LOW));
+      foreach (phased_time[e]) begin
+        score = meet_want(1'b0, segment_t0 + f - phased_cycle[e], low, high);
+        if (score > best) begin
+          best = score;
+          j = start;
+          first = f;
+          read_edge = phased_time[e];
+          read_cycle = phased_cycle[e];
+        end
+      end
+    end
+    placed = (best >= 0);
+    if (!placed)
+      return;
+    read_x = segment_t0 + first - read_cycle;
+
+    // burst length whose last saturated sample gives the clear the most wanted offset
+    best = -2;
+    burst = MEET_BURST;
+    last = -1;
+    for (int length = MEET_BURST; length < MEET_BURST + 12; length++) begin
+      int g, f, l;
+      words_at(j, WORDS_CONSTANT, CORNER_WORD);
+      words_at(j + length, WORDS_QUIET, '0);
+      g = first_frame_of(j + length);
+      model_saturation(g - 4, last_frame_of(j + length - 1), f, l);
+      drop_words();
+      drop_words();
+      if (l < 0)
+        continue;
+      phased_edges(read_edge + 24.0 * apb_period, cycle_time(segment_t0 + l - MEET_LOW));
+      foreach (phased_time[e]) begin
+        score = meet_want(1'b1, segment_t0 + l - phased_cycle[e], low, high);
+        if (score > best) begin
+          best = score;
+          burst = length;
+          last = l;
+          clear_edge = phased_time[e];
+          clear_cycle = phased_cycle[e];
+        end
+      end
+    end
+    placed = (best >= 0);
+    if (!placed)
+      return;
+    clear_x = segment_t0 + last - clear_cycle;
+    words_at(j, WORDS_CONSTANT, CORNER_WORD);
+    words_at(j + burst, WORDS_QUIET, '0);
+
+    // read before the first saturated sample, clear before the last
+    access_at(read_edge, read_cycle, 1'b0, data);
+    if (meet_read[read_x - MEET_LOW] >= 0 && meet_read[read_x - MEET_LOW] != int'(data[10]))
+      fail($sformatf("reads at offset %0d from the first saturated sample return SAT %0d and %0d", read_x,
+                     meet_read[read_x - MEET_LOW], data[10]));
+    meet_read[read_x - MEET_LOW] = int'(data[10]);
+    if (data[10] && read_x > low)
+      low = read_x;
+    if (!data[10] && read_x < high)
+      high = read_x;
+    access_at(clear_edge, clear_cycle, 1'b1, data);
+    wait (core_cycle >= segment_t0 + last + 2 * SAT_MARGIN + 4);
+    sat_access(1'b0, 32'h0, data);
+    if (meet_clear[clear_x - MEET_LOW] >= 0 && meet_clear[clear_x - MEET_LOW] != int'(data[10]))
+      fail($sformatf("clears at offset %0d from the last saturated sample leave SAT %0d and %0d", clear_x,
+                     meet_clear[clear_x - MEET_LOW], data[10]));
+    meet_clear[clear_x - MEET_LOW] = int'(data[10]);
+    sat_write(STATUS_SAT);
+
+    // the quiet words ahead of the burst must not have saturated
+    if (rails_in(entry, RAIL_SATURATED, quiet_from, segment_t0 + first - 1) > 0)
+      fail($sformatf("sweep trial %0d: saturated samples ahead of the burst", trial));
+  endtask
+
+  task automatic sat_meeting_sweep();
+    int low, high, trial, missed, left, waits;
+    bit done, placed;
+    for (int x = 0; x < meet_offsets; x++) begin
+      meet_read[x] = -1;
+      meet_clear[x] = -1;
+    end
+    low = MEET_LOW - 1;
+    high = MEET_HIGH + 1;
+    done = 1'b0;
+    waits = 0;
+    trial = 0;
+    while (trial < MEET_TRIALS && !done && track_state == TRACK_LOCKED) begin
+      // The phase of the apb edges to the core clock drifts by 0.8 ps an apb cycle, and where it leaves no
+      // edge in the window for a while, the sweep waits.
+      meet_trial(trial, low, high, placed);
+      if (!placed) begin
+        waits++;
+        if (waits > 50) begin
+          fail("sweep: no apb edge in phase with the core clock for 50 waits");
+          break;
+        end
+        wait_core(64);
+        continue;
+      end
+      trial++;
+      done = (high == low + 1);
+      for (int x = low - 1; x <= high + 1; x++)
+        if (done && x >= MEET_LOW && x <= MEET_HIGH) begin
+          if (meet_clear[x - MEET_LOW] < 0)
+            done = 1'b0;
+          if ((x == low - 1 || x == high + 1) && meet_read[x - MEET_LOW] < 0)
+            done = 1'b0;
+        end
+    end
+
+    // one step in each kind, and the two kinds apart at every offset
+    missed = MEET_HIGH + 1;
+    left = MEET_HIGH + 1;
+    for (int i = 0; i < meet_offsets; i++) begin
+      int x, r, c;
+      x = MEET_LOW + i;
+      r = meet_read[i];
+      c = meet_clear[i];
+      if (r == 1 && missed <= MEET_HIGH)
+        fail($sformatf("a read at offset %0d missed SAT and one at offset %0d saw it", missed, x));
+      if (r == 0 && missed > MEET_HIGH)
+        missed = x;
+      if (c == 0 && left <= MEET_HIGH)
+        fail($sformatf("a clear at offset %0d left SAT set and one at offset %0d cleared it", left, x));
+      if (c == 1 && left > MEET_HIGH)
+        left = x;
+      if (r == 0 && c == 0)
+        fail($sformatf("offset %0d: a read there misses SAT, so a clear there executes no later than the cycle in which the sample sets it, yet the clear took SAT away",
+                       x));
+      if (r == 1 && c == 1)
+        fail($sformatf("offset %0d: a read there sees SAT and a clear there still leaves it, so the core does not execute reads and writes in the same cycle after their start",
+                       x));
+    end
+    if (high != low + 1 || low < MEET_LOW || high > MEET_HIGH || meet_clear[low - MEET_LOW] < 0
+        || meet_clear[high - MEET_LOW] < 0)
+      fail($sformatf("sweep of the clear against the set did not close in %0d trials (reads see SAT up to offset %0d and miss it from %0d)",
+                     trial, low, high));
+    else
+      note($sformatf("clear against set: reads see SAT up to offset %0d, clears leave it from offset %0d on (%0d trials)",
+                     low, high, trial));
+  endtask
+
+  // STATUS.SAT through the full-scale stretch of a case that the bench model gives
+  task automatic case_sat_checks(input string name);
+    int first, last, rails;
+    first = -1;
+    last = -1;
+    rails = 0;
+    for (int n = 0; n < expect_count; n++) begin
+      if (on_rail(case_expect[n][31:16]) || on_rail(case_expect[n][15:0]))
+        rails++;
+      if (case_sat[n] == RAIL_SATURATED) begin
+        if (first < 0)
+          first = n;
+        last = n;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("case %s: the bench model saturates no output sample", name));
+      return;
+    end
+    note($sformatf("case %s: %0d samples on the rails, saturated from sample %0d to %0d", name, rails, first, last));
+    wait_samples(first + 8, 4 * first + 2000, "saturated output");
+    sat_check(1'b1, "in the full-scale stretch of the case");
+    wait_samples(last + 16, 4 * last + 2000, "end of the full-scale stretch");
+    sat_write(~STATUS_SAT);
+    sat_check(1'b1, "after a write of 1 to every STATUS bit but SAT");
+    sat_write(STATUS_SAT);
+    sat_check(1'b0, "after the clear, past the full-scale stretch");
+  endtask
+
   // TESTS
   task automatic test_case_run(input string name, input bit reverse_tags, input bit use_pilot, input bit exact,
                                input bit spectrum = 1'b0);
@@ -1740,16 +2547,22 @@ module orvieto_bag_tb;
     start_stream(14, 15);
     wait_samples(16, 40000, "first output");
     check_start_fill('{0, 0, 0, 0}, 0, "start");
+    if (exact && !use_pilot)
+      case_sat_checks(name);
     wait_samples(expect_count, 4 * expect_count + 2000, "expected output");
     compare_case = 1'b0;
     note($sformatf("%0d samples compared, %0d differ", expect_count, compare_errors));
     if (spectrum)
       check_spectrum();
+    sat_last = SAT_EITHER;
     reg_read(STATUS_ADDR, data);
+    wait (status_log.size() == 0);
     if (data[7:0] !== 8'h00)
       fail($sformatf("STATUS = 0x%08h: OVF or UDF set within the compared output", data));
     if (data[8] !== 1'b1)
       fail($sformatf("STATUS = 0x%08h: STARTED not set", data));
+    if (exact && !use_pilot && sat_last != SAT_CLEAR)
+      fail($sformatf("end of the case: the bench model predicts %s for STATUS.SAT, not a clear flag", sat_last.name()));
     reg_check(RATE_ADDR, {8'h0, m_rate}, 32'hFFFF_FFFF, "RATE with the timing loop open");
     if (use_pilot) begin
       for (int s = 0; s < 4; s++) begin
@@ -1963,6 +2776,7 @@ module orvieto_bag_tb;
       set_run(RUN);
       start_stream(14, 15);
       wait_locks(locks + 1, 20000, $sformatf("start before core reset %0d", it));
+      sat_check(1'b1, $sformatf("running before core reset %0d", it));
       reg_write(TLOOP_ADDR, preset);
       wait_core($urandom_range(0, 40));
 
@@ -1986,12 +2800,27 @@ module orvieto_bag_tb;
         fail($sformatf("core reset %0d: write in the first apb cycle after the reset ended without PSLVERR", it));
       reg_check(TLOOP_ADDR, TLOOP_RESET, 32'hFFFF_FFFF, $sformatf("TLOOP after core reset %0d", it));
       reg_check(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, $sformatf("CTRL after core reset %0d", it));
+      sat_check(1'b0, $sformatf("after core reset %0d", it));
       reg_write(TLOOP_ADDR, later);
       wait_apb(20);
       reg_check(TLOOP_ADDR, later, 32'hFFFF_FFFF, $sformatf("TLOOP after core reset %0d and a new write", it));
       if (segment_open)
         fail("dmd_valid high after the core reset without RUN");
     end
+
+    // STATUS read in the first apb cycle after a core reset that cleared SAT
+    locks = track_locks;
+    cut_low = stream_pos;
+    set_run(RUN);
+    wait_locks(locks + 1, 20000, "start before the core reset with SAT set");
+    sat_check(1'b1, "running before the core reset with SAT set");
+    wait_core($urandom_range(0, 40));
+    pulse_core_reset(core_reset_ns);
+    apb_access(1'b0, STATUS_ADDR, '0, data, err);
+    if (err !== 1'b1)
+      fail("STATUS read in the first apb cycle after a core reset ended without PSLVERR");
+    sat_check(1'b0, "after the core reset with SAT set");
+
     locks = track_locks;
     cut_low = stream_pos;
     set_run(RUN);
@@ -2869,6 +3698,8 @@ module orvieto_bag_tb;
     reg_check(STATUS_ADDR, 32'h0, 32'h0000_03FF, "STATUS at the end");
 
     test_clock_control();
+    sat_flag_run = 1'b1;
+    wait (!sat_flag_run);
   endtask
 
   // Capture pulses counted at the ports, then register and tuner access in shift. With both loop gain shifts

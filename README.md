@@ -27,7 +27,7 @@ The release bars were not run on it, since the sign-off failed. The four misses 
 The ECO script changed after release-10 (one shared proc), so release-10's ECO stage is no longer a build of the latest commit.
 The tree, the spare cells and the tuner_if region are in place (below); the three failures are the next work, and release 1.3's commit will be the one whose clean run passes.
 
-**Release 1.3.1** (``STATUS.SAT`` as a metal-only change on release 1.3's spares) is not built. Its RTL, model, bench and specification change is kept as ``eco/status_sat.patch``; with the patch applied the bench passes (18 of 18 items), fails in six runs on release 1.3's RTL, and the mutants score 30 of 30 and 20 of 20. ``tools/eco_patch.py`` gives the functional patch (10 cells and two flops on release 1.2's netlist, run satpatch-1).
+**Release 1.3.1** (``STATUS.SAT`` as a metal-only change on release 1.3's spares) is not built. Its RTL, model, bench and specification change is in rtl/, model/, tb/ and doc/ from this commit on; the bench passes (18 of 18 items) and fails in six runs on release 1.3's RTL, and the mutants score 30 of 30 and 20 of 20 (run satpatch-1). ``tools/eco_patch.py`` gives the functional patch (10 cells and two flops on release 1.2's netlist, run satpatch-1).
 
 **Release 1.2** is the design and database of commit ab5f484 (run release-8). Its workload power is 92.9 mW, and 138.4 mW in steady output.
 **Release 1.1** (commit 20ae8b6, runs release-7 and release-1.1) stays buildable from its commit: setup +0.107 ns, hold +0.012 ns, workload power 120.4 mW, SIGNOFF PASS (29 checks, and 30 at the release bars). Its ``make signoff`` reports failure on its own passing run, because the target compared the whole verdict line with ``SIGNOFF PASS``.
@@ -141,12 +141,11 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``signoff/`` | sign-off configuration and the locked limits |
 | ``doc/`` | the plan (specification with floorplan and clocking), the interface specification, the design review table and the integration notes |
 | ``runs/`` | the table of runs, run records and the layout pictures |
-| ``eco/`` | the change of release 1.3.1 (``STATUS.SAT``) as a patch of rtl/, model/, tb/ and doc/, for the metal-only ECO on release 1.3 |
 
 ## Open
 
 - Release 1.3 is not signed off (run release-10): one antenna and one slew miss on EB's ``A_DIN[21]``, a setup miss of 0.115 ns at DL0's read address, and the adc tree's latest sink at 2.768 ns. Its make signoff was continued at a later commit in the same build folder after it stopped at the hand-off, so no clean run of one commit covers it yet.
-- Release 1.3.1 (``STATUS.SAT`` on the spares) is not built. Its change is kept as ``eco/status_sat.patch``. ``flow/eco_spares.tcl`` (``make eco-spares``) puts a patch of ``tools/eco_patch.py`` onto free spares of a routed database and reroutes the changed nets; on release-10's final database (trial eco-spares-3) it used 17 spares, changed 38 nets, added, removed, moved or resized no instance, routed with 0 DRC and 0 antenna violations (two spare diodes, one on the base's ``net10957``), and its new paths meet setup and hold at slow and fast on the flow's extraction. It is not yet part of ``make signoff``, and the sign-off of the change as metal-only (``frozen``, ``equiv`` against the resynthesized RTL) is neither configured nor run.
+- Release 1.3.1 (``STATUS.SAT`` on the spares) is not built. ``flow/eco_spares.tcl`` (``make eco-spares``) puts a patch of ``tools/eco_patch.py`` onto free spares of a routed database and reroutes the changed nets; on release-10's final database (trial eco-spares-3) it used 17 spares, changed 38 nets, added, removed, moved or resized no instance, routed with 0 DRC and 0 antenna violations (two spare diodes, one on the base's ``net10957``), and its new paths meet setup and hold at slow and fast on the flow's extraction. It is not yet part of ``make signoff``, and the sign-off of the change as metal-only (``frozen``, ``equiv`` against the resynthesized RTL) is neither configured nor run.
 - The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so the 92.9 mW, averages over the whole run. In steady output the block takes 138.4 mW (run power-steady-2), over the 110 mW that the plan holds for the whole run; registers (57.6 mW) and macros (21.0 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
 - Register clock gating was judged and not taken in release 1.2 (run record "Release 1.2: workload power"): the only clock gates are the three controller gates, and every register is clocked in every cycle.
 - In release 1.2 the placed tuner_if flops lie along the south edge (x 263 to 1,379 um, y 45 to 321 um); release 1.3 places them by the pins. The adc reset synchronizers are still outside that region.
