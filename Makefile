@@ -8,6 +8,8 @@ REPORTS := $(WORK)/reports/ihp-sg13g2/orvieto_bag/base
 LOGS := $(WORK)/logs/ihp-sg13g2/orvieto_bag/base
 STAMPS := $(WORK)/stamps
 OPENROAD ?= openroad
+# Python with the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # STAGE INPUTS
 # A stamp named after a hash of its inputs' content marks a finished stage.
@@ -40,7 +42,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: power-steady port-slacks check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
+.PHONY: base final power-steady port-slacks check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
 
 all: ci-flow
 
@@ -134,6 +136,73 @@ $(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY)
 
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 
+# RELEASE 1.3.1: A METAL-ONLY CHANGE OF RELEASE 1.3
+# The stages above are this commit's flow, which CI runs to placement on the
+# present RTL. The released block is release 1.3's layout with STATUS.SAT put
+# onto its spare cells in the metal and via layers alone.
+#
+# Base: release 1.3's layout, built from that commit's own sources (git
+# archive into build/base/src, then its own make finish), so that no later
+# edit of the flow can move a base layer. BASE_BUILD names an existing build
+# folder of that commit instead, for trials only: a release builds its base.
+BASE_COMMIT := 8fcd6799793c707c3c5c61a81914581f87b67562
+BASE_SRC := $(CURDIR)/build/base/src
+BASE_BUILD ?=
+BASE_RESULTS = $(or $(BASE_BUILD),$(BASE_SRC)/build)/flow/results/ihp-sg13g2/orvieto_bag/base
+BASE_VIEWS := 6_final.odb 6_final.v 6_final.sdc 6_final.gds 2_floorplan.odb spare_cells.json scan_chains.json
+
+# Its stamp lies beside it, out of reach of the synthesis stage's clean-up.
+BASE_STAMP := $(CURDIR)/build/base/stamp.$(BASE_COMMIT)
+
+$(BASE_STAMP):
+	rm -rf $(CURDIR)/build/base && mkdir -p $(BASE_SRC)/build
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	$(MAKE) -C $(BASE_SRC) MAKEFLAGS= finish
+	touch $@
+
+base_stamp = $(if $(BASE_BUILD),,$(BASE_STAMP))
+base: $(base_stamp)
+	@for view in $(BASE_VIEWS); do \
+	  [ -s $(BASE_RESULTS)/$$view ] || { echo "base: no $(BASE_RESULTS)/$$view"; exit 1; }; \
+	done; echo "base: release 1.3 ($(BASE_COMMIT)) in $(BASE_RESULTS)"
+
+# Metal stage: tools/eco_patch.py finds the patch, the changed cones of the
+# synthesized present RTL (this commit's synth) cut at nets of the base's
+# routed netlist; flow/eco_spares.tcl maps it onto the base's free spares,
+# reroutes the changed nets and mends antennas with open spare diodes; the
+# final report (extraction, 6_final views) and the GDS are ORFS's own
+# finish steps of the flow variant "metal".
+METAL_SCRIPTS := eco_spares net_signature eco_parasitics rc_corner cut_resistance layer_rc fastroute route_layers
+METAL_KEY := $(shell (echo $(BASE_COMMIT) $(BASE_BUILD) $(SYNTH_KEY); cat tools/eco_patch.py $(SDC); \
+  cat $(call hooks,$(METAL_SCRIPTS)); sed -n '/^\# FINISH/,$$p' flow/config.mk) | sha256sum | cut -c1-16)
+FINAL := $(WORK)/results/ihp-sg13g2/orvieto_bag/metal
+METAL_DIR := $(WORK)/metal
+METAL_LOGS := $(WORK)/logs/ihp-sg13g2/orvieto_bag/metal
+
+$(STAMPS)/metal.$(METAL_KEY): $(base_stamp) $(STAMPS)/synth.$(SYNTH_KEY)
+	$(MAKE) --no-print-directory base
+	rm -f $(STAMPS)/metal.*
+	rm -rf $(FINAL) $(METAL_DIR) $(METAL_LOGS) && mkdir -p $(FINAL) $(METAL_DIR) $(METAL_LOGS)
+	python3 tools/eco_patch.py --old $(BASE_RESULTS)/6_final.v --new $(RESULTS)/1_2_yosys.v \
+	  --build $(METAL_DIR)/patch --spares $(BASE_RESULTS)/spare_cells.json > $(METAL_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/eco_patch.log; exit 1; }
+	tail -n 5 $(METAL_LOGS)/eco_patch.log
+	ECO_IN=$(BASE_RESULTS)/6_final.odb PATCH=$(METAL_DIR)/patch/eco_patch.json SPARES=$(BASE_RESULTS)/spare_cells.json \
+	  ECO_OUT=$(FINAL)/6_1_fill.odb ECO_ROUTE=1 USED_OUT=$(FINAL)/spares_used.json REPORT_DIR=$(METAL_DIR) \
+	  THREADS=$(NUM_CORES) $(eco_spares_env) \
+	  $(OPENROAD) -no_splash -exit flow/eco_spares.tcl > $(METAL_LOGS)/eco_spares.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/eco_spares.log; exit 1; }
+	grep -E '^(Spares|Instances|Netlist|Antenna|DRC|Changed nets without|slow|fast)' $(METAL_LOGS)/eco_spares.log
+	cp $(BASE_RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(FINAL)/5_route.sdc
+	cp $(BASE_RESULTS)/spare_cells.json $(BASE_RESULTS)/scan_chains.json $(FINAL)/
+	$(ORFS) FLOW_VARIANT=metal do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=metal do-gds
+	touch $@
+
+final_stamp = $(STAMPS)/metal.$(METAL_KEY)
+final: $(final_stamp)
+
 # CHECKS
 check-floorplan: place
 	$(OPENROAD) -python -exit -no_splash tools/check_floorplan.py --settings flow/config.mk \
@@ -163,8 +232,8 @@ check-floorplan-bad:
 # which makes the hold false paths of constraints/shift.sdc false.
 SHIFT_PROOF = $(OPENROAD) -python -exit -no_splash tools/shift_proof.py
 
-check-shift-proof: finish
-	$(SHIFT_PROOF) --odb $(RESULTS)/6_final.odb
+check-shift-proof: final
+	$(SHIFT_PROOF) --odb $(FINAL)/6_final.odb
 
 check-shift-proof-place: place
 	$(SHIFT_PROOF) --odb $(RESULTS)/3_place.odb
@@ -198,20 +267,24 @@ FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40
   $(foreach m,$(SRAM_NAMES),$(SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
 
 # Six sessions, one a mode and corner, side by side (about 1.4 GB each).
-handoff: finish
+handoff: final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@pids=; for mode in func shift capture; do for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	  CORNER=$$corner MODE=$$mode LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  CORNER=$$corner MODE=$$mode LIBS="$$libs" ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
 	    HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_splash -threads 2 -exit flow/handoff.tcl \
 	    > $(HANDOFF)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for log in $(HANDOFF)/*.log; do echo "$$(basename $$log .log): $$(tr '\n' ' ' < $$log)"; done; \
 	[ $$failed -eq 0 ] || { echo "a hand-off session failed"; exit 1; }
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/orvieto_bag.gds
+	cp $(FINAL)/6_final.gds $(HANDOFF)/orvieto_bag.gds
+	@# The GDS layers in which this release differs from release 1.3 (a report)
+	$(PYTHON_EXE) tools/gds_layers.py --base $(BASE_RESULTS)/6_final.gds --new $(FINAL)/6_final.gds \
+	  --out $(HANDOFF)/orvieto_bag_layers.txt > $(HANDOFF)/layers.log 2>&1 || { cat $(HANDOFF)/layers.log; exit 1; }
+	tail -n 3 $(HANDOFF)/orvieto_bag_layers.txt
 	@# The list is a view, so a fault (exit 1) is left to check-spares; a run
 	@# that cannot read its inputs (exit 2) or writes no list stops the hand-off.
-	@$(SPARES) $(spare_lists) --odb $(RESULTS)/6_final.odb --csv $(HANDOFF)/orvieto_bag_spares.csv \
+	@$(SPARES) $(call spare_lists,$(FINAL)) $(spare_used) --odb $(FINAL)/6_final.odb --csv $(HANDOFF)/orvieto_bag_spares.csv \
 	  > $(HANDOFF)/spares.log 2>&1; status=$$?; tail -n 3 $(HANDOFF)/spares.log; \
 	  [ $$status -le 1 ] && [ -s $(HANDOFF)/orvieto_bag_spares.csv ] || { echo "spare list not written"; exit 1; }
 	ls -l $(HANDOFF)
@@ -221,10 +294,10 @@ handoff: finish
 # select are timed here at the slow and fast corners, with the flow's
 # extraction at the sign-off's RC corners. The bad case shifts at 8 ns.
 SCAN_ENABLE := $(WORK)/scan_enable
-scan_enable_check = CORNER=$(1) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+scan_enable_check = CORNER=$(1) ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
   FLOW_DIR=$(CURDIR)/flow WORK_DIR=$(SCAN_ENABLE) SDC=$(2)
 
-check-scan-enable: finish
+check-scan-enable: final
 	mkdir -p $(SCAN_ENABLE)
 	@pids=; for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
@@ -235,7 +308,7 @@ check-scan-enable: finish
 	for corner in slow fast; do grep -E '^(PASS|FAIL|CANNOT|scan_en|select|SCE)' $(SCAN_ENABLE)/$$corner.log; done; \
 	exit $$failed
 
-check-scan-enable-bad: finish
+check-scan-enable-bad: final
 	$(call expect_faults,scan_enable_bad,$(call scan_enable_check,slow,tests/cases/scan_enable_bad/shift.sdc) \
 	  LIBS="$(SLOW_LIBS)" $(OPENROAD) -no_init -no_splash -threads 2 -exit tools/check_scan_enable.tcl)
 
@@ -245,9 +318,9 @@ check-scan-enable-bad: finish
 # case reads the fast model against the slow design and must fail.
 MODEL_CHECK := $(WORK)/timing_model
 model_check = STEP=$(1) MODE=$(2) CORNER=$(3) WORK_DIR=$(MODEL_CHECK) FLOW_DIR=$(CURDIR)/flow \
-  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODEL=$(HANDOFF)/orvieto_bag_$(2)_$(4).lib
+  ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef MODEL=$(HANDOFF)/orvieto_bag_$(2)_$(4).lib
 
-check-timing-model: finish
+check-timing-model: final
 	mkdir -p $(MODEL_CHECK)
 	@for view in func_slow func_fast shift_slow shift_fast; do \
 	  [ -f $(HANDOFF)/orvieto_bag_$$view.lib ] || { echo "no $(HANDOFF)/orvieto_bag_$$view.lib: run make handoff"; exit 1; }; \
@@ -265,7 +338,7 @@ check-timing-model: finish
 	  cat $(MODEL_CHECK)/model_$${mode}_$$corner.log; \
 	done; done; exit $$failed
 
-check-timing-model-bad: finish
+check-timing-model-bad: final
 	mkdir -p $(MODEL_CHECK)
 	@[ -f $(HANDOFF)/orvieto_bag_func_fast.lib ] || { echo "no $(HANDOFF)/orvieto_bag_func_fast.lib: run make handoff"; exit 1; }
 	$(call model_check,design,func,slow,fast) LIBS="$(SLOW_LIBS)" \
@@ -275,11 +348,11 @@ check-timing-model-bad: finish
 # ROUTED TIMING
 # A quick look with the flow's own extraction, one session per mode and
 # corner; the sign-off extracts each corner again and is the judge.
-timing-final: finish
+timing-final: final
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    CORNER=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    CORNER=$$corner LIBS="$$libs" ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
 	      SDC=constraints/$$mode.sdc REPORT=$(REPORTS)/6_timing_$${mode}_$$corner.rpt \
 	      $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/report_routed_timing.tcl || exit 1; \
 	    head -8 $(REPORTS)/6_timing_$${mode}_$$corner.rpt; \
@@ -291,17 +364,17 @@ timing-final: finish
 # domain, mode and corner, the TopMetal2 spacing rule TM2.bR, utilization.
 SPEF_DIR ?=
 
-check-clock-table: finish
-	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) OUT_DIR=$(REPORTS)/clock_table THREADS=$(NUM_CORES) \
+check-clock-table: final
+	ODB=$(FINAL)/6_final.odb SPEF_DIR=$(SPEF_DIR) OUT_DIR=$(REPORTS)/clock_table THREADS=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -exit tools/clock_table.tcl > $(REPORTS)/clock_table.rpt; \
 	  status=$$?; cat $(REPORTS)/clock_table.rpt; exit $$status
 
-check-tm2: finish
-	python3 tools/tm2_spacing.py --gds $(RESULTS)/6_final.gds
+check-tm2: final
+	python3 tools/tm2_spacing.py --gds $(FINAL)/6_final.gds
 
-check-utilization: finish
+check-utilization: final
 	$(OPENROAD) -python -exit -no_splash tools/utilization.py \
-	  --start $(RESULTS)/2_floorplan.odb --odb $(RESULTS)/6_final.odb
+	  --start $(BASE_RESULTS)/2_floorplan.odb --odb $(FINAL)/6_final.odb
 
 # A bad case must fail: exit 1 and exactly the faults in its expected_faults.txt
 define expect_faults
@@ -338,14 +411,16 @@ check-utilization-bad:
 # the placed one is checked with --before-tree. The bad case is a DEF,
 # which carries no dont_touch, so that rule is not tried there.
 SPARES = $(OPENROAD) -python -exit -no_splash tools/spare_cells.py
-spare_lists = --list $(RESULTS)/spare_cells.json --chains $(RESULTS)/scan_chains.json
+spare_lists = --list $(1)/spare_cells.json --chains $(1)/scan_chains.json
+# The final database's used spares are held to their places in the base.
+spare_used = --used $(FINAL)/spares_used.json --start $(BASE_RESULTS)/6_final.odb
 SPARE_CASE := tests/cases/spare_bad
 
-check-spares: finish
-	$(SPARES) $(spare_lists) --odb $(RESULTS)/6_final.odb
+check-spares: final
+	$(SPARES) $(call spare_lists,$(FINAL)) $(spare_used) --odb $(FINAL)/6_final.odb
 
 check-spares-place: place
-	$(SPARES) $(spare_lists) --odb $(RESULTS)/3_place.odb --before-tree
+	$(SPARES) $(call spare_lists,$(RESULTS)) --odb $(RESULTS)/3_place.odb --before-tree
 
 check-spares-bad:
 	python3 $(SPARE_CASE)/make_def.py $(WORK)/spare_bad/design.def $(WORK)/spare_bad/start.def
@@ -364,6 +439,10 @@ check-eco-patch-bad:
 # release, given as ECO_OLD (its 6_final.v). The spare list beside it names
 # the spare flops, which the new netlist lacks.
 ECO_SPARES ?= $(dir $(or $(ECO_IN),$(ECO_OLD)))spare_cells.json
+eco_spares_env = FLOW_DIR=$(CURDIR)/flow FLOW_SDC=$(CURDIR)/$(SDC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  TECH_LEF="$(call orfs_value,TECH_LEF)" RCX_RULES="$(call orfs_value,RCX_RULES)" \
+  PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
+  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)"
 
 eco-patch: synth
 	@test -n "$(ECO_OLD)" || { echo "eco-patch: give ECO_OLD, the routed netlist of the release"; exit 1; }
@@ -384,11 +463,7 @@ eco-spares:
 	mkdir -p $(ECO_SPARES_DIR)
 	ECO_IN=$(ECO_IN) PATCH=$(ECO_PATCH) SPARES=$(ECO_SPARES) ECO_OUT=$(ECO_OUT) ECO_ROUTE=$(ECO_ROUTE) \
 	  USED_OUT=$(ECO_SPARES_DIR)/spares_used.json REPORT_DIR=$(ECO_SPARES_DIR) THREADS=$(NUM_CORES) \
-	  FLOW_DIR=$(CURDIR)/flow FLOW_SDC=$(CURDIR)/$(SDC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  TECH_LEF="$(call orfs_value,TECH_LEF)" RCX_RULES="$(call orfs_value,RCX_RULES)" \
-	  PLATFORM_DIR="$(call orfs_value,PLATFORM_DIR)" \
-	  MIN_ROUTING_LAYER="$(call orfs_value,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call orfs_value,MAX_ROUTING_LAYER)" \
-	  $(OPENROAD) -no_splash -exit flow/eco_spares.tcl > $(ECO_SPARES_DIR)/eco_spares.log 2>&1 \
+	  $(eco_spares_env) $(OPENROAD) -no_splash -exit flow/eco_spares.tcl > $(ECO_SPARES_DIR)/eco_spares.log 2>&1 \
 	  || { tail -20 $(ECO_SPARES_DIR)/eco_spares.log; exit 1; }
 	grep -E '^(Spares|Instances|Netlist|Antenna|DRC|slow|fast)' $(ECO_SPARES_DIR)/eco_spares.log
 
@@ -396,14 +471,14 @@ eco-spares:
 # Icarus runs of the final netlist: scan shift through every chain, four-state
 # reset, and the clock controllers through shift, capture and back.
 SIM := $(WORK)/netlist_sim
-SIM_NETLIST ?= $(RESULTS)/6_final.v
-SIM_SPEF ?= $(RESULTS)/6_final.spef
+SIM_NETLIST ?= $(FINAL)/6_final.v
+SIM_SPEF ?= $(FINAL)/6_final.spef
 
-sim-scan: finish
-	python3 tools/scan_shift_sim.py --netlist $(SIM_NETLIST) --chains $(RESULTS)/scan_chains.json \
+sim-scan: final
+	python3 tools/scan_shift_sim.py --netlist $(SIM_NETLIST) --chains $(FINAL)/scan_chains.json \
 	  --work $(SIM)/scan_shift
 
-sim-xstate: finish
+sim-xstate: final
 	python3 tools/xstate_sim.py --netlist $(SIM_NETLIST) --work $(SIM)/xstate
 
 # The clock controllers at the three corners, each with its corner's Liberty
@@ -414,7 +489,7 @@ SIM_CORNERS := typ slow fast
 clock_ctrl_sim = python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) \
   --corner $(1) --work $(SIM)/clock_ctrl_$(1)
 
-sim-clock-ctrl: finish
+sim-clock-ctrl: final
 	mkdir -p $(SIM) && rm -f $(SIM)/clock_ctrl_*.status
 	@set +e; for corner in $(SIM_CORNERS); do \
 	  ( $(call clock_ctrl_sim,$$corner) > $(SIM)/clock_ctrl_$$corner.log 2>&1; \
@@ -427,7 +502,7 @@ sim-clock-ctrl: finish
 	  case $$status in 0) ;; 1) [ $$failed = 2 ] || failed=1 ;; *) failed=2 ;; esac; \
 	done; exit $$failed
 
-sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast: sim-clock-ctrl-%: finish
+sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast: sim-clock-ctrl-%: final
 	$(call clock_ctrl_sim,$*)
 
 # The synthesized netlist has no clock tree, so its controllers run without
@@ -469,7 +544,7 @@ sim-bad: synth
 
 # The same faults in the final netlist, with the delays of the tree at the
 # slow corner (maximum RC).
-sim-clock-ctrl-bad: finish
+sim-clock-ctrl-bad: final
 	mkdir -p $(SIM)
 	$(call sim_bad_case,clock_ctrl_bad_final,tests/cases/clock_ctrl_bad/expected_faults.txt,\
 	  python3 tools/clock_ctrl_sim.py --netlist $(SIM_NETLIST) --spef $(SIM_SPEF) --corner slow \
@@ -541,7 +616,7 @@ port-slacks:
 	@pids=; for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	  spef="$$(echo $(PORT_SPEF_DIR)/$${corner}_*.spef)"; \
-	  CORNER=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SPEF="$$spef" SDC=constraints/func.sdc \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(FINAL)/6_final.odb SPEF="$$spef" SDC=constraints/func.sdc \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit tools/port_slacks.tcl \
 	    > $(PORT_SLACKS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
@@ -569,9 +644,9 @@ image: runs/img/placed.png
 
 image-final: runs/img/final.png
 
-runs/img/final.png: $(STAMPS)/finish.$(FINISH_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
+runs/img/final.png: $(final_stamp) flow/scripts/layout_shapes.py flow/scripts/placed_image.py
 	mkdir -p $(dir $@)
-	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/6_final.odb $(WORK)/final_shapes.json
+	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(FINAL)/6_final.odb $(WORK)/final_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/final_shapes.json -rd image=$(CURDIR)/$@
 
 runs/img/placed.png: $(STAMPS)/place.$(PLACE_KEY) flow/scripts/layout_shapes.py flow/scripts/placed_image.py

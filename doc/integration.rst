@@ -294,7 +294,7 @@ Each group holds one scan flop, ten small gates and three tie cells.
      - Q drives only the next flop's scan input
      - on its domain's clock tree and reset net, in a chain of its domain
 
-A metal-only change is made on the routed database by a scripted stage (``make eco-patch``, then ``make eco-spares``):
+A metal-only change is made on the routed database of the release before it by a scripted stage, ``make final`` (as ``make eco-patch`` and ``make eco-spares`` do on a given database):
 
 - the changed RTL is synthesized again, and the fan-in cones of its new and changed registers are taken from that netlist, cut where a net of the routed design already carries the same function, and mapped onto the cells of the spare mix;
 - each gate and register bit of the patch goes on a free spare of its cell, found by query, where its wire to what it connects to is least, and the spares' inputs are cut from their ties and connected. A new register takes a spare flop on the clock, clock gates and reset of a register of its domain;
@@ -305,6 +305,37 @@ A metal-only change is made on the routed database by a scripted stage (``make e
 Such a change alters only the signal layers of the GDS (Metal1 to Metal5 and Via1 to Via4), the netlist and SPEF, and the timing models and SDC where a new path reaches a port.
 The LEF and the block's pins stay as they are.
 A spare flop keeps its scan connection, so the chains and their lengths do not change.
+
+Release 1.3.1: STATUS.SAT
+-------------------------
+
+Release 1.3.1 adds one register field, ``STATUS.SAT`` (bit 10): it reads 1 once an output sample with ``dmd_valid`` high was saturated on ``dmd_i`` or ``dmd_q``, is cleared by writing 1 to it, and resets with the core domain (Orvieto-BAG interface specification, register map).
+Nothing else in the function changes, so the chip's software sees one more status bit and the ports behave as in release 1.3.
+
+The change is made in the metal and via layers of release 1.3 alone.
+``make signoff`` at release 1.3.1's commit builds release 1.3's layout from that release's own commit (``make base``: its sources taken with ``git archive`` into ``build/base/src`` and built there by its own ``make finish``), synthesizes the present RTL, and puts the change onto release 1.3's spare cells (``make final``, the flow variant ``metal``).
+The sign-off's ``frozen`` check compares the final layout with release 1.3's final database and keeps its base layers, pins, pin order, outline, ports and clock tree; its ``equiv`` check compares the changed netlist with the synthesized present RTL, and ``rtl`` with the RTL.
+
+What changes for the chip from release 1.3 to release 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``orvieto_bag.gds``
+     - Metal1 to Metal5 and Via1 to Via4 differ (the wires of the changed nets, and of the nets that the router moved beside them); every cell, fill cell and macro is in its place, and TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are unchanged. ``make handoff`` writes ``orvieto_bag_layers.txt``, the count of shapes added and removed on each layer against release 1.3 (``tools/gds_layers.py``, a report; the sign-off's ``frozen`` check is the judge)
+   * - ``orvieto_bag.lef``
+     - unchanged: the same outline, pins and obstructions
+   * - ``orvieto_bag.v``, ``orvieto_bag_pg.v``
+     - the same instances; the connections of the used spare cells change (their inputs leave the tie cells), and a few nets gain a load
+   * - ``orvieto_bag_MODE_CORNER.lib``
+     - written again from the changed layout: the ``apb_prdata`` arcs pass bit 10's new read path, and the arcs of the other ports move only by the changed wires nearby
+   * - ``orvieto_bag_MODE.sdc``, SPEF
+     - the SDC files are the same; the SPEF is extracted again
+   * - ``orvieto_bag_spares.csv``
+     - the used spares are marked ``yes`` in the last column
+
 
 Rebuilding the views
 --------------------

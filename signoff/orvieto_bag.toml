@@ -2,10 +2,26 @@ include = "signoff/orvieto_bag.limits.toml"
 design = "design.json"
 patience = 2
 
+# Release 1.3.1 is release 1.3's layout with a metal-only change (make final).
+# base is the folder of release 1.3's views, built by make base; a trial may
+# name another build of that commit with -D base=FOLDER.
+[vars]
+base = "build/base/src/build/flow/results/ihp-sg13g2/orvieto_bag/base"
+
+# synth is the present RTL synthesized by this commit's flow: equiv compares
+# the metal-only netlist with it, and rtl compares it with the RTL itself.
 [files]
 synth = "build/flow/results/ihp-sg13g2/orvieto_bag/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/orvieto_bag/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/orvieto_bag/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/orvieto_bag/metal/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/orvieto_bag/metal/6_final.gds"
+
+# METAL-ONLY CHANGE
+# Every cell of release 1.3 stays in its place, fill and spares too, with the
+# same pins, pin order, outline, ports and clock tree; only the metal and via
+# layers change.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # BENCHES
 # The shift-mode parts of runs regs and tapcollide run the functional logic on scan_clk with scan_en high.
