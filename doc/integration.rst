@@ -330,9 +330,11 @@ What changes for the chip from release 1.3 to release 1.3.1:
    * - ``orvieto_bag.v``, ``orvieto_bag_pg.v``
      - the same instances; the connections of the used spare cells change (their inputs leave the tie cells), and a few nets gain a load
    * - ``orvieto_bag_MODE_CORNER.lib``
-     - written again from the changed layout: the ``apb_prdata`` arcs pass bit 10's new read path, and the arcs of the other ports move only by the changed wires nearby
-   * - ``orvieto_bag_MODE.sdc``, SPEF
-     - the SDC files are the same; the SPEF is extracted again
+     - written again from the changed layout; the ports and arcs are the same, and their values move with the changed wires and the new extraction (within 0.012 ns in the func model at the slow corner, trial checks131-1)
+   * - ``orvieto_bag_MODE.sdc``
+     - the same constraints, written again: the register clock pin near each domain's mean arrival that the port delays count from, and the neighbours' charges, follow the new extraction (in the trial the charged ``tnr_*`` input delay went from 4.5233 to 4.5186 ns)
+   * - SPEF
+     - extracted again
    * - ``orvieto_bag_spares.csv``
      - the used spares are marked ``yes`` in the last column
 
