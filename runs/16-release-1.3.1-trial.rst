@@ -104,4 +104,9 @@ What this shows, and what it does not
 Own checks on the trial (checks131-1)
 -------------------------------------
 
-Results in the table of runs.
+``make handoff`` and the own checks of ``make signoff``, one at a time, with ``BASE_BUILD`` set; every one exits 0 but ``check-clock-table``:
+
+- handoff: every view written; ``orvieto_bag_spares.csv`` marks the 17 used spares; the LEF is byte for byte release-10's; the Liberty models move by at most 0.012 ns (func, slow); the SDC files' reference pins and neighbours' charges follow the new extraction (``tnr_*`` charged delay 4.5233 to 4.5186 ns).
+- check-spares: ``PASS spare cells: 864 cells in 54 groups as listed``, 17 used, held to their places in release-10's database.
+- check-timing-model, check-scan-enable, sim-scan (eight chains, the two used spare flops in them), sim-xstate, sim-clock-ctrl (three corners), check-tm2, check-utilization (against release-10's floorplan), check-shift-proof, and the bad cases of the timing model, the scan enable and the controller simulation: exit 0.
+- check-clock-table: release-10's adc miss, 2.764 ns against 2.7 ns (2.768 ns in release-10; the re-extraction moved it by 4 ps).

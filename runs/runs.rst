@@ -929,3 +929,34 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - STATUS.SAT: metal-only patch
+   * - metal-1
+     - release 1.3.1's branch (e233cf8), make final with BASE_BUILD = release-10's build, 8 threads
+     - the metal-only stage: patch 10 gates and 3 registers on 17 spares of 9 groups, 40 connections, 24 nets rerouted, 0 instances added, removed, moved or resized, 0 DRC, 0 antenna (two spare diodes); final views and GDS of the variant metal
+     - -0.114
+     - -0.114
+     - +0.001
+     - 
+     - 0
+     - 
+     - Release 1.3.1: trial
+   * - so131-1
+     - metal-1's views, -D base = release-10's results
+     - sign-off: FAIL, 28 passed; frozen 6 of 6 (0 cells added, removed, resized, moved; 135 nets rerouted), equiv and rtl pass; slack and electrical fail on release-10's own misses, record on release 1.2's figures
+     - -0.114
+     - -0.114
+     - +0.001
+     - 
+     - 0
+     - 1.329e6 cells
+     - Release 1.3.1: trial
+   * - checks131-1
+     - metal-1's views
+     - make handoff and 13 own checks exit 0 (check-spares with 17 used spares among them); check-clock-table fails on release-10's adc tree (2.764 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3.1: trial
+
