@@ -26,6 +26,10 @@ Hand-off views
      - parasitics of the flow's extraction at maximum RC (capacitance x1.12) and minimum RC (x0.88), as the sign-off reads them
    * - ``orvieto_bag_MODE.sdc``
      - the sign-off constraints of each mode as OpenSTA reads them, written out in full (``write_sdc``)
+   * - ``orvieto_bag_spares.csv``
+     - the spare cells: instance, cell, place, orientation, group, domain of each flop, and whether a metal-only change has used it (section "Spare cells and metal-only changes")
+   * - ``orvieto_bag_layers.txt``
+     - the GDS layers in which this build differs from release 1.3, with the shapes added and removed on each (``tools/gds_layers.py``; a report for the chip, the sign-off's ``frozen`` check judges the change)
 
 Notes on the timing models:
 
@@ -294,7 +298,7 @@ Each group holds one scan flop, ten small gates and three tie cells.
      - Q drives only the next flop's scan input
      - on its domain's clock tree and reset net, in a chain of its domain
 
-A metal-only change is made on the routed database by a scripted stage (``make eco-patch``, then ``make eco-spares``):
+A metal-only change is made on the routed database of the release before it by a scripted stage, ``make final`` (as ``make eco-patch`` and ``make eco-spares`` do on a given database):
 
 - the changed RTL is synthesized again, and the fan-in cones of its new and changed registers are taken from that netlist, cut where a net of the routed design already carries the same function, and mapped onto the cells of the spare mix;
 - each gate and register bit of the patch goes on a free spare of its cell, found by query, where its wire to what it connects to is least, and the spares' inputs are cut from their ties and connected. A new register takes a spare flop on the clock, clock gates and reset of a register of its domain;
@@ -305,6 +309,39 @@ A metal-only change is made on the routed database by a scripted stage (``make e
 Such a change alters only the signal layers of the GDS (Metal1 to Metal5 and Via1 to Via4), the netlist and SPEF, and the timing models and SDC where a new path reaches a port.
 The LEF and the block's pins stay as they are.
 A spare flop keeps its scan connection, so the chains and their lengths do not change.
+
+Release 1.3.1: STATUS.SAT
+-------------------------
+
+Release 1.3.1 adds one register field, ``STATUS.SAT`` (bit 10): it reads 1 once an output sample with ``dmd_valid`` high was saturated on ``dmd_i`` or ``dmd_q``, is cleared by writing 1 to it, and resets with the core domain (Orvieto-BAG interface specification, register map).
+Nothing else in the function changes, so the chip's software sees one more status bit and the ports behave as in release 1.3.
+
+The change is made in the metal and via layers of release 1.3 alone.
+``make signoff`` at release 1.3.1's commit builds release 1.3's layout from that release's own commit (``make base``: its sources taken with ``git archive`` into ``build/base/src`` and built there by its own ``make finish``), synthesizes the present RTL, and puts the change onto release 1.3's spare cells (``make final``, the flow variant ``metal``).
+The sign-off's ``frozen`` check compares the final layout with release 1.3's final database and keeps its base layers, pins, pin order, outline, ports and clock tree; its ``equiv`` check compares the changed netlist with the synthesized present RTL, and ``rtl`` with the RTL.
+
+What changes for the chip from release 1.3 to release 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``orvieto_bag.gds``
+     - Metal1 to Metal5 and Via1 to Via4 differ (the wires of the changed nets, and of the nets that the router moved beside them); every cell, fill cell and macro is in its place, and TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are unchanged. ``make handoff`` writes ``orvieto_bag_layers.txt``, the count of shapes added and removed on each layer against release 1.3 (``tools/gds_layers.py``, a report; the sign-off's ``frozen`` check is the judge)
+   * - ``orvieto_bag.lef``
+     - unchanged: the same outline, pins and obstructions
+   * - ``orvieto_bag.v``, ``orvieto_bag_pg.v``
+     - the same instances; the connections of the used spare cells change (their inputs leave the tie cells), and a few nets gain a load
+   * - ``orvieto_bag_MODE_CORNER.lib``
+     - written again from the changed layout; the ports and arcs are the same, and their values move with the changed wires and the new extraction (within 0.012 ns in the func model at the slow corner, trial checks131-1)
+   * - ``orvieto_bag_MODE.sdc``
+     - the same constraints, written again: the register clock pin near each domain's mean arrival that the port delays count from, and the neighbours' charges, follow the new extraction (in the trial the charged ``tnr_*`` input delay went from 4.5233 to 4.5186 ns)
+   * - SPEF
+     - extracted again
+   * - ``orvieto_bag_spares.csv``
+     - the used spares are marked ``yes`` in the last column
+
 
 Rebuilding the views
 --------------------
@@ -324,11 +361,13 @@ The project's own checks ran on the same database: the clock table, the ``scan_e
 
 Release 1.3 is run release-11: one ``make signoff`` from a clean checkout of commit 8fcd679 with an empty build folder, with the same sign-off and project checks; it ends SIGNOFF PASS, and every project check passes. The hand-off views and the spare-cell list come from that run.
 
+Release 1.3.1 has not been built: its ``make signoff`` builds release 1.3 from commit 8fcd679 and then the metal-only change, and no such run has ended yet. Its stage and sign-off were tried on release-10's build (runs metal-1, so131-1 and checks131-1): ``frozen``, ``equiv`` and ``rtl`` pass there, and the figures of the table in section "Release 1.3.1: STATUS.SAT" come from that trial's hand-off views against release-10's.
+
 Not run or not checked:
 
 - the kit's extra DRC rule decks and the density check,
 - the capture-mode timing models,
 - any timing of the block inside the chip, flat or through the models,
 - IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap),
-- a build of the commits after 8fcd679 (release 1.3),
+- a build of release 1.3.1 (the commits after 8fcd679),
 - the power of steady output at any corner but the typical one, and the IR drop at the steady figure.

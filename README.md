@@ -14,7 +14,8 @@ The picture is the routed design of run release-11 (release 1.3), without its fi
 The design is **signed off as release 1.3**: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8fcd679 with an empty build folder (run release-11) ends SIGNOFF PASS with 29 checks passed, and every own check of ``make signoff`` passes on its database; the release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.3) end SIGNOFF PASS on its database with 30 checks passed and nothing pending.
 Release 1.3 keeps release 1.2's RTL and adds spare cells to the base layers, so that a late change of function can be made in the metal and via layers alone, and places tuner_if by the tuner pins.
 
-**Release 1.3.1** (``STATUS.SAT`` as a metal-only change on release 1.3's spares) is not built yet. Its RTL, model, bench and specification change is kept as ``eco/status_sat.patch`` (with it the bench passes 18 of 18 items and fails in six runs on release 1.3's RTL; mutants 30 of 30 and 20 of 20, run satpatch-1), and ``tools/eco_patch.py`` with ``flow/eco_spares.tcl`` put it onto release-10's spares in trials (eco-spares-3).
+**Release 1.3.1** (``STATUS.SAT`` as a metal-only change on release 1.3's spares) is prepared at this commit and **not built**. From this commit on, rtl/, the model, the bench and the interface specification hold the change (bench 18 of 18 items, failing in six runs on release 1.3's RTL; mutants 30 of 30 and 20 of 20), and ``make signoff`` builds release 1.3.1: ``make base`` builds release 1.3 from commit 8fcd679's own sources (``git archive`` into ``build/base/src``, then its own ``make finish``), ``make final`` synthesizes the present RTL, finds the patch (``tools/eco_patch.py``), puts it onto release 1.3's spare cells (``flow/eco_spares.tcl``) and writes the final views of the flow variant ``metal``, and the sign-off adds ``[frozen]`` (start at release 1.3's final database; base_layers, pins, pin_order, outline, ports and clock_tree kept, no ``except``) to ``equiv`` (against the synthesized present RTL) and ``rtl``.
+The stage and its sign-off were tried on release-10's build (runs metal-1, so131-1 and checks131-1, run record "Release 1.3.1: the metal-only stage and its sign-off, tried on release-10"): 17 spares in 9 groups, 0 cells added, removed, resized or moved, 135 nets rerouted, 0 DRC and antenna violations; ``frozen``, ``equiv``, ``rtl``, bench, gate-level simulation, mutants and ``make check-spares`` pass, and the only failures are release-10's own misses, which release 1.3 mends. Release 1.3.1 itself needs one clean ``make signoff SIGNOFF_ARGS=--record`` of its commit (about 4 h 30 min at 8 threads: the base about 2 h 15 min, the metal stage about 35 min, then the hand-off, the sign-off and the own checks) and the release bars, which were not run.
 
 **Release 1.2** is the design and database of commit ab5f484 (runs release-8 and release-1.2, SIGNOFF PASS with 29 checks and 30 at the release bars). Its workload power is 92.9 mW, and 138.4 mW in steady output.
 **Release 1.1** (commit 20ae8b6, runs release-7 and release-1.1) stays buildable from its commit: setup +0.107 ns, hold +0.012 ns, workload power 120.4 mW, SIGNOFF PASS (29 checks, and 30 at the release bars). Its ``make signoff`` reports failure on its own passing run, because the target compared the whole verdict line with ``SIGNOFF PASS``.
@@ -79,10 +80,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | command | what it does |
 |---|---|
 | ``bash .ci/run`` | the test command: model tests, `signoff run ... --only lock,design,bench`, coverage and mutants, the flow through placement with its checks and bad cases (`make ci-flow`), `signoff run ... --early` on the placed database, and the floorplan and scan check |
-| ``make signoff`` | builds everything from the checkout to GDS and the hand-off views, runs `signoff run signoff/orvieto_bag.toml` and every check of the project, and lists the results in ``build/logs/signoff_summary.txt`` |
-| ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``finish`` | the flow stages; a stage is redone when the content of its inputs changes |
+| ``make signoff`` | builds release 1.3.1 from the checkout to GDS and the hand-off views (``make base``, ``make final``), runs `signoff run signoff/orvieto_bag.toml` and every check of the project, and lists the results in ``build/logs/signoff_summary.txt`` |
+| ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``finish`` | this commit's flow stages on the present RTL (CI runs them to placement); a stage is redone when the content of its inputs changes |
+| ``make base`` | release 1.3's layout, built from commit 8fcd679's own sources in ``build/base/src``; ``BASE_BUILD=FOLDER`` names an existing build of that commit instead, for trials |
+| ``make final`` | release 1.3.1: the STATUS.SAT patch put onto release 1.3's spare cells in the metal and via layers, and the final views (flow variant ``metal``), which the hand-off, the sign-off and every own check read |
 | ``make eco`` | the ECO on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``): clock fanout, the functional clock legs, slew, capacitance, setup and hold at the sign-off's RC corners, then an incremental detailed route; ``finish`` reads its ``5_4_eco.odb`` |
-| ``make handoff`` | the views for the chip in ``build/handoff``: GDS, LEF, Liberty models in func, shift and capture at the slow and fast corners, the netlist with and without supply pins, SPEF at both RC corners and one SDC per mode (doc/integration.rst, section "Hand-off views") |
+| ``make handoff`` | the views for the chip in ``build/handoff``: GDS, LEF, Liberty models in func, shift and capture at the slow and fast corners, the netlist with and without supply pins, SPEF at both RC corners, one SDC per mode, the spare-cell list and the GDS layers that differ from release 1.3 (doc/integration.rst, section "Hand-off views") |
 | ``make check-timing-model`` | times sample ports of every interface and clock on the routed design and through the Liberty model at the same corner, in func and shift |
 | ``make check-spares`` | counts the spare cells by group in the final database and fails on a missing, changed, moved or untied one (``tools/spare_cells.py``; ``check-spares-place`` on the placed database in CI, ``check-spares-bad`` on its bad case) |
 | ``make check-floorplan`` | holds the placed design and the flow settings to the floorplan and scan targets, chains included |
@@ -93,7 +96,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make check-signoff-verdict`` | the verdict test of ``make signoff`` on the cases in ``tests/cases/signoff_verdict``: the passing line passes, the open, failing and partial ones fail |
 | ``openroad -python tools/power_breakdown.py --signoff build/signoff/orvieto_bag --odb build/signoff/orvieto_bag/layout/final.odb --out FILE`` | the workload power of a sign-off run by group, by unit (registers, power, toggle rate) and by clock tree (cells by role and drive, switched capacitance) |
 | ``make power-steady`` | the sign-off's power check over the steady output of the workload run (``signoff/orvieto_bag_steady.toml``, output in ``build/signoff/orvieto_bag_steady``), printed by group; a reported figure with no limit, outside ``make signoff`` |
-| ``make port-slacks`` | worst setup and hold slack of the ``tnr_*``, ``dmd_pilot``, ``dmd_*`` and ``apb_*`` ports under the neighbours' charges, func mode, at the slow and fast corners on the sign-off's SPEF; ``RESULTS=`` and ``SPEF_DIR=`` read another build |
+| ``make port-slacks`` | worst setup and hold slack of the ``tnr_*``, ``dmd_pilot``, ``dmd_*`` and ``apb_*`` ports under the neighbours' charges, func mode, at the slow and fast corners on the sign-off's SPEF; ``FINAL=`` (a folder of final views) and ``SPEF_DIR=`` read another build |
 | ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``check-timing-model-bad``, ``check-scan-enable-bad``, ``check-eco-patch-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make eco-patch ECO_OLD=FILE`` | the metal-only patch that takes a release's routed netlist (its ``6_final.v``) to this checkout's synthesis (``tools/eco_patch.py``): the changed and new registers, the old nets it taps, the patch mapped onto the spare-cell types with a proof of each patched next state, and a simulation of every register; the patch and its placement data go to ``build/flow/eco_patch`` |
 | ``make eco-spares ECO_IN=FILE`` | puts that patch onto the free spare cells of a release's routed, filled database (``flow/eco_spares.tcl``), holds every instance and changed net to the plan, routes the changed nets again and times the new paths at the slow and fast corners on the extraction; the database, reports and list of used spares go to ``build/flow/eco_spares``, and ``ECO_ROUTE=0`` tries the connections alone on an unrouted database; outside ``make signoff`` |
@@ -116,11 +119,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``signoff/`` | sign-off configuration and the locked limits |
 | ``doc/`` | the plan (specification with floorplan and clocking), the interface specification, the design review table and the integration notes |
 | ``runs/`` | the table of runs, run records and the layout pictures |
-| ``eco/`` | the change of release 1.3.1 (``STATUS.SAT``) as a patch of rtl/, model/, tb/ and doc/, for the metal-only ECO on release 1.3 |
 
 ## Open
 
-- Release 1.3.1 (``STATUS.SAT`` on the spares) is not built. Its change is kept as ``eco/status_sat.patch``. ``flow/eco_spares.tcl`` (``make eco-spares``) puts a patch of ``tools/eco_patch.py`` onto free spares of a routed database and reroutes the changed nets; on release-10's final database (trial eco-spares-3) it used 17 spares, changed 38 nets, added, removed, moved or resized no instance, routed with 0 DRC and 0 antenna violations (two spare diodes, one on the base's ``net10957``), and its new paths meet setup and hold at slow and fast on the flow's extraction. It is not yet part of ``make signoff``, and the sign-off of the change as metal-only (``frozen``, ``equiv`` against the resynthesized RTL) is neither configured nor run.
+- Release 1.3.1 is not built: no clean ``make signoff`` of this commit has run, so ``make base`` (the build of release 1.3 from its commit inside this build) has not run end to end either; only its first steps were tried (``git archive`` of 8fcd679 and ``make -n finish`` in the copy, whose synthesis key equals release-11's). The trial of the stage used release-10's build, whose SDC and antenna misses release 1.3 mends.
+- ``flow/eco_spares.tcl`` mends an antenna violation with the open diode of the nearest group and does not look at the slew that the diode's wire leaves: in the trial, a diode 188 um from EB's ``A_DIN[21]`` raised that pin's slew from 0.618 to 0.858 ns (release-10's net). The sign-off's electrical check is what would catch it.
+- The metal-only change's ``nets_rerouted`` (135 in the trial) counts the neighbours whose wires the detailed router moved as well as the 24 nets that the stage rerouted; the router takes no fixed wires.
 - The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so release 1.3's 94.2 mW, averages over the whole run. In steady output release 1.3 takes 140.5 mW (run power-steady-5; release 1.2 138.4 mW), over the 110 mW that the plan holds for the whole run; registers (58.1 mW) and macros (21.0 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
 - Register clock gating was judged and not taken in release 1.2 (run record "Release 1.2: workload power"): the only clock gates are the three controller gates, and every register is clocked in every cycle.
 - Hold has 53 ps of margin at the fast corner in release 1.3 (release-11, ``tnr_tag[0]``), after 8 ps in release 1.2 and 0.6 ps in release-10; setup has 68 ps at the slow corner, on the register bank's frequency words.
