@@ -77,6 +77,26 @@ New paths on the flow's extraction, flow SDC (ns):
      - +6.56
      - +0.42
 
+The same endpoints on so131-1's database and the sign-off's SPEF, with each mode's SDC, one corner a session (run newpaths-1, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - func and capture: setup slow / hold fast
+     - shift: setup slow / hold fast
+   * - ``u_regbank.sat`` (spare_c05r1 flop) D
+     - +0.651 / +0.289
+     - +31.568 / +0.289
+   * - ``u_regbank.rdata[10]`` D
+     - +1.892 / +0.344
+     - +32.809 / +0.344
+   * - ``u_combiner.dmd_sat`` (spare_c08r2 flop) D
+     - +3.830 / +0.421
+     - +34.747 / +0.421
+
+Hold at the slow corner is +0.809, +0.957 and +1.181 ns in every mode, and setup at the fast corner +5.375, +5.901 and +6.564 ns in func and capture.
+
 Sign-off of the trial (so131-1)
 -------------------------------
 

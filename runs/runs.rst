@@ -1039,3 +1039,13 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.3.1: trial
+   * - newpaths-1
+     - so131-1's database and SPEF, the sign-off SDC of each mode, one corner a session
+     - the three patched endpoints in func, shift and capture at slow and fast: worst setup +0.651 ns (func and capture, slow), worst hold +0.289 ns (fast)
+     - +0.651
+     - 
+     - +0.289
+     - 
+     - 
+     - 
+     - Release 1.3.1: trial
