@@ -1049,3 +1049,34 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.3.1: trial
+   * - ci-20
+     - release 1.3.1's branch (40a957e)
+     - .ci/run: 6 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-21
+     - 0d472a4 (release 1.3.1 merged)
+     - .ci/run: 6 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - base-1
+     - 0d472a4, clean clone, ``make base``, 8 threads
+     - release 1.3 built from 8fcd679's sources inside the build: synthesis, floorplan and placement keys equal to release-11's, ``3_place.odb`` byte for byte release-11's, tree stage with the same leg lines; seen as far as the tree stage, not to its end
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3.1: trial
+
