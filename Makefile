@@ -161,10 +161,12 @@ $(BASE_STAMP):
 	touch $@
 
 base_stamp = $(if $(BASE_BUILD),,$(BASE_STAMP))
-base: $(base_stamp)
-	@for view in $(BASE_VIEWS); do \
+base_views = for view in $(BASE_VIEWS); do \
 	  [ -s $(BASE_RESULTS)/$$view ] || { echo "base: no $(BASE_RESULTS)/$$view"; exit 1; }; \
 	done; echo "base: release 1.3 ($(BASE_COMMIT)) in $(BASE_RESULTS)"
+
+base: $(base_stamp)
+	@$(base_views)
 
 # Metal stage: tools/eco_patch.py finds the patch, the changed cones of the
 # synthesized present RTL (this commit's synth) cut at nets of the base's
@@ -180,7 +182,7 @@ METAL_DIR := $(WORK)/metal
 METAL_LOGS := $(WORK)/logs/ihp-sg13g2/orvieto_bag/metal
 
 $(STAMPS)/metal.$(METAL_KEY): $(base_stamp) $(STAMPS)/synth.$(SYNTH_KEY)
-	$(MAKE) --no-print-directory base
+	@$(base_views)
 	rm -f $(STAMPS)/metal.*
 	rm -rf $(FINAL) $(METAL_DIR) $(METAL_LOGS) && mkdir -p $(FINAL) $(METAL_DIR) $(METAL_LOGS)
 	python3 tools/eco_patch.py --old $(BASE_RESULTS)/6_final.v --new $(RESULTS)/1_2_yosys.v \

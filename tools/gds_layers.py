@@ -113,32 +113,27 @@ def main():
         added[key] += sum((after - before).values())
         removed[key] += sum((before - after).values())
 
+    # Layers that each via cell draws, once for each layout
+    via_layers = [{cell.name: cell_layers(layout, cell.name) for cell in layout.each_cell()
+                   if cell.name.startswith("VIA")} for layout in (base_layout, new_layout)]
+
     base_insts = instances(base_layout, base_top)
     new_insts = instances(new_layout, new_top)
     via_added = collections.Counter()
     via_removed = collections.Counter()
     cells_changed = collections.Counter()
-    for (name, trans), count in (new_insts - base_insts).items():
-        if name.startswith("VIA"):
-            via_added[name] += count
-        else:
-            cells_changed[name] += count
-    for (name, trans), count in (base_insts - new_insts).items():
-        if name.startswith("VIA"):
-            via_removed[name] += count
-        else:
-            cells_changed[name] += count
-    for counter, layout, target in ((via_added, new_layout, added), (via_removed, base_layout, removed)):
-        for name, count in counter.items():
-            for key in cell_layers(layout, name):
-                target[key] += count
+    for difference, vias, layers, target in ((new_insts - base_insts, via_added, via_layers[1], added),
+                                             (base_insts - new_insts, via_removed, via_layers[0], removed)):
+        for (name, trans), count in difference.items():
+            if name in layers:
+                vias[name] += count
+                for key in layers[name]:
+                    target[key] += count
+            else:
+                cells_changed[name] += count
 
     # Every layer that a via cell draws is listed, changed or not
-    via_keys = set()
-    for layout in (base_layout, new_layout):
-        for cell in layout.each_cell():
-            if cell.name.startswith("VIA"):
-                via_keys |= cell_layers(layout, cell.name)
+    via_keys = set().union(*(keys for layers in via_layers for keys in layers.values()))
 
     lines = [f"base: {args.base}", f"new:  {args.new}",
              "layer                 shapes added  shapes removed"]
