@@ -119,7 +119,7 @@ What this shows, and what it does not
 - The stage and its sign-off run end to end from the Makefile: the metal-only change passes ``frozen`` with no exception, ``equiv`` and ``rtl`` pair the renamed spare flops (design review S5), and the used spares pass ``make check-spares`` held to their places (S8; checks131-1 below).
 - The two failures come from the release-10 base; release 1.3's commit mends both at their cause (the flow SDC's missing setup uncertainty at the SRAM clock pins, and a buffer in place of diodes at an SRAM input), so the base of release 1.3.1 has neither.
 - A spare diode far from the pin that it protects adds wire to the net: here it cost 0.24 ns of slew at an SRAM input. The stage picks the diode of the nearest group and does not look at the slew it leaves; the sign-off's electrical check is what catches it.
-- The base was not built from release 1.3's commit here, so this is not a build of release 1.3.1. ``make base`` itself was started in a clean clone of the merged commit (run base-1): its synthesis, floorplan and placement stage keys equal release-11's, and its placed database is byte for byte release-11's ``3_place.odb``; it was seen as far as the tree stage.
+- The base was not built from release 1.3's commit here, so this is not a build of release 1.3.1. ``make base`` itself was started in a clean clone of the merged commit (run base-1): its synthesis, floorplan and placement stage keys equal release-11's, and its placed database is byte for byte release-11's ``3_place.odb``; it was stopped by hand in the tree stage.
 
 Own checks on the trial (checks131-1)
 -------------------------------------

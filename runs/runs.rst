@@ -1071,7 +1071,7 @@ Area is the flow's design area (cells and macros).
      - 
    * - base-1
      - 0d472a4, clean clone, ``make base``, 8 threads
-     - release 1.3 built from 8fcd679's sources inside the build: synthesis, floorplan and placement keys equal to release-11's, ``3_place.odb`` byte for byte release-11's, tree stage with the same leg lines; seen as far as the tree stage, not to its end
+     - release 1.3 built from 8fcd679's sources inside the build: synthesis, floorplan and placement keys equal to release-11's, ``3_place.odb`` byte for byte release-11's, tree stage with the same leg lines; stopped by hand in the tree stage, not run to its end
      - 
      - 
      - 

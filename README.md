@@ -122,7 +122,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- Release 1.3.1 is not built: no clean ``make signoff`` of this commit has run. ``make base`` (the build of release 1.3 from its commit inside this build) was started in a clean clone of the merged commit (run base-1) and, when this was written, had reached the tree stage with the stage keys of release-11 and a placed database byte for byte release-11's ``3_place.odb``; it has not been seen to end. The trial of the stage used release-10's build, whose SDC and antenna misses release 1.3 mends.
+- Release 1.3.1 is not built: no clean ``make signoff`` of this commit has run. ``make base`` (the build of release 1.3 from its commit inside this build) was started in a clean clone of the merged commit (run base-1) and reached the tree stage with the stage keys of release-11 and a placed database byte for byte release-11's ``3_place.odb``; it was then stopped by hand in the tree stage, so it has not run to its end. ``signoff/pending`` lists the misses that the last sign-off of this configuration showed, the trial so131-1 and checks131-1 on release-10's base (slack, electrical, record, check-clock-table), each with release 1.3's figure beside it. The trial of the stage used release-10's build, whose SDC and antenna misses release 1.3 mends.
 - ``flow/eco_spares.tcl`` mends an antenna violation with the open diode of the nearest group and does not look at the slew that the diode's wire leaves: in the trial, a diode 188 um from EB's ``A_DIN[21]`` raised that pin's slew from 0.618 to 0.858 ns (release-10's net). The sign-off's electrical check is what would catch it.
 - The metal-only change's ``nets_rerouted`` (135 in the trial) counts the neighbours whose wires the detailed router moved as well as the 24 nets that the stage rerouted; the router takes no fixed wires.
 - The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so release 1.3's 94.2 mW, averages over the whole run. In steady output release 1.3 takes 140.5 mW (run power-steady-5; release 1.2 138.4 mW), over the 110 mW that the plan holds for the whole run; registers (58.1 mW) and macros (21.0 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
