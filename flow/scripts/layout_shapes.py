@@ -1,4 +1,5 @@
 import json
+import os
 import sys
 
 from openroad import Design, Tech
@@ -9,13 +10,21 @@ design.readDb(sys.argv[1])
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
+# A metal-only change lists the spares that it used beside its database
+# (flow/eco_spares.tcl); they are drawn apart from the free ones.
+used_list = os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), "spares_used.json")
+used = set()
+if os.path.exists(used_list):
+    with open(used_list) as handle:
+        used = set(json.load(handle))
+
 
 def um(box):
     return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
 
 shapes = {"die": [um(block.getDieArea())], "core": [um(block.getCoreArea())],
-          "macro": [], "halo": [], "blockage": [], "cell": [], "scan": [], "clock": [], "spare": [], "pin": [],
+          "macro": [], "halo": [], "blockage": [], "cell": [], "scan": [], "clock": [], "spare": [], "spare_used": [], "pin": [],
           "TopMetal1": [], "Metal5": []}
 for inst in block.getInsts():
     box = inst.getBBox()
@@ -33,7 +42,9 @@ for inst in block.getInsts():
         if inst.getName().startswith("spare_"):
             # drawn larger, so that a group shows at the picture's scale
             x0, y0, x1, y1 = um(box)
-            shapes["spare"].append([x0 - 4, y0 - 4, x1 + 4, y1 + 4])
+            kind = "spare_used" if inst.getName() in used else "spare"
+            grow = 8 if kind == "spare_used" else 4
+            shapes[kind].append([x0 - grow, y0 - grow, x1 + grow, y1 + grow])
             continue
         shapes[kind].append(um(box))
 for blockage in block.getBlockages():

@@ -16,6 +16,7 @@ STYLE = [
     ("scan", 0x30a030, 0x30a030, 0),
     ("clock", 0xe08000, 0xe08000, 0),
     ("spare", 0xc000c0, 0xc000c0, 0),
+    ("spare_used", 0x000000, 0x000000, 0),
     ("macro", 0xa0a0a0, 0x202020, 0),
     ("pin", 0xd00000, 0xd00000, 0),
     ("core", 0xffffff, 0x000000, 1),
