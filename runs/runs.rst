@@ -1080,3 +1080,43 @@ Area is the flow's design area (cells and macros).
      - 
      - Release 1.3.1: trial
 
+   * - metal-2
+     - 0ae4b8e, make final with BASE_BUILD = release-11's build, 7 threads on cores 8 to 14
+     - the metal-only stage on release 1.3 as signed off: patch 10 gates and 3 registers on 18 spares of 8 groups (five ``sg13g2_buf_4``, one spare diode 37.6 um from its net), 46 connections, 25 nets rerouted, 0 instances added, removed, moved or resized, 0 DRC, 0 antenna; 46 min 35 s
+     - +0.065
+     - 0
+     - +0.226 (slow)
+     - 
+     - 0
+     - 
+     - Release 1.3.1
+   * - so131-2
+     - metal-2's views, -D base = release-11's results, 7 threads
+     - sign-off: SIGNOFF PASS, 31 passed; frozen 6 of 6 (0 cells added, removed, resized, moved; 153 nets rerouted), equiv and rtl 6 of 6; power 94.193 mW; 33 min 38 s
+     - +0.065
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 1.3297e6 cells
+     - Release 1.3.1
+   * - checks131-2
+     - metal-2 and so131-2, BASE_BUILD = release-11's build
+     - ``make handoff``, ``check-clock-table`` (38 rows, 0 missed), every own check of ``make signoff`` and ``port-slacks``: all exit 0; LEF byte for byte release-11's, Liberty within 0.0066 ns of release-11's, layers that differ Metal1 to Metal5 and Via1 to Via4
+     - 
+     - 
+     - +0.052 (``tnr_*``)
+     - 
+     - 
+     - 
+     - Release 1.3.1
+   * - ci-22
+     - 601ba88
+     - .ci/run: 6 passed, 36 min 10 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
