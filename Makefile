@@ -42,7 +42,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: base final power-steady port-slacks check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
+.PHONY: new-paths base final power-steady port-slacks check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
 
 all: ci-flow
 
@@ -640,6 +640,33 @@ port-slacks:
 	for corner in slow fast; do \
 	  set -- $$(grep '^CHARGE ' $(PORT_SLACKS)/$$corner.log); echo "charge at $$corner: tuner $$3, back end $$5"; \
 	done
+
+# Worst slack at the registers that the metal-only change made or changed, in
+# each mode at the slow and fast corners, one session each, on the sign-off's
+# SPEF (tools/new_paths.tcl). FINAL= and SPEF_DIR= read another build.
+NEW_PATHS := $(WORK)/new_paths
+
+new-paths:
+	mkdir -p $(NEW_PATHS)
+	@pids=; for mode in func shift capture; do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  spef="$$(echo $(PORT_SPEF_DIR)/$${corner}_*.spef)"; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(FINAL)/6_final.odb SPEF="$$spef" SDC=constraints/$$mode.sdc \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit tools/new_paths.tcl \
+	    > $(NEW_PATHS)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(NEW_PATHS)/*.log; do \
+	  grep -qE '^NEWPATH ' $$log || { echo "no NEWPATH line in $$log"; failed=1; }; \
+	  if grep -vE '^NEWPATH [^ ]+ [^ ]+ setup -?[0-9.]+ hold -?[0-9.]+$$' $$log | grep -qE '^(NEWPATH|CANNOT)'; then \
+	    echo "unparsed or failed line in $$log"; failed=1; fi; \
+	done; [ $$failed -eq 0 ] || { tail -n 3 $(NEW_PATHS)/*.log; exit 1; }; \
+	echo "new paths of the metal-only change: worst slack at each endpoint (ns)"; \
+	printf '%-8s %-6s %-34s %9s %9s\n' mode corner register setup hold; \
+	for mode in func shift capture; do for corner in slow fast; do \
+	  grep '^NEWPATH ' $(NEW_PATHS)/$$mode.$$corner.log | while read -r tag register pin s setup h hold; do \
+	    printf '%-8s %-6s %-34s %9s %9s\n' $$mode $$corner $$register $$setup $$hold; \
+	  done; \
+	done; done
 
 # LAYOUT IMAGES
 image: runs/img/placed.png
