@@ -32,3 +32,23 @@ The sign-off (so131-2): ``frozen`` 6 of 6 (base_layers, pins, pin_order, outline
 The own checks (checks131-2): clock table 38 rows, 0 missed (adc mean 2.567 ns, 2.503 to 2.605 ns, capture slow); ``PASS spare cells: 864 cells in 54 groups as listed`` with 18 used; port slacks ``tnr`` 2.124 ns setup and 0.052 ns hold (fast), ``dmd_out`` hold 0.166 ns (fast), charges 0.159 and 0.224 ns at slow, 0.122 and 0.148 ns at fast; GDS layers that differ from release 1.3: Metal1 to Metal5 and Via1 to Via4, 0 instances added or removed, 494 via instances added and 347 removed.
 
 This is a trial on an existing base, not release 1.3.1's run: the release run below builds its base from release 1.3's commit in its own build folder.
+
+New paths of the trial (run newpaths-2, ``make new-paths`` at 1456a39 on metal-2's views and so131-2's SPEF, each mode's SDC, one session a mode and corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (spare)
+     - func and capture: setup slow / hold slow / setup fast / hold fast
+     - shift: setup slow / hold fast
+   * - ``u_regbank.sat`` (``spare_c05r1_sdfrbpq_1_0``)
+     - +1.324 / +0.815 / +5.594 / +0.291
+     - +32.242 / +0.291
+   * - ``u_regbank.rdata[10]``
+     - +2.557 / +1.061 / +6.047 / +0.379
+     - +33.474 / +0.379
+   * - ``u_combiner.dmd_sat`` (``spare_c09r2_sdfrbpq_1_0``)
+     - +4.391 / +1.187 / +6.744 / +0.426
+     - +35.308 / +0.426
+
+``make new-paths`` was seen to fail once on a bad input: given release 1.3's own ``6_final.odb``, which has no ``eco_net_d_*`` net, each session stops with ``CANNOT RUN`` and the target exits 1.

@@ -1120,3 +1120,13 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
+   * - newpaths-2
+     - 1456a39, ``make new-paths`` on metal-2's views and so131-2's SPEF
+     - worst slack at the three patched registers in func, shift and capture, slow and fast, one session each: setup +1.324 ns (``u_regbank.sat``, func and capture, slow), hold +0.291 ns (fast); on release 1.3's own database it stops with CANNOT RUN (no ``eco_net_d_*`` net)
+     - +1.324
+     - 
+     - +0.291
+     - 
+     - 
+     - 
+     - Release 1.3.1
