@@ -269,7 +269,7 @@ Review of the spare cells and STATUS.SAT
 
 Release 1.3 adds spare cells to the base layers (plan, section "Spare cells") and places tuner_if in a region by the tuner pins, and release 1.3.1 is to add ``STATUS.SAT`` as a change in the metal alone.
 The changed sections and the new field were read once, before the runs, by a reader who had only the requirements and those sections, checked against the kit's Liberty and LEF.
-Results come from run release-10, the build of release 1.3 at commit 81c7c0d, from run satpatch-1, the dry run of the patch on release 1.2's netlist, and from runs metal-1, so131-1 and checks131-1, a trial of release 1.3.1's metal-only stage and its sign-off on release-10's layout (not a build of release 1.3.1).
+Results come from run release-10, the build of release 1.3 at commit 81c7c0d, from run satpatch-1, the dry run of the patch on release 1.2's netlist, from runs metal-1, so131-1 and checks131-1, a trial of release 1.3.1's metal-only stage and its sign-off on release-10's layout, and from run release-12, the build and sign-off of release 1.3.1 at commit 0ae4b8e.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ Results come from run release-10, the build of release 1.3 at commit 81c7c0d, fr
      - serious
      - A group holds two xnor2. The patch is cut at every net of the routed design that already carries the same function, and the combiner's clamp already computes whether each component is in range, so those two nets are taken as they are and the range checks need no new gates.
      - the ECO of release 1.3.1 (patch gates by group, slew of every patch net)
-     - satpatch-1, the dry run on release 1.2's routed netlist (the RTL of release 1.3's base): the patch is 10 cells (3 ``sg13g2_inv_1``, 3 ``sg13g2_nand2_1``, 1 ``sg13g2_nor2_1``, 1 ``sg13g2_a21oi_1``, 2 ``sg13g2_o21ai_1``) and two flops, and each range check is the AND of two nets that the clamp already has, so no xnor2 is needed; metal-1, the trial of the metal-only stage on release-10's layout: the 10 gates and two flops on 17 spares of 9 groups, with three ``sg13g2_buf_4`` on the nets past the reach, and the worst slew on a changed net 0.760 ns (``_055799_``, five loads) against 1.0 ns; release 1.3.1 itself not yet built
+     - satpatch-1, the dry run on release 1.2's routed netlist (the RTL of release 1.3's base): the patch is 10 cells (3 ``sg13g2_inv_1``, 3 ``sg13g2_nand2_1``, 1 ``sg13g2_nor2_1``, 1 ``sg13g2_a21oi_1``, 2 ``sg13g2_o21ai_1``) and two flops, and each range check is the AND of two nets that the clamp already has, so no xnor2 is needed; metal-1, the trial of the metal-only stage on release-10's layout: the 10 gates and two flops on 17 spares of 9 groups, with three ``sg13g2_buf_4`` on the nets past the reach, and the worst slew on a changed net 0.760 ns (``_055799_``, five loads) against 1.0 ns; release-12, release 1.3.1: the 10 gates and two flops on 18 spares of 8 groups, five ``sg13g2_buf_4`` on nets past the reach, worst slew on a changed net 0.667 ns (``spare_c09r2_q``, flow extraction) against 1.0 ns, and the sign-off's electrical check passes (28 of 28)
    * - S2
      - The drive figures were too high for three cells: at 0.8 ns of transition ``sg13g2_o21ai_1`` drives 51 fF (45 fF behind a slow input), ``sg13g2_xnor2_1`` 60 fF and ``sg13g2_nand2_1`` 87 fF, so the 340 um bound was too loose, and a dropped grid point left neighbouring groups 416 to 429 um apart.
      - moderate
@@ -297,19 +297,19 @@ Results come from run release-10, the build of release 1.3 at commit 81c7c0d, fr
      - moderate
      - The specification gives the exact latency, one core cycle, and the outcome of a clearing write in that cycle.
      - bench, STATUS.SAT checks (run regs sweeps a read and a clear across a saturated burst)
-     - in the RTL of release 1.3.1; the bench passes on it (18 of 18 items) and fails on release 1.3's in six runs; so131-1: bench 18 of 18 and gatesim 24 of 24 on the trial layout; release 1.3.1 itself not yet built
+     - in the RTL of release 1.3.1; the bench passes on it (18 of 18 items) and fails on release 1.3's in six runs; so131-1: bench 18 of 18 and gatesim 24 of 24 on the trial layout; release-12: bench 18 of 18 and gatesim 24 of 24
    * - S4
      - A combiner flag that holds its value like the output registers could stay 1 after the last saturated sample before ``RUN`` falls and defeat every clear.
      - moderate
      - The combiner's flag is loaded in every cycle with the valid term of ``dmd_valid`` and reset with the core domain, so it is a one-cycle pulse.
      - bench, STATUS.SAT checks; mutants of the new logic
-     - in the RTL of release 1.3.1: mutants 30 of 30 and 20 of 20 caught in satpatch-1, the two drawn in the SAT logic among them; so131-1: the sign-off's mutants check passes (96.7% of all, 95.0% in control logic); release 1.3.1 itself not yet built
+     - in the RTL of release 1.3.1: mutants 30 of 30 and 20 of 20 caught in satpatch-1, the two drawn in the SAT logic among them; so131-1: the sign-off's mutants check passes (96.7% of all, 95.0% in control logic); release-12: the same (100% and 100% with the project's extra cases, 96.7% and 95.0% by the design's own bench alone)
    * - S5
      - Spare flops keep their own names, so a check that paired registers by name would leave the two used flops unpaired.
      - moderate
      - None in the design: the sign-off's equivalence check pairs renamed registers. If it does not, the change renames the two instances, which changes no layer.
      - sign-off equiv and rtl on the ECO netlist
-     - so131-1, the sign-off of the trial metal-1: equiv and rtl pass, each pairing the two used spare flops with ``u_combiner.dmd_sat`` and ``u_regbank.sat``; release 1.3.1 itself not yet built
+     - so131-1, the sign-off of the trial metal-1: equiv and rtl pass, each pairing the two used spare flops with ``u_combiner.dmd_sat`` and ``u_regbank.sat``; release-12: equiv and rtl 6 of 6 each
    * - S6
      - No group fell inside the tuner_if region, so a change there would reach a group at a pitch or more.
      - moderate
@@ -321,19 +321,19 @@ Results come from run release-10, the build of release 1.3 at commit 81c7c0d, fr
      - minor
      - Each group holds an unconnected ``sg13g2_antennanp`` that a metal change can connect, and the router's own layer changes are tried first.
      - the ECO of release 1.3.1 (antenna check, sign-off frozen)
-     - release-10: 54 open diodes in the base; metal-1: two spare diodes mended the two nets that broke the rule (one the base's own), 0 antenna violations, and so131-1's frozen check passes with no exception (base_layers 0 changes); the diode 188 um from its SRAM pin raised that pin's slew from 0.618 to 0.858 ns, see S12
+     - release-10: 54 open diodes in the base; metal-1: two spare diodes mended the two nets that broke the rule (one the base's own), 0 antenna violations, and so131-1's frozen check passes with no exception (base_layers 0 changes); the diode 188 um from its SRAM pin raised that pin's slew from 0.618 to 0.858 ns, see S12; release-12: the base has 0 antenna violations, one patch net (``spare_c09r2_q``) took group c07r1's diode 37.6 um away, 0 antenna violations after one more route, and ``frozen`` passes with no exception
    * - S8
      - ``make check-spares`` would fail on the changed database, where using a spare is the point.
      - minor
      - The change writes the list of spares that it used, and the check holds those only to their cell and place.
      - ``make check-spares`` on the ECO database
-     - checks131-1: ``make check-spares`` on metal-1's database passes, 864 spares found, 17 used and held to their places in the base
+     - checks131-1: ``make check-spares`` on metal-1's database passes, 864 spares found, 17 used and held to their places in the base; release-12: passes, 864 found, 18 used
    * - S9
      - A weak gate at 62 fF takes 0.70 ns, not 0.6 ns, and 0.95 to 1.10 ns behind a slow input, so four gates take 4.0 to 4.4 ns.
      - minor
      - The plan gives those figures and budgets from the clock: about 5.5 ns from a register, inside 8.08 ns.
      - sign-off timing of the ECO database
-     - metal-1 on the flow's extraction: the new paths meet setup by 0.65 ns at the slow corner and hold by 0.29 ns at the fast corner; so131-1: the block's only setup miss is release-10's own (DL0 ``B_ADDR[6]``, not on the patch); release 1.3.1 itself not yet built
+     - metal-1 on the flow's extraction: the new paths meet setup by 0.65 ns at the slow corner and hold by 0.29 ns at the fast corner; so131-1: the block's only setup miss is release-10's own (DL0 ``B_ADDR[6]``, not on the patch); release-12: slack 54 of 54, block setup +0.065 ns and hold +0.052 ns, and the new paths meet setup by 1.324 ns at the slow corner and hold by 0.291 ns at the fast corner in every mode (newpaths-3)
    * - S10
      - The count did not follow from the pitch: the 11 by 7 grid had 77 points, of which about 58 survive the keep-outs.
      - minor
@@ -351,4 +351,4 @@ Results come from run release-10, the build of release 1.3 at commit 81c7c0d, fr
      - minor
      - A busy net is tapped behind the group's ``sg13g2_buf_4``. The plan says so.
      - sign-off electrical check on the ECO database
-     - so131-1: fanout and capacitance pass; the one slew miss is at EB ``A_DIN[21]``, release-10's own net, made worse by the far spare diode (0.858 ns against 0.5952 ns); release 1.3.1 itself not yet built
+     - so131-1: fanout and capacitance pass; the one slew miss is at EB ``A_DIN[21]``, release-10's own net, made worse by the far spare diode (0.858 ns against 0.5952 ns); release-12: electrical 28 of 28, worst SRAM pin slew 0.553 ns at EB ``B_CLK``

@@ -78,7 +78,7 @@ The windows follow the outline by query in the floorplan (flow/pins.tcl), so the
 Clocks
 ------
 
-.. list-table:: Insertion from the port, final database (run release-11, release 1.3, ns)
+.. list-table:: Insertion from the port, final database (run release-12, release 1.3.1, ns)
    :header-rows: 1
 
    * - clock
@@ -91,25 +91,25 @@ Clocks
      - 8.333 ns
      - 2.476 (2.255 to 2.534)
      - 1.022 (0.930 to 1.042)
-     - 2.502 / 1.003
+     - 2.500 / 1.002
      - from the chip tree
    * - ``adc_clk``
      - 8.3325 ns (120 MHz + 100 ppm)
-     - 2.563 (2.499 to 2.600)
-     - 1.057 (1.033 to 1.071)
-     - 2.488 / 1.016
+     - 2.567 (2.503 to 2.605)
+     - 1.059 (1.035 to 1.072)
+     - 2.487 / 1.015
      - from the tuner card, asynchronous to ``core_clk``
    * - ``apb_clk``
      - 20 ns
-     - 1.086 (1.077 to 1.108)
+     - 1.086 (1.077 to 1.107)
      - 0.449 (0.443 to 0.458)
-     - 2.444 / 1.013
+     - 2.442 / 1.012
      - asynchronous, no cap
    * - ``scan_clk``
      - 40 ns
      - 
      - 
-     - 2.501 / 1.003 over all three trees
+     - 2.499 / 1.002 over all three trees
      - shift mode only
 
 The shift column gives each tree's mean arrival from ``scan_clk``.
@@ -151,7 +151,7 @@ Insertion against the neighbours
 --------------------------------
 
 The neighbours' trees are 2.7 ns from the same roots at the slow corner.
-The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In release-11 the core tree needed no leg cell (2.476 ns) and the adc leg has three.
+The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` to each controller's gate with delay cells where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In release 1.3's base (release-11, and release-12 on the same base) the core tree needed no leg cell (2.476 ns) and the adc leg has three; the metal-only change of release 1.3.1 leaves every clock cell and its connections as they were (the sign-off's ``frozen`` check, clock_tree: 0 changes), and after it the adc tree's mean is 4 ps later, from the wires that the router moved and the new extraction.
 The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
 The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 
@@ -160,11 +160,11 @@ The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the ty
 
    * - ports
      - clock
-     - charged at slow / fast (release-11, run ports-6)
+     - charged at slow / fast (release-12, run ports-7)
      - sign-off budget
    * - ``tnr_*`` inputs
      - ``adc_clk``
-     - 0.164 / 0.123 ns
+     - 0.159 / 0.122 ns
      - input ``-max`` 4.2 ns plus the charge
    * - ``dmd_pilot`` input
      - ``core_clk``
@@ -241,7 +241,7 @@ The chip's TopMetal2 over the block must keep the kit's TM2.bR spacing, like any
 
 The block holds its static IR drop within 3% per rail (36 mV at the typical 1.2 V) at the power of its workload.
 
-.. list-table:: Power at the typical corner (runs release-11 and power-steady-5, release 1.3, mW)
+.. list-table:: Power at the typical corner (runs release-12 and power-steady-6, release 1.3.1, mW)
    :header-rows: 1
 
    * - group
@@ -279,7 +279,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The block carries groups of spare cells in its base layers (the Orvieto-BAG plan, section "Spare cells"), so that a late change of function can be made in the metal and via layers alone while every base mask is kept.
-Each group holds one scan flop, ten small gates and three tie cells.
+Each group holds one scan flop, ten small gates, an open antenna diode and three tie cells.
 ``make handoff`` writes the list of spare cells, ``orvieto_bag_spares.csv``, with each instance, its cell, its place (lower-left corner, um), its orientation, its group, the domain of each flop, and whether it is used.
 
 .. list-table:: State of every spare cell in the base
@@ -328,19 +328,19 @@ What changes for the chip from release 1.3 to release 1.3.1:
    * - view
      - change
    * - ``orvieto_bag.gds``
-     - Metal1 to Metal5 and Via1 to Via4 differ (the wires of the changed nets, and of the nets that the router moved beside them); every cell, fill cell and macro is in its place, and TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are unchanged. ``make handoff`` writes ``orvieto_bag_layers.txt``, the count of shapes added and removed on each layer against release 1.3 (``tools/gds_layers.py``, a report; the sign-off's ``frozen`` check is the judge)
+     - Metal1 to Metal5 and Via1 to Via4 differ (the wires of the changed nets, and of the nets that the router moved beside them; in release-12, 932 Metal2 shapes added and 753 removed, 494 via instances added and 347 removed, 0 cell or macro instances added or removed); every cell, fill cell and macro is in its place, and TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are unchanged. ``make handoff`` writes ``orvieto_bag_layers.txt``, the count of shapes added and removed on each layer against release 1.3 (``tools/gds_layers.py``, a report; the sign-off's ``frozen`` check is the judge)
    * - ``orvieto_bag.lef``
-     - unchanged: the same outline, pins and obstructions
+     - unchanged: the same outline, pins and obstructions (release-12's LEF is byte for byte release-11's)
    * - ``orvieto_bag.v``, ``orvieto_bag_pg.v``
-     - the same instances; the connections of the used spare cells change (their inputs leave the tie cells), and a few nets gain a load
+     - the same instances; the connections of the 18 used spare cells change (their inputs leave the tie cells), 15 nets are new and 40 nets change in all (release-12)
    * - ``orvieto_bag_MODE_CORNER.lib``
-     - written again from the changed layout; the ports and arcs are the same, and their values move with the changed wires and the new extraction (within 0.012 ns in the func model at the slow corner, trial checks131-1)
+     - written again from the changed layout; the ports and arcs are the same, and their values move with the changed wires and the new extraction: at most 0.0066 ns in any table value of the six models against release 1.3's (release-12 against release-11: func 0.0055 and 0.0039 ns, shift 0.0066 and 0.0025 ns, capture 0.0065 and 0.0039 ns at the slow and fast corners)
    * - ``orvieto_bag_MODE.sdc``
-     - the same constraints, written again: the register clock pin near each domain's mean arrival that the port delays count from, and the neighbours' charges, follow the new extraction (in the trial the charged ``tnr_*`` input delay went from 4.5233 to 4.5186 ns)
+     - the same constraints, written again: the register clock pin near each domain's mean arrival that the port delays count from, and the neighbours' charges, follow the new extraction (release-12 against release-11: the charged ``tnr_*`` input delay 4.5550 to 4.5507 ns, ``dmd_pilot`` 4.2176 to 4.2179 ns, the ``dmd_*`` output hold delay -0.4176 to -0.4179 ns; no constraint added or removed)
    * - SPEF
      - extracted again
    * - ``orvieto_bag_spares.csv``
-     - the used spares are marked ``yes`` in the last column
+     - the 18 used spares are marked ``yes`` in the last column
 
 
 Rebuilding the views
@@ -359,9 +359,9 @@ It ends SIGNOFF PASS, and the release run on the same database (release-1.2) end
 Release-8 wrote these views and checked the func and shift models against the routed design.
 The project's own checks ran on the same database: the clock table, the ``scan_en`` timing, the scan shift simulation, the four-state reset simulation, the clock controller simulation at three corners, TM2.bR, utilization and the shift-mode proof.
 
-Release 1.3 is run release-11: one ``make signoff`` from a clean checkout of commit 8fcd679 with an empty build folder, with the same sign-off and project checks; it ends SIGNOFF PASS, and every project check passes. The hand-off views and the spare-cell list come from that run.
+Release 1.3 is run release-11: one ``make signoff`` from a clean checkout of commit 8fcd679 with an empty build folder, with the same sign-off and project checks; it ends SIGNOFF PASS, and every project check passes. Release 1.3's hand-off views and spare-cell list come from that run.
 
-Release 1.3.1 has not been built: its ``make signoff`` builds release 1.3 from commit 8fcd679 and then the metal-only change, and no such run has ended yet. Its stage and sign-off were tried on release-10's build (runs metal-1, so131-1 and checks131-1): ``frozen``, ``equiv`` and ``rtl`` pass there, and the figures of the table in section "Release 1.3.1: STATUS.SAT" come from that trial's hand-off views against release-10's.
+Release 1.3.1 is run release-12: one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 0ae4b8e with an empty build folder. It built release 1.3 from commit 8fcd679 inside the build (its final database byte for byte release-11's), then the metal-only change, the views, the whole sign-off with ``frozen``, ``equiv`` and ``rtl``, and every project check. The hand-off views of release 1.3.1, the spare-cell list and the figures of the table in section "Release 1.3.1: STATUS.SAT" come from that run, set against release-11's views.
 
 Not run or not checked:
 
@@ -369,5 +369,4 @@ Not run or not checked:
 - the capture-mode timing models,
 - any timing of the block inside the chip, flat or through the models,
 - IR drop with the chip's real supply network (the block is fed at every TopMetal1 strap),
-- a build of release 1.3.1 (the commits after 8fcd679),
 - the power of steady output at any corner but the typical one, and the IR drop at the steady figure.

@@ -1130,3 +1130,53 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.3.1
+   * - release-12
+     - 0ae4b8e, clean clone, empty build folder, 8 threads on cores 0 to 7
+     - ``make signoff SIGNOFF_ARGS=--record``: release 1.3 built from 8fcd679 (final database byte for byte release-11's) in 2 h 20 min, the metal-only change (18 spares of 8 groups, 25 nets rerouted, 0 instances added, removed, moved or resized), SIGNOFF PASS (30 checks; frozen 6 of 6 with 153 nets rerouted, equiv and rtl 6 of 6), the clock table and 21 own checks exit 0; 3 h 57 min in all; release 1.3.1
+     - +0.065
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1,329,692 cells
+     - Release 1.3.1
+   * - release-1.3.1
+     - release-12's database, 7 threads on cores 8 to 14
+     - ``signoff run signoff/orvieto_bag.toml --release --out build/signoff/release -j 7``: SIGNOFF PASS, 31 passed (record compared with release-12's figures), nothing pending; 31 min 50 s
+     - +0.065
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 
+     - Release 1.3.1
+   * - power-steady-6
+     - release-12's database, ``make power-steady NUM_CORES=7``
+     - steady output 140.47 mW: clock network 19.80, registers 58.06, combinational 41.66, macros 20.95 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3.1
+   * - ports-7
+     - release-12's database and SPEF, ``make port-slacks``
+     - ``tnr`` 2.124 / 0.052 ns, ``dmd_pilot`` 2.967 ns, ``dmd_out`` hold 0.166 ns (fast); charges 0.159 / 0.224 ns at slow, 0.122 / 0.148 ns at fast
+     - 
+     - 
+     - +0.052
+     - 
+     - 
+     - 
+     - Release 1.3.1
+   * - newpaths-3
+     - 1456a39, ``make new-paths`` on release-12's views and SPEF
+     - the three patched registers in func, shift and capture, slow and fast: worst setup +1.324 ns, worst hold +0.291 ns, the same as newpaths-2
+     - +1.324
+     - 
+     - +0.291
+     - 
+     - 
+     - 
+     - Release 1.3.1

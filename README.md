@@ -5,20 +5,25 @@ It takes one carrier of up to 90 MHz that the RF side has split over four tuners
 The datapath is an elastic buffer, a cubic Farrow resampler on one shared read position with its timing loop, an alignment delay line, NCOs and a rotator with pilot loops that lock slices 1 to 3 to slice 0, a group-delay equalizer and a polyphase combiner: a 5-point inverse DFT for the tuners' 24 MHz spacing and four branches of a 31-tap prototype.
 It runs on four clocks (``core_clk``, ``adc_clk``, ``apb_clk``, ``scan_clk``) in three modes (func, shift, capture), with six kit SRAMs, in one flat level ``orvieto_bag``.
 
-<img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, spare cells in magenta, TopMetal1 straps in red">
+<img src="runs/img/final.png" width="480" alt="routed layout: SRAMs in grey, cells in blue, scan flops in green, clock buffers and controllers in orange, free spare cells in magenta, spare cells used by release 1.3.1 in black, TopMetal1 straps in red">
 
-The picture is the routed design of run release-11 (release 1.3), without its fill cells; the 54 spare groups are in magenta.
+The picture is the routed design of run release-12 (release 1.3.1), without its fill cells; the 54 spare groups are in magenta, and the 18 spares that release 1.3.1 used, in 8 groups, are in black.
 
 ## State
 
-The design is **signed off as release 1.3**: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8fcd679 with an empty build folder (run release-11) ends SIGNOFF PASS with 29 checks passed, and every own check of ``make signoff`` passes on its database; the release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.3) end SIGNOFF PASS on its database with 30 checks passed and nothing pending.
-Release 1.3 keeps release 1.2's RTL and adds spare cells to the base layers, so that a late change of function can be made in the metal and via layers alone, and places tuner_if by the tuner pins.
+The design is **signed off as release 1.3.1** (commit 0ae4b8e): ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit with an empty build folder (run release-12) built release 1.3 from commit 8fcd679 (``make base``; its final database byte for byte release-11's), put ``STATUS.SAT`` onto its spare cells in the metal and via layers (``make final``) and ended SIGNOFF PASS with 30 checks passed, ``frozen``, ``equiv`` and ``rtl`` among them (the record was written, so not compared); the clock table and every own check of ``make signoff`` pass on its database. The release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.3.1) on its database end SIGNOFF PASS with 31 checks passed (the record compared with release-12's figures) and nothing pending.
+The commits after 0ae4b8e add run records, the used spares' colour in the picture and ``make new-paths``; none of them changes a file that a stage of ``make signoff`` reads.
 
-**Release 1.3.1** (``STATUS.SAT`` as a metal-only change on release 1.3's spares) is prepared at this commit and **not built**. From this commit on, rtl/, the model, the bench and the interface specification hold the change (bench 18 of 18 items, failing in six runs on release 1.3's RTL; mutants 30 of 30 and 20 of 20), and ``make signoff`` builds release 1.3.1: ``make base`` builds release 1.3 from commit 8fcd679's own sources (``git archive`` into ``build/base/src``, then its own ``make finish``), ``make final`` synthesizes the present RTL, finds the patch (``tools/eco_patch.py``), puts it onto release 1.3's spare cells (``flow/eco_spares.tcl``) and writes the final views of the flow variant ``metal``, and the sign-off adds ``[frozen]`` (start at release 1.3's final database; base_layers, pins, pin_order, outline, ports and clock_tree kept, no ``except``) to ``equiv`` (against the synthesized present RTL) and ``rtl``.
-The stage and its sign-off were tried on release-10's build (runs metal-1, so131-1 and checks131-1, run record "Release 1.3.1: the metal-only stage and its sign-off, tried on release-10"): 17 spares in 9 groups, 0 cells added, removed, resized or moved, 135 nets rerouted, 0 DRC and antenna violations; ``frozen``, ``equiv``, ``rtl``, bench, gate-level simulation, mutants and ``make check-spares`` pass, and the only failures are release-10's own misses, which release 1.3 mends. Release 1.3.1 itself needs one clean ``make signoff SIGNOFF_ARGS=--record`` of its commit (about 4 h 30 min at 8 threads: the base about 2 h 15 min, the metal stage about 35 min, then the hand-off, the sign-off and the own checks) and the release bars, which were not run.
-
-**Release 1.2** is the design and database of commit ab5f484 (runs release-8 and release-1.2, SIGNOFF PASS with 29 checks and 30 at the release bars). Its workload power is 92.9 mW, and 138.4 mW in steady output.
+**Release 1.3** (commit 8fcd679, runs release-11 and release-1.3, SIGNOFF PASS with 29 checks and 30 at the release bars, nothing pending) is release 1.2's RTL with spare cells in the base layers and tuner_if placed by the tuner pins. It stays buildable from its commit, and release 1.3.1's ``make signoff`` builds it from that commit's own sources.
+**Release 1.2** is the design and database of commit ab5f484 (runs release-8 and release-1.2, SIGNOFF PASS with 29 checks and 30 at the release bars): setup +0.189 ns, hold +0.008 ns, workload power 92.9 mW and 138.4 mW in steady output.
 **Release 1.1** (commit 20ae8b6, runs release-7 and release-1.1) stays buildable from its commit: setup +0.107 ns, hold +0.012 ns, workload power 120.4 mW, SIGNOFF PASS (29 checks, and 30 at the release bars). Its ``make signoff`` reports failure on its own passing run, because the target compared the whole verdict line with ``SIGNOFF PASS``.
+
+Changes in release 1.3.1 (commit 0ae4b8e; run record "Release 1.3.1: STATUS.SAT in the metal and via layers of release 1.3"):
+
+- ``STATUS`` bit 10, ``SAT``: 1 once an output sample with ``dmd_valid`` high was saturated on ``dmd_i`` or ``dmd_q``, cleared by writing 1, kept set where a saturated sample and a clearing write meet, reset with the core domain (Orvieto-BAG interface specification, register map). rtl/, the model, the bench (18 of 18 items) and the specification hold it; nothing else in the function changes.
+- The change is release 1.3's layout with 10 gates and 3 registers (``u_regbank.sat``, ``u_combiner.dmd_sat`` and the changed ``u_regbank.rdata[10]``) on 18 spares of 8 groups, five of them ``sg13g2_buf_4`` on nets past a spare gate's reach and one a spare diode 37.6 um from its net: 46 connections, 15 nets made and 40 changed, 25 nets routed again, 0 instances added, removed, moved or resized, 0 DRC and 0 antenna violations (release-12).
+- For the chip: the GDS differs in Metal1 to Metal5 and Via1 to Via4 only, the LEF is byte for byte release 1.3's, the netlist, SPEF, Liberty (within 0.0066 ns) and SDC are written again, and the spare-cell list marks the used spares (doc/integration.rst, section "Release 1.3.1: STATUS.SAT").
+- ``make signoff`` builds release 1.3 from its own commit (``make base``), the metal-only change on it (``make final``, ``tools/eco_patch.py`` and ``flow/eco_spares.tcl``), and signs it off with ``[frozen]`` (start at release 1.3's final database; base_layers, pins, pin_order, outline, ports and clock_tree kept, no ``except``), ``equiv`` against the synthesized present RTL and ``rtl`` against rtl/.
 
 Changes in release 1.3 (commit 8fcd679; run records "Release 1.3" in runs/):
 
@@ -29,48 +34,50 @@ Changes in release 1.3 (commit 8fcd679; run records "Release 1.3" in runs/):
 - One shared insert, measure and back-off of clock leg cells (``flow/clock_leg.tcl``) for the functional legs, the scan legs and the ECO.
 - ``make power-steady`` and ``make port-slacks`` give the steady-output power and the port slacks from the repository.
 
-Release 1.3's figures, from run release-11 unless named; release 1.2's (release-8) beside them where they differ:
+Release 1.3.1's figures, from run release-12 unless named; release 1.3's (release-11) beside them where they differ:
 
-| target | specification | release 1.3 | release 1.2 |
+| target | specification | release 1.3.1 | release 1.3 |
 |---|---|---|---|
-| bench, all twelve runs | pass | 18 of 18 items pass on the RTL | |
-| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone (release-4, model-4; RTL unchanged since) | |
+| bench, all twelve runs | pass | 18 of 18 items pass on the RTL with ``STATUS.SAT``, its checks among them | 18 of 18 on release 1.2's RTL, without the ``STATUS.SAT`` checks |
+| tuner plan, through the RTL | every tone at its own frequency, within 0.3 dB of the stated gain; images and aliases 20 dB down | within 0.08 dB; largest other component -21.21 dB; the 4-point combiner fails every tone (release-4, model-4; datapath unchanged since) | |
 | samples per cycle (workload run) | 1.0 | 1.0 | |
-| coverage of the bench | 90% of lines and of branches | 100% of lines and of branches | |
+| coverage of the bench | 90% of lines and of branches | 100% of lines (1,165) and of branches (365) | 100% and 100% |
 | mutants | 85% of all, 70% in control logic | 100% and 100% (30 of 30, 20 of 20); 96.7% and 95.0% with the design's own bench alone | |
 | gate-level simulation | every run on both netlists | 24 of 24 items pass | |
-| planned size | about 32,000 cells | 74,675 logic cells at EQ_TAPS 3 (Booth), 35,625 of them in the combiner (synth-6) | |
-| outline | 1.6:1, long side east-west, 53% at start; die at most 3,610,000 um2 | die 2400.96 x 1500.66 um (1.600:1, 3,603,025 um2), core 2360.64 x 1455.30 um; 57.3% at sign-off | 56.7% at sign-off |
-| placed cells, cell area | | 89,377 cells (864 spares), 1,329,692 um2 | 87,944 cells, 1,309,772 um2 |
-| setup, every mode and corner | met | WNS +0.068 ns (func and capture, slow corner) | +0.189 ns |
-| hold, every mode and corner | met | WNS +0.053 ns (func and capture, fast corner, ``tnr_tag[0]``) | +0.008 ns (shift, fast) |
-| port budgets at the neighbours' latency | ``tnr_*`` 4.2 ns, ``dmd_pilot`` 3.8 ns, ``dmd_*`` 3.3 ns, from trees of 2.7 ns | worst slacks 2.120 ns (``tnr_*`` setup), 2.967 ns (``dmd_pilot``), 0.166 ns (``dmd_*`` output hold, fast), 0.053 ns (``tnr_*`` hold, fast); charged 0.164 (tuner) and 0.224 ns (back end) at slow, 0.123 and 0.148 ns at fast (ports-6) | worst slacks 1.981 ns (``tnr_*`` setup), 2.912 ns (``dmd_pilot``), 0.169 ns (``dmd_*`` output hold, fast), 0.027 ns (``tnr_*`` hold, fast) (ports-3) |
-| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.476 ns (2.255 to 2.534 ns), adc mean 2.563 ns (2.499 to 2.600 ns) | core 2.467 (2.245 to 2.524), adc 2.576 (2.472 to 2.665) |
-| skew per domain, every mode | at most 0.6 ns | at most 0.279 ns per tree; shift over all three trees 0.279 ns | shift over all three trees 0.357 ns |
-| clock-pin slew, typical corner | at most 150 ps | 102.1 ps | 119.7 ps |
-| slew, capacitance, fanout | Liberty's limits and 1.0 ns of slew on every pin | met; worst SRAM pin slew 0.553 ns at EB ``B_CLK`` against 0.5952 ns (slow corner) | met |
-| workload power (whole workload run, typical corner) | at most 110 mW | 94.2 mW: clock network 19.8, registers 47.9, combinational 22.7, macros 3.8 mW | 92.9 mW |
-| power in steady output (last 34 us of the workload run) | budgeted at 140 mW in the plan; no limit | 140.5 mW: clock network 19.8, registers 58.1, combinational 41.7, macros 21.0 mW (power-steady-5) | 138.4 mW (power-steady-2) |
-| static IR drop | at most 3% per rail | 0.087% (ideal supplies on the TopMetal1 pins) | 0.081% |
-| routing, antennas, LVS | clean | clean; wire 4.20 m | clean; wire 3.85 m |
+| planned size | about 32,000 cells | 74,456 logic cells in the synthesis of the present RTL at EQ_TAPS 3 (the routed design is release 1.3's netlist with the patch on its spares) | 74,675 (synth-6) |
+| outline | 1.6:1, long side east-west, 53% at start; die at most 3,610,000 um2 | die 2400.96 x 1500.66 um (1.600:1, 3,603,025 um2), core 2360.64 x 1455.30 um; 53.35% at start, 57.32% at sign-off | |
+| placed cells, cell area | | 89,377 cells (864 spares, 18 of them used), 1,329,692 um2 | 89,377 cells (864 spares, none used) |
+| metal-only change | base layers, pins, pin order, outline, ports and clock tree of release 1.3 kept, no exception; equal to the RTL | ``frozen`` 6 of 6: 0 cells added, removed, resized or moved, 153 nets rerouted (25 by the stage, the rest moved by the router beside them); ``equiv`` and ``rtl`` 6 of 6 | not applicable |
+| setup, every mode and corner | met | WNS +0.065 ns (func and capture, slow corner, ``u_regbank.freq[117]``) | +0.068 ns |
+| hold, every mode and corner | met | WNS +0.052 ns (func and capture, fast corner, ``tnr_tag[0]``) | +0.053 ns |
+| new paths of the change | met | worst setup +1.324 ns (``u_regbank.sat``, func and capture, slow), worst hold +0.291 ns (the same, fast); each mode and corner in the run record (run newpaths-3) | not applicable |
+| port budgets at the neighbours' latency | ``tnr_*`` 4.2 ns, ``dmd_pilot`` 3.8 ns, ``dmd_*`` 3.3 ns, from trees of 2.7 ns | worst slacks 2.124 ns (``tnr_*`` setup), 2.967 ns (``dmd_pilot``), 0.166 ns (``dmd_*`` output hold, fast), 0.052 ns (``tnr_*`` hold, fast); charged 0.159 (tuner) and 0.224 ns (back end) at slow, 0.122 and 0.148 ns at fast (ports-7) | 2.120 ns (``tnr_*`` setup), 0.053 ns (``tnr_*`` hold); tuner charged 0.164 ns at slow, 0.123 ns at fast (ports-6) |
+| insertion delay, core and adc, func and capture, slow | mean 2.5 +- 0.1 ns, at most 2.7 ns | core mean 2.476 ns (2.255 to 2.534 ns), adc mean 2.567 ns (2.503 to 2.605 ns) | adc 2.563 (2.499 to 2.600) |
+| skew per domain, every mode | at most 0.6 ns | at most 0.279 ns per tree (adc 0.102 ns); shift over all three trees 0.279 ns | adc 0.101 ns |
+| clock-pin slew, typical corner | at most 150 ps | 102.1 ps | |
+| slew, capacitance, fanout | Liberty's limits and 1.0 ns of slew on every pin | met; worst SRAM pin slew 0.553 ns at EB ``B_CLK`` against 0.5952 ns (slow corner); worst slew on a changed net 0.667 ns (``spare_c09r2_q``, flow extraction) | |
+| workload power (whole workload run, typical corner) | at most 110 mW | 94.19 mW: clock network 19.8, registers 47.9, combinational 22.7, macros 3.8 mW (``tools/power_breakdown.py`` on release-12) | |
+| power in steady output (last 34 us of the workload run) | budgeted at 140 mW in the plan; no limit | 140.47 mW: clock network 19.80, registers 58.06, combinational 41.66, macros 20.95 mW (power-steady-6) | 140.45 mW (power-steady-5) |
+| static IR drop | at most 3% per rail | 0.087% (ideal supplies on the TopMetal1 pins) | |
+| routing, antennas, LVS | clean | clean; wire 4.21 m | wire 4.20 m |
 | DRC | clean, no waiver | 0 errors in the kit's main, front-end, back-end and well rules; the extra rules are not run (``[decks] extra_rules = false``) and density is not checked | |
 | TopMetal2 spacing TM2.bR | 5 um | no TopMetal2 drawn, passes | |
-| spare cells | about 1% of the logic cells, every group whole | 864 cells in 54 groups (1.16%); ``make check-spares`` passes | none |
-| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains, 8,531 flops with the 54 spare flops; shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | 8,477 flops |
+| spare cells | about 1% of the logic cells, every group whole | 864 cells in 54 groups (1.16%), 18 used in 8 groups and held to their cells and places; ``make check-spares`` passes | none used |
+| scan chains | 8 (1 adc, 1 apb, 6 core) | 8 chains, 8,531 flops with the 54 spare flops (the two used ones in their core chains); shift simulation passes; no flop captures D on scan_clk (shift-mode proof) | |
 | clock controllers | two full pulses per capture, domains in turn, no runt | passes at the typical, slow and fast corners, 380 swept triggers each | |
 | crossings | every crossing listed and of its scheme | 12 of 12 (func and capture listed, shift only shifts the chains) | |
-| timing models | agree with the routed design | within 0.002 ns at sample ports of every interface, func and shift, both corners (limit 0.02 ns) | within 0.001 ns |
+| timing models | agree with the routed design | within 0.002 ns at sample ports of every interface, func and shift, both corners (limit 0.02 ns) | |
 
-Insertion and skew per domain, mode and corner (clock table of release-11, ns):
+Insertion and skew per domain, mode and corner (clock table of release-12, ns; release 1.3's differ only in the adc tree, by at most 5 ps):
 
 | mode | corner | core mean (min to max) | adc mean (min to max) | apb mean | skew core / adc / apb |
 |---|---|---|---|---|---|
-| func, capture | slow | 2.476 (2.255 to 2.534) | 2.563 (2.499 to 2.600) | 1.086 | 0.279 / 0.101 / 0.031 |
-| func, capture | fast | 1.022 (0.930 to 1.042) | 1.057 (1.033 to 1.071) | 0.449 | 0.113 / 0.038 / 0.015 |
-| shift (all on scan_clk) | slow | 2.502 | 2.488 | 2.444 | 0.279 over all three trees |
-| shift (all on scan_clk) | fast | 1.003 | 1.016 | 1.013 | 0.119 over all three trees |
+| func, capture | slow | 2.476 (2.255 to 2.534) | 2.567 (2.503 to 2.605) | 1.086 | 0.279 / 0.102 / 0.031 |
+| func, capture | fast | 1.022 (0.930 to 1.042) | 1.059 (1.035 to 1.072) | 0.449 | 0.113 / 0.038 / 0.015 |
+| shift (all on scan_clk) | slow | 2.500 | 2.487 | 2.442 | 0.279 over all three trees |
+| shift (all on scan_clk) | fast | 1.002 | 1.015 | 1.012 | 0.119 over all three trees |
 
-The run record "Release 1.3" in runs/ gives the spare plan and its cost, the tuner_if spread, the causes of release-10's misses and the run; "Release 1.2: workload power" gives the power breakdown and its trials, and the table of runs lists every run.
+The run record "Release 1.3.1: STATUS.SAT in the metal and via layers of release 1.3" in runs/ gives the change, the spares used by group, the nets changed and rerouted, the new paths and the run; "Release 1.3" gives the spare plan and its cost, the tuner_if spread, the causes of release-10's misses and the run; "Release 1.2: workload power" gives the power breakdown and its trials, and the table of runs lists every run.
 
 ## Using it
 
@@ -122,12 +129,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 ## Open
 
-- Release 1.3.1 is not built: no clean ``make signoff`` of this commit has run. ``make base`` (the build of release 1.3 from its commit inside this build) was started in a clean clone of the merged commit (run base-1) and reached the tree stage with the stage keys of release-11 and a placed database byte for byte release-11's ``3_place.odb``; it was then stopped by hand in the tree stage, so it has not run to its end. ``signoff/pending`` lists the misses that the last sign-off of this configuration showed, the trial so131-1 and checks131-1 on release-10's base (slack, electrical, record, check-clock-table), each with release 1.3's figure beside it. The trial of the stage used release-10's build, whose SDC and antenna misses release 1.3 mends.
-- ``flow/eco_spares.tcl`` mends an antenna violation with the open diode of the nearest group and does not look at the slew that the diode's wire leaves: in the trial, a diode 188 um from EB's ``A_DIN[21]`` raised that pin's slew from 0.618 to 0.858 ns (release-10's net). The sign-off's electrical check is what would catch it.
-- The metal-only change's ``nets_rerouted`` (135 in the trial) counts the neighbours whose wires the detailed router moved as well as the 24 nets that the stage rerouted; the router takes no fixed wires.
-- The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so release 1.3's 94.2 mW, averages over the whole run. In steady output release 1.3 takes 140.5 mW (run power-steady-5; release 1.2 138.4 mW), over the 110 mW that the plan holds for the whole run; registers (58.1 mW) and macros (21.0 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
+- ``flow/eco_spares.tcl`` mends an antenna violation with the open diode of the nearest group and does not look at the slew that the diode's wire leaves. In release-12 the one diode it used lay 37.6 um from its net; in the trial on release-10 a diode 188 um from EB's ``A_DIN[21]`` raised that pin's slew from 0.618 to 0.858 ns. The sign-off's electrical check is what would catch it.
+- The metal-only change's ``nets_rerouted`` (153 in release-12) counts the neighbours whose wires the detailed router moved as well as the 25 nets that the stage rerouted; the router takes no fixed wires.
+- The workload run gives steady output only for its last 34 us of 111 us; the first 72 us write the registers and memories over APB and fill the pipeline. The sign-off's power, and so release 1.3.1's 94.2 mW, averages over the whole run. In steady output release 1.3.1 takes 140.47 mW (run power-steady-6; release 1.3 140.45 mW, release 1.2 138.4 mW), over the 110 mW that the plan holds for the whole run; registers (58.06 mW) and macros (20.95 mW) then weigh more, and only register clock gating and fewer SRAM accesses would lower them.
 - Register clock gating was judged and not taken in release 1.2 (run record "Release 1.2: workload power"): the only clock gates are the three controller gates, and every register is clocked in every cycle.
-- Hold has 53 ps of margin at the fast corner in release 1.3 (release-11, ``tnr_tag[0]``), after 8 ps in release 1.2 and 0.6 ps in release-10; setup has 68 ps at the slow corner, on the register bank's frequency words.
+- Hold has 52 ps of margin at the fast corner in release 1.3.1 (release-12, ``tnr_tag[0]``; 53 ps in release 1.3, 8 ps in release 1.2); setup has 65 ps at the slow corner, on the register bank's frequency words, which the change does not reach.
+- The sign-off limits plan 64,000 cells for the size check (at most 96,000), where the requirements state about 32,000 cells; the design has 74,456 logic cells in the synthesis of the present RTL (Orvieto-BAG plan, section "Sizing"), which passes the check's bar but is 2.3 times the requirements' figure.
 - The kit's extra DRC rule decks are not run: on this die one of them had not ended after 2 h 25 min (signoff-1). Density is not checked.
 - The flow's SDC keeps 0.06 ns of extra hold uncertainty at the SRAM clock pins and charges a fixed 0.2 ns to the port budgets at the neighbours' latency; the SRAM margin covers the estimate's remaining error on long nets (runs cts-1 to cts-5).
 - The ECO's repairs cannot see the parasitics of the nets that they create; only its extraction afterwards shows them.
