@@ -107,6 +107,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make check-floorplan-bad``, ``check-clock-table-bad``, ``check-tm2-bad``, ``check-utilization-bad``, ``check-shift-proof-bad``, ``check-timing-model-bad``, ``check-scan-enable-bad``, ``check-eco-patch-bad``, ``sim-bad``, ``sim-clock-ctrl-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make eco-patch ECO_OLD=FILE`` | the metal-only patch that takes a release's routed netlist (its ``6_final.v``) to this checkout's synthesis (``tools/eco_patch.py``): the changed and new registers, the old nets it taps, the patch mapped onto the spare-cell types with a proof of each patched next state, and a simulation of every register; the patch and its placement data go to ``build/flow/eco_patch`` |
 | ``make eco-spares ECO_IN=FILE`` | puts that patch onto the free spare cells of a release's routed, filled database (``flow/eco_spares.tcl``), holds every instance and changed net to the plan, routes the changed nets again and times the new paths at the slow and fast corners on the extraction; the database, reports and list of used spares go to ``build/flow/eco_spares``, and ``ECO_ROUTE=0`` tries the connections alone on an unrouted database; outside ``make signoff`` |
+| ``make new-paths`` | worst setup and hold slack at each register that the metal-only change made or changed (the loads of its ``eco_net_d_*`` nets) in func, shift and capture at the slow and fast corners, one session each on the sign-off's SPEF (``tools/new_paths.tcl``); ``FINAL=`` and ``SPEF_DIR=`` read another build; a reported figure outside ``make signoff`` |
 | ``make timing-final`` | routed timing per mode and corner with the flow's extraction, read at the sign-off's RC corners |
 | ``make image-final`` | the routed picture in ``runs/img/final.png`` |
 | ``python3 model/gen_cases.py`` | regenerates the bench's cases in ``tests/cases`` from the reference model |
