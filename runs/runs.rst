@@ -1180,3 +1180,13 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Release 1.3.1
+   * - ci-23
+     - f46d233
+     - .ci/run: 6 passed, 33 min 32 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
