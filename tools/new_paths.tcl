@@ -6,42 +6,7 @@
 # with no limit of its own; the sign-off's slack check judges every path.
 # Prints one "NEWPATH <register> <pin> setup <ns> hold <ns>" line an endpoint.
 
-proc cannot_run { message } {
-  puts "CANNOT RUN $message"
-  exit 2
-}
-
-proc require_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    cannot_run "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file { path } {
-  if { ![file isfile $path] } {
-    cannot_run "no file $path"
-  }
-  return $path
-}
-
-# LIBRARIES, LAYOUT, PARASITICS
-set corner [require_env CORNER]
-if { $corner ni {slow fast} } {
-  cannot_run "CORNER is $corner, expected slow or fast"
-}
-set libs [lmap lib [require_env LIBS] { require_file $lib }]
-set odb [require_file [require_env ODB]]
-set spef [require_file [require_env SPEF]]
-set sdc [require_file [require_env SDC]]
-foreach lib $libs {
-  read_liberty $lib
-}
-read_db $odb
-read_spef $spef
-set ::clock_tree_built 1
-set ::SIGNOFF_ROLE $corner
-read_sdc $sdc
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # ENDPOINTS
 set block [ord::get_db_block]
@@ -65,20 +30,7 @@ if { [llength $endpoints] == 0 } {
 foreach endpoint [lsort -index 0 $endpoints] {
   lassign $endpoint register pin_name
   set pin [get_pins $pin_name]
-  set slacks {}
-  foreach side {max min} {
-    set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
-    if { [llength $paths] == 0 } {
-      cannot_run "no $side path to $pin_name"
-    }
-    set worst ""
-    foreach path $paths {
-      set slack [get_property $path slack]
-      if { $worst eq "" || $slack < $worst } {
-        set worst $slack
-      }
-    }
-    lappend slacks [format %.3f $worst]
-  }
-  puts "NEWPATH $register $pin_name setup [lindex $slacks 0] hold [lindex $slacks 1]"
+  set setup [worst_slack max -to $pin]
+  set hold [worst_slack min -to $pin]
+  puts "NEWPATH $register $pin_name setup $setup hold $hold"
 }
