@@ -1190,3 +1190,13 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
+   * - tsess-1
+     - eac664d, ``make port-slacks`` and ``make new-paths`` on release-12's views and SPEF
+     - the two report scripts on one shared session (``tools/timing_session.tcl``): output equal to ports-7 and newpaths-3 line for line; new-paths on release 1.3's database stops with CANNOT RUN, and a missing Liberty or a wrong CORNER stops both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -12,7 +12,7 @@ The picture is the routed design of run release-12 (release 1.3.1), without its 
 ## State
 
 The design is **signed off as release 1.3.1** (commit 0ae4b8e): ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit with an empty build folder (run release-12) built release 1.3 from commit 8fcd679 (``make base``; its final database byte for byte release-11's), put ``STATUS.SAT`` onto its spare cells in the metal and via layers (``make final``) and ended SIGNOFF PASS with 30 checks passed, ``frozen``, ``equiv`` and ``rtl`` among them (the record was written, so not compared); the clock table and every own check of ``make signoff`` pass on its database. The release bars (``signoff run signoff/orvieto_bag.toml --release``, run release-1.3.1) on its database end SIGNOFF PASS with 31 checks passed (the record compared with release-12's figures) and nothing pending.
-The commits after 0ae4b8e add run records (``runs/signoff.csv`` now holds release-12's figures), the used spares' colour in the picture and the report target ``make new-paths``; none of them changes the RTL, the flow scripts and settings, the constraints, the stage keys or the sign-off configuration. CI (``.ci/run``) passes at 601ba88 (ci-22) and f46d233 (ci-23), 6 steps passed each.
+The commits after 0ae4b8e add run records (``runs/signoff.csv`` now holds release-12's figures), the used spares' colour in the picture, the report target ``make new-paths`` and one shared session script (``tools/timing_session.tcl``) for it and ``make port-slacks``; none of them changes the RTL, the flow scripts and settings, the constraints, the stage keys or the sign-off configuration. CI (``.ci/run``) passes at 601ba88 (ci-22) and f46d233 (ci-23), 6 steps passed each; it was not run after eac664d, which changes only the two report scripts that ``.ci/run`` does not call (their outputs on release-12 are unchanged, run tsess-1).
 
 **Release 1.3** (commit 8fcd679, runs release-11 and release-1.3, SIGNOFF PASS with 29 checks and 30 at the release bars, nothing pending) is release 1.2's RTL with spare cells in the base layers and tuner_if placed by the tuner pins. It stays buildable from its commit, and release 1.3.1's ``make signoff`` builds it from that commit's own sources.
 **Release 1.2** is the design and database of commit ab5f484 (runs release-8 and release-1.2, SIGNOFF PASS with 29 checks and 30 at the release bars): setup +0.189 ns, hold +0.008 ns, workload power 92.9 mW and 138.4 mW in steady output.
