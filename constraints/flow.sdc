@@ -132,6 +132,13 @@ set_false_path -hold -from [get_cells {u_ebuf_rd.rptr_gray* u_ebuf_rd.rbin[*}] -
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_tuner_if.ovf[*}] -to [get_cells u_regbank.u_ovf_sync.stage*]
 set_false_path -hold -from [get_cells {u_tuner_if.ovf[*}] -to [get_cells u_regbank.u_ovf_sync.stage*]
 
+# Run state, core to adc, and the adc domain's activity back, synchronized as
+# levels (a set of RUN waits for the activity to fall after a stop).
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_ebuf_rd.run_sent$*}] -to [get_cells u_tuner_if.u_run_sync.stage*]
+set_false_path -hold -from [get_cells {u_ebuf_rd.run_sent$*}] -to [get_cells u_tuner_if.u_run_sync.stage*]
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_tuner_if.active$*}] -to [get_cells u_ebuf_rd.u_active_sync.stage*]
+set_false_path -hold -from [get_cells {u_tuner_if.active$*}] -to [get_cells u_ebuf_rd.u_active_sync.stage*]
+
 # Overflow clear request, core to adc, and its acknowledge back.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_regbank.ovf_clr_req*] -to [get_cells u_tuner_if.u_clr_req_sync.stage*]
 set_false_path -hold -from [get_cells u_regbank.ovf_clr_req*] -to [get_cells u_tuner_if.u_clr_req_sync.stage*]

@@ -115,8 +115,9 @@ if { $clock_buffers > 0 } {
 # The tree stage sizes the delay cells of each functional leg on its own
 # estimate, which reads the trees longer than the extraction does (run cts-2:
 # 0.06 ns on core, 0.16 ns on adc). On the extracted block each leg takes one
-# more cell at a time, next to its controller's gate, while the mean arrival
-# at the slow corner stays within the aim.
+# more cell at a time, at the input of the port's root cell, ahead of the
+# controller's flops and its gate alike, while the mean arrival at the slow
+# corner stays within the aim.
 source $::env(FLOW_DIR)/clock_leg.tcl
 set leg_aim 2.5
 set leg_tolerance 0.05
@@ -129,9 +130,8 @@ foreach port {core_clk adc_clk} {
       incr legs
     }
   }
-  # The next cell goes in ahead of the port's root cell, which after the tree
-  # stage is the first of its leg cells, if any, so the controller's flops and
-  # gate move together (flow/clock_latency.tcl).
+  # The port's root cell is, after the tree stage, the first of its leg cells,
+  # if any (flow/clock_latency.tcl).
   set start [mean_clock_arrival $port slow]
   lassign [pad_clock_leg [port_root_pin $port] $leg_cells ${port}_leg $legs \
     $leg_aim $leg_tolerance [list mean_clock_arrival $port slow]] added mean

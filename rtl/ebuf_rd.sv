@@ -2,7 +2,10 @@
 module ebuf_rd (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
+  input  logic        run,                // CTRL.RUN
+  output logic        run_go,             // the run state that every datapath unit registers
+  output logic        run_sent,           // run state for the adc domain, from a flop
+  input  logic        adc_active,         // adc domain: words of a run may still be written
   input  logic        adc_in_reset,
   input  logic [27:0] wptr_gray,
   output logic [27:0] rptr_gray,
@@ -28,14 +31,58 @@ module ebuf_rd (
   endfunction
 
   // LOCAL RUN
-  // The resampler registers run in the same way, and the two copies must change in the same cycle.
+  // Every datapath unit registers run_go, and the copies must change in the same cycle.
+  // run_go follows a clear of RUN at once. A set of RUN waits until the last run is over
+  // in both domains: the adc domain has seen the stop and writes no more words of it
+  // (adc_active low, seen after its three synchronizer flops and two more, so that the
+  // copies of the write pointers hold its last words), the read pointers have emptied
+  // every region, and the core has been stopped for at least STOP_CYCLES cycles, which
+  // covers the round trip of a stop through both synchronizers however short the stop.
+  // The new run then starts from empty regions, and the adc domain begins every region
+  // on one instant once it sees the run.
+  localparam int STOP_CYCLES = 15;
+
   logic run_q;
+
+  logic       adc_active_sync;
+  logic [1:0] adc_active_q;
+  logic [3:0] stopped;
+  logic       empty;
+  logic       start_ok;
+
+  sync_bits #(.WIDTH(1), .STAGES(3)) u_active_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (adc_active),
+    .q     (adc_active_sync)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_q <= 1'b0;
+      adc_active_q <= 2'b11;
+      stopped <= 4'd0;
     end else begin
-      run_q <= run;
+      adc_active_q <= {adc_active_q[0], adc_active_sync};
+      if (run_q) begin
+        stopped <= 4'd0;
+      end else if (stopped != 4'(STOP_CYCLES)) begin
+        stopped <= stopped + 4'd1;
+      end
+    end
+  end
+
+  assign start_ok = !adc_active_q[1] & !adc_active_q[0] & empty & (stopped == 4'(STOP_CYCLES));
+  assign run_go = run & (run_q | start_ok);
+
+  // The copy for the adc domain is low while the core sees the adc domain in reset, which
+  // also keeps it apart from the units' copies of run_go in synthesis.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      run_sent <= 1'b0;
+    end else begin
+      run_q <= run_go;
+      run_sent <= run_go & !adc_in_reset;
     end
   end
 
@@ -85,6 +132,8 @@ module ebuf_rd (
       nonempty[s] = wbin[s] != rbin[s];
     end
   end
+
+  assign empty = nonempty == 4'd0;
 
   assign read = rd_req & run_q & nonempty[rd_slot];
   assign eb_men = read;

@@ -162,6 +162,8 @@ module orvieto_bag (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // TUNER INTERFACE
+  logic        run_sent;      // the core's run state, to the adc domain
+  logic        adc_active;    // the adc domain may still write words of a run
   logic [27:0] wptr_gray;
   logic [27:0] rptr_gray;
   logic [3:0]  ovf;
@@ -172,6 +174,8 @@ module orvieto_bag (
     .clk           (adc_tree_clk),
     .rst_n         (adc_rst_sync_n),
     .core_in_reset (core_in_reset_adc),
+    .run           (run_sent),
+    .active        (adc_active),
     .tnr_valid     (tnr_valid),
     .tnr_tag       (tnr_tag),
     .tnr_i         (tnr_i),
@@ -188,7 +192,8 @@ module orvieto_bag (
   );
 
   // CONTROL AND STATUS
-  logic         run;
+  logic         run;          // CTRL.RUN
+  logic         run_go;       // the datapath's run: a set of RUN waits for the last run to end
   logic         tloop_en;
   logic         ploop_en;
   logic [23:0]  rate_nom;
@@ -220,6 +225,9 @@ module orvieto_bag (
     .clk          (core_tree_clk),
     .rst_n        (core_rst_sync_n),
     .run          (run),
+    .run_go       (run_go),
+    .run_sent     (run_sent),
+    .adc_active   (adc_active),
     .adc_in_reset (adc_in_reset),
     .wptr_gray    (wptr_gray),
     .rptr_gray    (rptr_gray),
@@ -244,7 +252,7 @@ module orvieto_bag (
   resampler u_resampler (
     .clk          (core_tree_clk),
     .rst_n        (core_rst_sync_n),
-    .run          (run),
+    .run          (run_go),
     .tloop_en     (tloop_en),
     .adc_in_reset (adc_in_reset),
     .rate_nom     (rate_nom),
@@ -273,7 +281,7 @@ module orvieto_bag (
   align_delay u_align_delay (
     .clk       (core_tree_clk),
     .rst_n     (core_rst_sync_n),
-    .run       (run),
+    .run       (run_go),
     .delay     (delay),
     .in_valid  (r_valid),
     .in_slot   (r_slot),
@@ -300,7 +308,7 @@ module orvieto_bag (
   rotator u_rotator (
     .clk         (core_tree_clk),
     .rst_n       (core_rst_sync_n),
-    .run         (run),
+    .run         (run_go),
     .freq        (freq),
     .config_load (config_load),
     .lf          (lf),
@@ -324,7 +332,7 @@ module orvieto_bag (
   pilot_loop u_pilot_loop (
     .clk         (core_tree_clk),
     .rst_n       (core_rst_sync_n),
-    .run         (run),
+    .run         (run_go),
     .ploop_en    (ploop_en),
     .ploop_kp    (ploop_kp),
     .ploop_ki    (ploop_ki),
@@ -355,7 +363,7 @@ module orvieto_bag (
   equalizer u_equalizer (
     .clk         (core_tree_clk),
     .rst_n       (core_rst_sync_n),
-    .run         (run),
+    .run         (run_go),
     .tapset      (tapset),
     .config_load (config_load),
     .rot_valid   (rot_valid),
@@ -379,7 +387,7 @@ module orvieto_bag (
   combiner u_combiner (
     .clk       (core_tree_clk),
     .rst_n     (core_rst_sync_n),
-    .run       (run),
+    .run       (run_go),
     .eq_valid  (eq_valid),
     .eq_slot   (eq_slot),
     .eq_i      (eq_i),

@@ -5,6 +5,8 @@ module tuner_if
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_in_reset,
+  input  logic        run,          // core domain: the core's run state, from a flop
+  output logic        active,       // to the core: this side may still write a run's words
   input  logic        tnr_valid,
   input  logic [1:0]  tnr_tag,
   input  logic [11:0] tnr_i,
@@ -71,11 +73,100 @@ module tuner_if
     end
   end
 
+  // INSTANTS
+  // The card sends one word per slice and instant, and the first word of every slice that is
+  // taken after the adc reset is of one instant, so the count of a slice's words since the
+  // adc reset is the instant of its next word. The counts run on through core resets and
+  // stops, since the card keeps sending then.
+  logic [7:0] inst [SLICES];
+  logic [7:0] inst_next [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      inst_next[s] = inst[s] + 8'(word_valid && word_tag == s[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        inst[s] <= 8'd0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        inst[s] <= inst_next[s];
+      end
+    end
+  end
+
+  // START OF A RUN
+  // When this side sees the core run, it notes the earliest instant of which no slice's word
+  // has arrived yet, and from there keeps in each slice only the words of that instant and
+  // later ones, so that every region begins on the same instant. While it does not see the
+  // core run, nothing is written, and the core's read pointers empty the regions.
+  logic       run_seen;
+  logic       keeping;
+  logic [7:0] first;
+  logic [7:0] latest;
+  logic [7:0] ahead [SLICES];
+  logic [7:0] word_from_first;
+  logic [3:0] reached;        // the slice's words have reached the first instant
+  logic       keep_word;
+
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (3)
+  ) u_run_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (run),
+    .q     (run_seen)
+  );
+
+  // Slices run fewer than 128 instants apart, so the signed difference orders two counts.
+  always_comb begin
+    latest = inst_next[0];
+    ahead[0] = 8'd0;
+    for (int s = 1; s < SLICES; s++) begin
+      ahead[s] = inst_next[s] - latest;
+      if (!ahead[s][7]) begin
+        latest = inst_next[s];
+      end
+    end
+    word_from_first = inst[word_tag] - first;
+    keep_word = keeping & (reached[word_tag] | ~word_from_first[7]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keeping <= 1'b0;
+      first <= 8'd0;
+      reached <= 4'd0;
+      active <= 1'b0;
+    end else begin
+      if (!run_seen || core_in_reset) begin
+        keeping <= 1'b0;
+      end else if (!keeping) begin
+        keeping <= 1'b1;
+        first <= latest;
+      end
+      // The counts wrap, so a slice's words are compared with the first instant only until
+      // one of them is kept.
+      if (!keeping) begin
+        reached <= 4'd0;
+      end else if (word_valid && keep_word) begin
+        reached[word_tag] <= 1'b1;
+      end
+      // Falls one cycle after the last cycle in which a word of a run can be written.
+      active <= keeping | (run_seen & ~core_in_reset);
+    end
+  end
+
   // WRITE DECISION
   logic take;
   logic drop;
 
-  assign take = word_valid & ~core_in_reset;
+  assign take = word_valid & ~core_in_reset & keep_word;
   assign drop = take & full[word_tag];
 
   assign a_men = take & ~full[word_tag];

@@ -19,6 +19,16 @@ files = ["tb/bag_model_pkg.sv", "tb/orvieto_bag_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=tapcollide +seed=11 +shift", "+test=regs +seed=12 +shift"]
 
+# The start of a run (interface specification, "Tuner stream"): restarts 0 to 10 idle apb cycles after a
+# stop, with the tuner quiet from the restart or sending throughout, and twelve starts on a stream of
+# random tag order sent across the write that sets RUN. The design check allows the main bench twelve
+# runs, so these two run here.
+[[extra_bench]]
+top = "orvieto_bag_tb"
+files = ["tb/bag_model_pkg.sv", "tb/orvieto_bag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restart +seed=13", "+test=startorder +seed=14"]
+
 # The restart bench clears RUN in mid-stream on every output branch and compares each new run from its
 # first sample with the datapath case, so the idle frames before frame 0 must leave no trace of the last run.
 [[extra_bench]]
@@ -81,6 +91,12 @@ scheme = "synchroniser"
 from = ["u_regbank.ovf_clr_req", "u_tuner_if.ovf_clr_ack", "u_apb_bridge.req", "u_regbank.ack"]
 stages = 3
 reason = "four-phase request and acknowledge levels of the overflow clear and of the APB bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf_rd.run_sent", "u_tuner_if.active"]
+stages = 3
+reason = "run state of the core to the adc domain and the adc domain's activity back, levels; a set of RUN waits until the activity seen in the core has fallen"
 
 [[crossing]]
 scheme = "synchroniser"

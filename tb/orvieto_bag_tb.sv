@@ -482,6 +482,8 @@ module orvieto_bag_tb;
   bit          adc_rst_seen = 1'b0;
   int          sampled_since_release [4] = '{0, 0, 0, 0};
   int          sampled [4] = '{0, 0, 0, 0};    // words sampled per slice
+  bit          stream_shuffle = 1'b0;       // each instant's four words in a random order of tags
+  bit          card_restart = 1'b1;         // the card starts its instants again after an adc reset
 
   always @(posedge adc_clk) begin
     int s;
@@ -489,6 +491,19 @@ module orvieto_bag_tb;
     if (adc_rst_n && !adc_rst_seen) begin
       adc_release_edge = adc_edge;
       sampled_since_release = '{0, 0, 0, 0};
+      // The card starts every slice on one instant again: the generated stream leaves out the words of
+      // the instant that the reset cut.
+      if (stream_generated) begin
+        int most;
+        most = 0;
+        for (int a = 0; a < 4; a++)
+          if (sent[a] > most)
+            most = sent[a];
+        for (int a = 0; a < 4; a++)
+          if (stream_limit[a] == NEVER || stream_limit[a] >= most)
+            sent[a] = most;
+        next_slice = 0;
+      end
     end
     adc_rst_seen = adc_rst_n;
 
@@ -505,9 +520,14 @@ module orvieto_bag_tb;
     end
 
     // next word
+    // The card, reset with the adc domain, sends nothing that the block would ignore after the release
+    // (the words of the first two adc cycles).
     pin_slice = -1;
+    if (!adc_rst_n)
+      card_restart = 1'b1;
     valid_count = (valid_count + 1) % valid_den;
-    if (stream_on && valid_count < valid_num) begin
+    if (stream_on && valid_count < valid_num && !(card_restart && (!adc_rst_n || adc_edge < adc_release_edge + 2))) begin
+      card_restart = 1'b0;
       if (!stream_generated) begin
         if (case_pos < tuner_count) begin
           pin_slice = int'(case_tuner[case_pos][25:24]);
@@ -516,6 +536,26 @@ module orvieto_bag_tb;
           stream_i <= case_tuner[case_pos][23:12];
           stream_q <= case_tuner[case_pos][11:0];
           case_pos++;
+        end
+      end else if (stream_shuffle) begin
+        // a random slice among those that have not yet sent the present instant
+        int least, options [$];
+        least = NEVER;
+        for (int a = 0; a < 4; a++)
+          if (sent[a] < least)
+            least = sent[a];
+        for (int a = 0; a < 4; a++)
+          if (sent[a] == least && sent[a] < stream_limit[a])
+            options.push_back(a);
+        if (options.size() > 0) begin
+          logic [23:0] w;
+          s = options[$urandom_range(0, options.size() - 1)];
+          pin_slice = s;
+          pin_index = sent[s];
+          w = tuner_word(s, sent[s]);
+          stream_tag <= 2'(s);
+          stream_i <= w[23:12];
+          stream_q <= w[11:0];
         end
       end else begin
         for (int a = 0; a < 4; a++) begin
@@ -1093,16 +1133,26 @@ module orvieto_bag_tb;
         fail($sformatf("%s: slice %0d read before 32 words were in its region (word %0d)", what, s, first[s] + 31));
   endfunction
 
+  // Every region begins on the word of one instant (interface specification, "Tuner stream"): the start is
+  // searched among the instants whose words were all offered after the stream position cut_low. Where none
+  // explains the output, the search of first words after each stream position, one instant or another per
+  // slice, says which words the block began on.
   function automatic void start_search(int last);
     int first [4];
-    int high;
+    int low, high;
     bit found;
     found = 1'b0;
-    high = stream_pos;
-    for (int position = cut_low; position <= high && !found; position++) begin
+    low = 0;
+    high = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (first_word_from_position(s, cut_low) > low)
+        low = first_word_from_position(s, cut_low);
+      if (sent[s] > high)
+        high = sent[s];
+    end
+    for (int k = low; k <= high && !found; k++) begin
       bit ok;
-      for (int s = 0; s < 4; s++)
-        first[s] = first_word_from_position(s, position);
+      first = '{k, k, k, k};
       set_start_pieces(first);
       ok = 1'b1;
       for (int g = last; g >= 0 && ok; g--)
@@ -1111,8 +1161,23 @@ module orvieto_bag_tb;
         found = 1'b1;
     end
     if (!found) begin
-      fail($sformatf("segment %0d: output frames 0 to %0d match no start from words offered after stream position %0d",
-                     segment_number, last, cut_low));
+      for (int position = cut_low; position <= stream_pos && !found; position++) begin
+        bit ok;
+        for (int s = 0; s < 4; s++)
+          first[s] = first_word_from_position(s, position);
+        set_start_pieces(first);
+        ok = 1'b1;
+        for (int g = last; g >= 0 && ok; g--)
+          ok = frame_matches(g);
+        if (ok)
+          found = 1'b1;
+      end
+      if (found)
+        fail($sformatf("segment %0d: the regions begin on words of different instants, %0d %0d %0d %0d",
+                       segment_number, first[0], first[1], first[2], first[3]));
+      else
+        fail($sformatf("segment %0d: output frames 0 to %0d match no start from words offered after stream position %0d",
+                       segment_number, last, cut_low));
       track_state = TRACK_DEAD;
       return;
     end
@@ -1126,22 +1191,19 @@ module orvieto_bag_tb;
   endfunction
 
   // Reading resumed with consume j: frame g is the first frame that uses only words after the flush
+  // The card starts every slice on one instant after the adc reset, and the block begins every region on one
+  // instant: the earliest of which no word had arrived when the adc domain saw the run, a few instants on.
   function automatic bit try_resume(int g, int j);
-    int options [2][4];
-    int release_edge;
-    release_edge = adc_release_edge;
-    for (int s = 0; s < 4; s++) begin
-      options[0][s] = first_word_from_edge(s, release_edge + 2);
-      options[1][s] = first_word_from_edge(s, release_edge + 3);
-    end
-    for (int o = 0; o < 2; o++) begin
-      bit same;
-      same = 1'b1;
+    int options [4][4];
+    int base;
+    base = NEVER;
+    for (int s = 0; s < 4; s++)
+      if (first_word_from_edge(s, adc_release_edge) < base)
+        base = first_word_from_edge(s, adc_release_edge);
+    for (int o = 0; o < 4; o++)
       for (int s = 0; s < 4; s++)
-        if (options[1][s] != options[0][s])
-          same = 1'b0;
-      if (o == 1 && same)
-        break;
+        options[o][s] = base + o;
+    for (int o = 0; o < 4; o++) begin
       for (int s = 0; s < 4; s++)
         add_piece(s, j, options[o][s], 1'b0);
       if (frame_matches(g) && resume_transition(g, j)) begin
@@ -2744,6 +2806,80 @@ module orvieto_bag_tb;
     set_run(32'h0);
   endtask
 
+  // Restart soon after a stop (interface specification, "Tuner stream"; plan, "Units and pipeline"): RUN is
+  // set again 0 to 10 idle apb cycles after the transfer that cleared it ends. With the tuner quiet from the
+  // first cycle of the restarting transfer on, FILL reads 0 twenty core cycles after it ends: no word of the
+  // last run is left for the new one. With words arriving throughout, the new run is tracked against the
+  // model from its first sample, with every region beginning on one instant.
+  task automatic test_restart();
+    logic [31:0] data;
+    int          locks;
+    own_setup();
+    track_enable = 1'b1;
+    for (int n = 0; n <= 10; n++) begin
+      for (int quiet = 1; quiet >= 0; quiet--) begin
+        locks = track_locks;
+        cut_low = stream_pos;
+        set_run(RUN);
+        start_stream(14, 15);
+        wait_locks(locks + 1, 20000, $sformatf("run before restart %0d", n));
+        wait_core(300);
+        run_stopping = 1'b1;
+        reg_write(CTRL_ADDR, 32'h0);
+        run_enabled = 1'b0;
+        wait_apb(n);
+        if (quiet)
+          stream_on = 1'b0;
+        locks = track_locks;
+        cut_low = stream_pos;
+        run_enabled = 1'b1;
+        run_stopping = 1'b0;
+        reg_write(CTRL_ADDR, RUN);
+        wait_core(20);
+        reg_read(FILL_ADDR, data);
+        if (quiet) begin
+          if (data !== 32'h0)
+            fail($sformatf("restart %0d idle apb cycles after the stop, tuner quiet from the restart: FILL = 0x%08h, expected 0",
+                           n, data));
+          start_stream(14, 15);
+          wait_locks(locks + 1, 20000, $sformatf("run after restart %0d, tuner quiet at the restart", n));
+        end else begin
+          wait_locks(locks + 1, 20000, $sformatf("run after restart %0d, words arriving throughout", n));
+        end
+        note($sformatf("restart %0d idle apb cycles after the stop, %s: FILL 0x%08h 20 core cycles after it, first words %0d %0d %0d %0d",
+                       n, quiet ? "tuner quiet" : "words arriving", data,
+                       first_words[0], first_words[1], first_words[2], first_words[3]));
+        set_run(32'h0);
+        wait_core(100 + $urandom_range(0, 200));
+      end
+    end
+    stop_stream();
+  endtask
+
+  // Starts on a stream of random tag order (interface specification, "Tuner stream"): one word per slice
+  // and instant, the four words of each instant one after another in a random order of tags, sent across
+  // the write that sets RUN. RUN is set 12 times, with 100 to 300 core cycles between runs; the tracker
+  // accepts only a start on one instant in every region.
+  task automatic test_start_order();
+    int locks;
+    own_setup();
+    track_enable = 1'b1;
+    stream_shuffle = 1'b1;
+    start_stream(14, 15);
+    for (int r = 0; r < 12; r++) begin
+      wait_core(100 + $urandom_range(0, 200));
+      locks = track_locks;
+      cut_low = stream_pos;
+      set_run(RUN);
+      wait_locks(locks + 1, 20000, $sformatf("start %0d on a stream of random tag order", r));
+      note($sformatf("start %0d: first words %0d %0d %0d %0d", r,
+                     first_words[0], first_words[1], first_words[2], first_words[3]));
+      set_run(32'h0);
+    end
+    stop_stream();
+    stream_shuffle = 1'b0;
+  endtask
+
   // Pending transfer on TLOOP, which the datapath does not use with the timing loop open
   function automatic logic [31:0] tloop_value(int n);
     return {19'h0, 5'(n * 7 + 3), 3'h0, 5'(n * 11 + 1)};
@@ -3792,6 +3928,10 @@ module orvieto_bag_tb;
     reg_check(FILL_ADDR, fill_word(fill), 32'hFFFF_FFFF, "FILL after shift");
     reg_check(STATUS_ADDR, 32'h0000_0100, 32'h0000_03FF, "STATUS after capture and shift");
     set_run(32'h0);
+
+    // The words taken in capture and shift count as instants of their slices, so the card and the adc
+    // domain are reset before the next run (interface specification, "Tuner stream").
+    pulse_adc_reset(adc_reset_ns);
     reg_write(TLOOP_ADDR, TLOOP_RESET);
     reg_write(RATE_NOM_ADDR, {8'h0, RATE_NOM_RESET});
     reg_write(PDELAY_ADDR, 32'h0);
@@ -3867,6 +4007,8 @@ module orvieto_bag_tb;
       "underflow":  test_underflow();
       "tapcollide": test_tapcollide();
       "regs":       test_regs();
+      "restart":    test_restart();
+      "startorder": test_start_order();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();
