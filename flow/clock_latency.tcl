@@ -2,13 +2,9 @@
 # The neighbours' trees are 2.7 ns from the same roots, and ours must reach
 # a mean of 2.5 ns at the slow corner, which the tree builder leaves short.
 # Delay cells go into the leg from each fast clock port at the input of the
-# port's root cell, ahead of the controller's flops and its gate alike. No
-# scan_clk runs there, so the shift arrival stays as padded. With the cells
-# at the gate's clock pin and the controller flops ahead of them, as in
-# release 1.3.1, the flops led the adc gate by its three leg cells once the
-# tree builder no longer padded them (release 1.4): the gate's latch then took
-# a new enable in the cycle of its change, and each capture came a cycle
-# early in the netlist simulation (run trial-1.4-1).
+# port's root cell, ahead of the controller's flops and its gate alike, so
+# that the flops that drive the gate's enable move with the gate's clock pin.
+# No scan_clk runs there, so the shift arrival stays as padded.
 set latency_aim 2.5
 set latency_tolerance 0.04
 set latency_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
