@@ -219,6 +219,20 @@ A word is taken on each rising edge of ``adc_clk`` with ``tnr_valid`` high.
 Each region is a first-in first-out buffer of 64 words, so the order of tags between slices is free and each slice keeps the order of its own words.
 The card delivers 28 Msps per slice, 112 Mwords/s in all, and the tuners sample the four slices at the same instants.
 
+The card keeps one rule, by which the block knows the instant of every word:
+
+- it sends one word per slice and instant, each slice in the order of its instants, and leaves out no instant of any slice;
+- after ``adc_rst_n`` rises, the first word of every slice that the block takes (from the third ``adc_clk`` cycle on, see "Resets") is of one instant;
+- no slice runs 64 or more instants ahead of another.
+
+The block counts each slice's words from the adc reset, through core resets and stops, so the count is the instant of the slice's next word.
+Words taken in test mode count too, so the adc domain is reset after test mode before a run.
+
+While the adc domain does not see the core run, no word is written.
+When ``CTRL.RUN`` is set, the core starts the run once the last run has ended in both domains: the adc domain has seen the stop and writes no more of its words, every region is empty, and the core has been stopped for at least 15 core cycles.
+The adc domain sees the run 3 to 4 ``adc_clk`` cycles after the core starts it, and keeps in each slice the words of the earliest instant of which no slice's word had arrived by then, and of every later instant.
+Every region therefore begins on the same instant, at each start of a run, at the refill after an adc reset and after a core reset, and no word that arrives before the core executes the write that sets ``RUN`` is kept.
+
 Tuner plan
 ~~~~~~~~~~
 
@@ -295,12 +309,13 @@ The gain dips near the crossovers because the cubic Farrow resampler falls by 2.
 The tones lie on the 0.05 MHz grid of the window, and no two of them are an even number of MHz apart except the three crossovers, so the images of one tone (at even offsets of 2, 4 and 26 to 34 MHz) never fall on another tone.
 
 A word that arrives while its region is full is dropped, and the slice's overflow flag (``STATUS.OVF``) is set.
-Words are neither written nor flagged while the adc domain is in reset or sees the core domain in reset, and while ``CTRL.RUN`` is 0 every written word is discarded by the core, so the buffer cannot overflow then.
+Words are neither written nor flagged while the adc domain is in reset, sees the core domain in reset or does not see the core run, so the buffer cannot overflow then.
+A word that arrives before the end of the APB transfer that clears ``RUN`` can still be dropped and flagged.
 
 Output stream and pilot strobe
 ------------------------------
 
-When ``CTRL.RUN`` is set, the core waits until every region holds at least 32 words.
+When ``CTRL.RUN`` is set, the core starts the run once the last run has ended (see "Tuner stream") and then waits until every region holds at least 32 words.
 It then starts at the next frame boundary, and from there it processes one frame of four slice samples every four core cycles.
 ``dmd_valid`` rises with the first output sample of frame 0 and stays high in every core cycle while ``CTRL.RUN`` is 1.
 Output sample ``4g + m`` (frame ``g``, branch ``m`` from 0 to 3) is on ``dmd_i`` and ``dmd_q`` in the ``m``-th cycle of output frame ``g``, so the first cycle with ``dmd_valid`` high carries branch 0 of frame 0.
@@ -328,7 +343,7 @@ A transfer ends with ``apb_pslverr`` high, and nothing is written, in these case
 
 - the address is not in the map below, or a read-only register is written;
 - the sine-table window is read or written while ``CTRL.RUN`` is 1;
-- 0 is written to a ``DELAY`` register;
+- 0 is written to the field of a ``DELAY`` register (bits [7:0], whatever the other bits hold);
 - the bridge sees the core domain in reset while the transfer is pending, even where the core has already executed it (a write may then have taken effect).
 
 While the bridge itself is in reset, ``apb_pready`` is low.
@@ -361,7 +376,7 @@ Fields not listed read 0 and ignore writes.
      - ``STATUS``
      - RW1C
      - 0, except bit 9, which reads 1 until the core sees the adc domain out of reset
-     - [3:0] ``OVF`` per slice (write 1 to clear), [7:4] ``UDF`` per slice (write 1 to clear), [8] ``STARTED`` (RO, frame 0 has been processed since ``RUN`` rose), [9] ``ADC_RESET`` (RO, the core sees the adc domain in reset), [10] ``SAT`` (write 1 to clear, an output sample was saturated)
+     - [3:0] ``OVF`` per slice (write 1 to clear), [7:4] ``UDF`` per slice (write 1 to clear), [8] ``STARTED`` (RO, 1 from the processing of frame 0 until ``RUN`` is cleared), [9] ``ADC_RESET`` (RO, the core sees the adc domain in reset), [10] ``SAT`` (write 1 to clear, an output sample was saturated)
    * - 0x00C
      - ``RATE_NOM``
      - RW
@@ -386,7 +401,7 @@ Fields not listed read 0 and ignore writes.
      - ``FILL``
      - RO
      - 0
-     - [6:0], [14:8], [22:16], [30:24] fill of regions 0 to 3 in words, as the core sees it
+     - [6:0], [14:8], [22:16], [30:24] fill of regions 0 to 3 in words, as the core sees it; after ``RUN`` is cleared each region empties by one word per core cycle, so ``FILL`` falls from the run's fill to 0
    * - 0x020
      - ``RATE``
      - RO
@@ -435,7 +450,7 @@ Fields not listed read 0 and ignore writes.
 
 Taps are signed with 14 fraction bits (16384 is 1.0).
 Tap ``(EQ_TAPS - 1) / 2``, rounded down, is the reference tap of every tap set (tap 1 with three taps): the combiner's modulation counts the delay of that tap (constant ``D`` in the plan, section "Combiner"), so a tap set whose main tap lies elsewhere turns its slice against the neighbours by 72 degrees per frame of difference.
-The sine table and the tap memories are not initialized by any reset, so software loads the table and every tap set in use before ``RUN`` is set.
+The sine table and the tap memories are not initialized by any reset and keep their contents through every reset, so software loads the table and every tap set in use before ``RUN`` is set.
 With three taps, bits [31:16] of tap memory 1 are stored and not used.
 
 Writing 1 to ``STATUS.OVF[s]`` sends a clear request to the adc domain.
@@ -451,6 +466,7 @@ Changes while running
 
 ``FREQ``, ``DELAY``, ``TAPSET``, ``RATE_NOM``, the loop gains and ``PILOT_DELAY`` may be written while ``CTRL.RUN`` is 1.
 A new value of a slice's register is used for every frame of that slice from some frame onward, and the frame in which it takes effect is not specified.
+A write to ``CTRL``, ``TLOOP`` or ``PLOOP`` while running may take effect in a different frame in each slice and each stage.
 A change of ``DELAY`` makes slice s skip or repeat samples once.
 Clearing ``TLOOP_EN`` freezes the timing loop, so ``RATE`` returns to ``RATE_NOM`` and the integrator is cleared; clearing ``PLOOP_EN`` clears the pilot integrators and corrections.
 Clearing ``RUN`` clears the resampler state, the NCO phases, the loop integrators, the delay-line fill and the equalizer and combiner histories, so that every run starts from the same state.
@@ -500,9 +516,9 @@ The pointer, request and acknowledge synchronizers between domains have three fl
    * - reset alone
      - effect
    * - ``adc_rst_n``
-     - clears tuner_if and its overflow flags. The core sees the adc domain in reset, holds its read pointers and its copies of the write pointers at zero, which flushes all four regions, and holds the timing loop. The output keeps running: each slice repeats its last input sample without setting ``UDF``, and reading resumes at a frame boundary once every region again holds 32 words.
+     - clears tuner_if and its overflow flags. The core sees the adc domain in reset, holds its read pointers and its copies of the write pointers at zero, which flushes all four regions, and holds the timing loop. The output keeps running: each slice repeats its last input sample without setting ``UDF``, and reading resumes at a frame boundary once every region again holds 32 words, every region beginning on one instant (see "Tuner stream").
    * - ``core_rst_n``
-     - clears the whole core, registers included, and drives ``dmd_valid`` low. tuner_if sees the core in reset, takes no words and holds its write pointers and its copies of the read pointers at zero. The bridge answers PSLVERR as given above.
+     - clears the whole core, registers included, and drives ``dmd_valid`` low. tuner_if sees the core in reset, clears its overflow flags, takes no words and holds its write pointers and its copies of the read pointers at zero; its counts of instants run on. The bridge answers PSLVERR as given above.
    * - ``apb_rst_n``
      - returns the bridge to idle with ``apb_pready`` low. A request that the core had already taken completes once in the core. The core takes a request only on a low-to-high change that it sees after its own reset, so a request left high across a core reset is never executed.
 

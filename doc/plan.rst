@@ -29,13 +29,13 @@ Units and pipeline
      - cells (estimate)
    * - tuner_if
      - adc
-     - port registers, write pointers and sticky overflow flags per slice, buffer port A
+     - port registers, a count of instants, a write pointer and a sticky overflow flag per slice, the start of a run on one instant, buffer port A
      - EB (A)
      - 0
      - 400
    * - ebuf_rd
      - core
-     - read pointers, fill levels and underflow events per slice
+     - read pointers, fill levels and underflow events per slice, the datapath's run state
      - EB (B)
      - 0
      - 600
@@ -108,10 +108,12 @@ Pipeline rules:
 - A 12x16 multiply fills most of a period at the slow corner, so every multiplier has a stage of its own and its sum goes into the next stage.
 - Every SRAM output is registered by a flop at its pin with no logic in front of it. An address presented in cycle ``c`` gives usable data in cycle ``c + 2``.
 - The delay line comes before the rotator, so every rotator frame holds one instant of all four slices and the phase detector compares like with like.
-- The four slices share one read position, with one consume decision per frame and the timing loop on the fill of region 0. The slices therefore stay aligned by sample index whatever the tag order on the tuner stream.
+- The four slices share one read position, with one consume decision per frame and the timing loop on the fill of region 0, and every region begins on the same instant (below). The slices therefore stay aligned by instant whatever the tag order on the tuner stream.
 - The pilot phase loop is exactly 8 core cycles from a rotator output to the rotator output that carries its correction, inside the required 10. Four stages run from the rotator output to the NCO (multiply, error, loop filter, NCO add) and four back (table read with the fold ahead of the address pins, table output register, multiply, unfold and rounding). The loop gains are designed for this latency and for the one-cycle NCO add.
 - The rotator-to-output latency L_RO is 19 core cycles and the strobe path is one register, so ``PILOT_DELAY = PILOT_LEAD - 20`` and the least PILOT_LEAD is 20 cycles.
-- While ``CTRL.RUN`` is 0 the core discards every arriving word (its read pointers follow the synchronized write pointers). A stopped core therefore never overflows the buffer, and every run starts from an empty buffer.
+- tuner_if writes words only while it sees the core run (``run_sent`` from ebuf_rd, synchronized). While the core is stopped its read pointers follow the synchronized write pointers one word per core cycle, so the regions empty after a stop, and a stopped core never overflows the buffer.
+- A set of ``CTRL.RUN`` reaches the datapath as ``run_go`` from ebuf_rd, which every unit registers in place of ``RUN``. A clear acts at once. A set waits until the last run has ended in both domains: tuner_if's ``active`` (a run's words may still be written) is seen low after its three synchronizer flops and two more, so that the copies of the write pointers hold its last words; every region is empty; and the core has been stopped for 15 cycles, which covers the round trip of a stop through both synchronizers however short the stop. Every run therefore starts from an empty buffer.
+- tuner_if counts each slice's words from the adc reset (8 bits per slice, on through core resets and stops). By the rule of the tuner stream (interface specification, "Tuner stream") the count is the instant of the slice's next word. When tuner_if sees a run, it notes the earliest instant of which no slice's word has arrived and keeps in each slice only the words of that instant and later ones; a slice's count is compared with it (signed, slices fewer than 128 instants apart) only until its first word is kept. Every region therefore begins on one instant, at each start, at the refill after an adc reset and after a core reset.
 
 Tuner plan and combiner
 -----------------------
@@ -187,7 +189,7 @@ Read position and timing loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four slices are sampled together, so they share one read position.
-Its fraction ``p`` is 24 bits and starts at 0 in frame 0, with the history of every slice zero.
+Its fraction ``p`` is 24 bits; ``p`` is 0 before frame 0, and frame 0 adds ``rate[0]``, with the history of every slice zero.
 In every frame, at slot 0::
 
     sum        = p + rate[g]                  (25 bits)
@@ -199,12 +201,15 @@ When ``consume[g]`` is 1, every slice in its own slot of frame ``g`` shifts one 
 An empty region shifts in its newest sample again (and sets ``UDF``), and so does every region while the core refills after a flush.
 
 With ``CTRL.TLOOP_EN`` at 0, ``rate[g] = RATE_NOM``.
-With it at 1, the loop steers on the fill of region 0, sampled at slot 0 of frame ``g - 1`` as a signed error ``e = fill - 32``::
+With it at 1, the loop steers on the fill of region 0, sampled at slot 0 of frame ``g - 1``, before that slot's read, as a signed error ``e = fill - 32``::
 
     acc       = acc + (e <<< KI)              (24 bits, wrapping)
     rate[g]   = RATE_NOM + (e <<< KP) + acc   (24 bits, wrapping)
 
 The loop is held (``acc`` and ``rate`` unchanged) while the core refills after a flush or sees the adc domain in reset.
+The loop is also held in frame 0 and in the first frame after a refill.
+Its settling and the accuracy of ``RATE`` are not specified: software chooses ``KP`` and ``KI`` for its card.
+A rate error ``e`` moves the two copies of each overlap's content 24 MHz x ``e`` apart at the output (derived, not measured).
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -704,6 +709,14 @@ Crossings
      - adc
      - overflow clear request, and its acknowledge back
      - synchronizer, three flops each way
+   * - core
+     - adc
+     - run state (``run_sent``, level)
+     - synchronizer, three flops
+   * - adc
+     - core
+     - activity of the adc domain (``active``, level)
+     - synchronizer, three flops
    * - apb
      - core
      - request (four-phase level)
@@ -751,7 +764,7 @@ SRAM reads:
 Clock trees:
 
 - Insertion on ``core_clk`` and ``adc_clk`` is at most 2.7 ns from the port to every flop and macro clock pin, controller included, in func and capture mode. The neighbours run trees of 2.7 ns from the same roots.
-- We aim both fast trees at a mean arrival of 2.5 +- 0.1 ns at the slow corner in func and capture mode. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The tree of small buffers (section "Clock tree plan") spends most of the 2.5 ns in its own stages. Where it falls short, delay cells go into the functional clock leg between the port and its controller's gate (``flow/clock_latency.tcl`` at the tree stage, ``flow/eco.tcl`` on the extraction). The shift-mode tree and the controller flops, which branch off ahead of the gate, keep their arrival.
+- We aim both fast trees at a mean arrival of 2.5 +- 0.1 ns at the slow corner in func and capture mode. A shorter tree would take the difference from the port paths, because data from a neighbour launches at 2.7 ns. The remaining 0.2 ns is taken from the port budgets below. The tree of small buffers (section "Clock tree plan") spends most of the 2.5 ns in its own stages. Where it falls short, delay cells go into the functional clock leg at the input of the port's root cell (``flow/clock_latency.tcl`` at the tree stage, ``flow/eco.tcl`` on the extraction), ahead of the controller's flops and its gate alike, so the controller flops move with the gate. The ``scan_clk`` tree keeps its arrival.
 - Skew is at most 0.6 ns per domain in every mode, and we aim at 0.4 ns. Skew is the spread of arrival over every flop and macro clock pin behind a controller, and in shift mode over all three trees together. Note that the latest sink must still meet 2.7 ns, so with a 2.5 ns mean the tree must be balanced to span about 2.3 to 2.7 ns.
 - The few controller flops that run on the free clock ahead of the gate exchange data only among themselves and with the gate, and are tabulated apart with their own arrival.
 
@@ -1157,6 +1170,20 @@ It has at most twelve runs, under 40 s together.
      - tap writes that meet the equalizer's reads, also stepped on ``scan_clk`` in shift, and read-back of every tap word
    * - regs
      - the register map, reset values, PSLVERR cases, and sine-table access while running. Each clock controller is taken through capture, where every trigger must give exactly two pulses (seen at RATE, FILL and ``apb_pready``), and through shift on ``scan_clk`` alone. ``STATUS.SAT`` stays clear after sums of exactly 32767 or -32768, is set by either component saturating alone, stays set after a clear inside sustained saturation and after writes of 0 or to the other bits, and stays set where a clear meets the setting sample
+
+Two more runs of the same bench go beside the twelve as an extra bench of the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - restart
+     - RUN set again 0 to 10 idle apb cycles after the transfer that cleared it ends: with the tuner quiet from the restarting transfer on, ``FILL`` reads 0 twenty core cycles after it ends; with words arriving throughout, the new run matches the model from its first sample with every region beginning on one instant
+   * - startorder
+     - twelve starts on a stream that sends each instant's four words in a random order of tags, across the write that sets RUN, with 100 to 300 core cycles between runs: every run matches the model with every region beginning on one instant
+
+In every run the tracker of the output accepts a start, and a resumption after an adc reset, only where every region begins on one instant, and the bench's tuner keeps the rule of the stream (interface specification, "Tuner stream"): after an adc reset it starts every slice on one instant.
 
 Every STATUS read of every run is judged for ``SAT`` against the combiner sums of the bench model, where the model gives every sample on the rails since the last clear.
 The bench model does not follow closed loops, so ``SAT`` is not judged in the pilot and workload runs.
