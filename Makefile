@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: final power-whole port-slacks check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
+.PHONY: final power-whole port-slacks controller-gate-paths check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
 
 all: ci-flow
 
@@ -571,6 +571,27 @@ port-slacks:
 	for corner in slow fast; do \
 	  set -- $$(grep '^CHARGE ' $(PORT_SLACKS)/$$corner.log); echo "charge at $$corner: tuner $$3, back end $$5"; \
 	done
+
+# The clock-gating check at the GATE pin of each clock controller's gate in
+# capture mode, at the slow and fast corners, on the sign-off's parasitics,
+# with the cells of each path (tools/controller_gate_paths.tcl). A reported
+# figure, beside the clock controller simulation on the same database.
+GATE_PATHS := $(WORK)/controller_gate_paths
+
+controller-gate-paths:
+	mkdir -p $(GATE_PATHS)
+	@failed=0; for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  spef="$$(echo $(PORT_SPEF_DIR)/$${corner}_*.spef)"; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(FINAL)/6_final.odb SPEF="$$spef" SDC=constraints/capture.sdc \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit tools/controller_gate_paths.tcl \
+	    > $(GATE_PATHS)/capture_$$corner.rpt 2>&1 || failed=1; \
+	  for domain in core adc apb; do \
+	    grep -qE "^GATE $$domain hold -?[0-9.]+ setup -?[0-9.]+$$" $(GATE_PATHS)/capture_$$corner.rpt \
+	      || { echo "$$corner: no GATE $$domain line with two slacks"; failed=1; }; \
+	  done; \
+	  echo "capture, $$corner corner (ns):"; grep '^GATE ' $(GATE_PATHS)/capture_$$corner.rpt; \
+	done; [ $$failed -eq 0 ] || { tail -n 5 $(GATE_PATHS)/capture_*.rpt; exit 1; }
 
 # LAYOUT IMAGES
 image: runs/img/placed.png

@@ -175,6 +175,37 @@ class ClockNetwork:
                      if pin not in OUTPUT_PINS and not net.startswith(("1'b", "{"))]
         return result
 
+    def enable_cone(self, domain):
+        """Cells from the flops (or ports) to the GATE pin of a controller's
+        gate, with any hold repair on that path, and the flops and ports that
+        the cone starts at."""
+        gate = self.controllers[domain]["gate"]
+        flops = set(self.netlist.flops())
+        cells, starts = set(), set()
+        nets = [self.pins[gate].get("GATE")]
+        if not nets[0]:
+            raise CannotRun(f"controller {domain}: gate {gate} has no GATE pin connection")
+        while nets:
+            net = nets.pop()
+            if not net or net.startswith(("1'b", "{")):
+                continue
+            instance = self.drivers.get(net)
+            if instance is None:
+                starts.add(net)
+                continue
+            if instance in cells or instance in starts:
+                continue
+            cell = self.netlist.cells[instance]
+            if instance in flops or re.match(r"sg13g2_(dl[hl]|sdl)|RM_", cell):
+                starts.add(instance)
+                continue
+            cells.add(instance)
+            if len(cells) > 60:
+                raise CannotRun(f"controller {domain}: enable cone of over 60 cells")
+            nets += [net for pin, net in self.pins[instance].items()
+                     if pin not in OUTPUT_PINS and not net.startswith(("1'b", "{"))]
+        return cells, starts
+
     def trigger_path(self, domain):
         """Buffers and inverters from a port to the D pin of the synchronizer's
         first flop, in order from the port, and the port or net they start at."""
@@ -284,9 +315,10 @@ def number(text):
 TIMINGCHECK = re.compile(r"\((SETUP|HOLD)\s+\(posedge D\)\s+\(posedge CLK\)\s+\(([^)]*)\)\)")
 
 
-def read_sdf(path, wanted, flops=()):
-    """Largest rise and fall delay into each output pin of the wanted cells,
-    and the setup and hold time of a rising D of the chosen flops."""
+def read_sdf(path, wanted, flops=(), earliest=()):
+    """Largest rise and fall delay into each output pin of the wanted cells
+    (the smallest for the cells in earliest), and the setup and hold time of a
+    rising D of the chosen flops."""
     delays, checks = {}, {}
     for block in Path(path).read_text().split("(CELL")[1:]:
         match = re.search(r"\(INSTANCE\s+([^)]*?)\s*\)", block)
@@ -298,9 +330,18 @@ def read_sdf(path, wanted, flops=()):
         if name not in wanted:
             continue
         for _, output, rise, fall in IOPATH.findall(block):
-            old = delays.setdefault(name, {}).get(output, (0.0, 0.0))
-            delays[name][output] = (max(old[0], number(rise)), max(old[1], number(fall)))
+            if name in earliest:
+                old = delays.setdefault(name, {}).get(output, (math.inf, math.inf))
+                delays[name][output] = (min(old[0], smallest(rise)), min(old[1], smallest(fall)))
+            else:
+                old = delays.setdefault(name, {}).get(output, (0.0, 0.0))
+                delays[name][output] = (max(old[0], number(rise)), max(old[1], number(fall)))
     return delays, checks
+
+
+def smallest(text):
+    values = [float(part) for part in text.split(":") if part.strip()]
+    return min(values) if values else 0.0
 
 
 # TRACE ANALYSIS
@@ -423,11 +464,21 @@ def main():
     # layout (cell delays only, as everywhere here).
     trigger_paths = {domain: network.trigger_path(domain) for domain in DOMAINS}
     trigger_cells = {cell for path, _ in trigger_paths.values() for cell in path}
-    clock_cells = network.cells() | select_cells | trigger_cells
+    # The enable cone of each controller's gate, from the window flops to the
+    # GATE pin, decides in which cycle the gate opens for a capture pair. Its
+    # cells take their smallest delay, so that the enable changes as early
+    # after the window flops' clock edge as in the layout, against a gate
+    # whose clock edge takes the tree's largest delays.
+    enable_cones = {domain: network.enable_cone(domain) for domain in DOMAINS}
+    enable_cells = {cell for cells, _ in enable_cones.values() for cell in cells}
+    clock_cells = network.cells() | select_cells | trigger_cells | enable_cells
     print(f"mux select: {len(select_cells)} cells from the ports ({', '.join(sorted(select_cells))})")
     for domain, (path, source) in trigger_paths.items():
         print(f"{domain} trigger: {source} through {', '.join(path) or 'no cell'} "
               f"to {network.controllers[domain]['sampler']} pin D")
+    for domain, (cells, starts) in enable_cones.items():
+        print(f"{domain} enable: {len(cells)} cells from {', '.join(sorted(starts)) or 'nothing'} "
+              f"to {network.controllers[domain]['gate']} pin GATE ({', '.join(sorted(cells)) or 'no cell'})")
     for domain in DOMAINS:
         controller = network.controllers[domain]
         depths = [sink[2] for sink in controller["sinks"]]
@@ -441,7 +492,7 @@ def main():
     checks = {}
     if args.delays == "sdf":
         sdf = write_sdf(work, netlist_path, args.corner, args.spef, args.spef_at_corner, args.timeout)
-        timed, checks = read_sdf(sdf, clock_cells | set(delays), samplers)
+        timed, checks = read_sdf(sdf, clock_cells | set(delays), samplers, enable_cells)
         missing = sorted(clock_cells - set(timed))
         if missing:
             raise CannotRun(f"{len(missing)} clock cells have no delay in {sdf}: {missing[:3]}")
@@ -453,6 +504,10 @@ def main():
             print(f"  {domain} rise/fall: " + ", ".join(
                 f"{role} {pin} {rise:.3f}/{fall:.3f} ns" for role, name in cells
                 for pin, (rise, fall) in sorted(delays[name].items())))
+            cone = enable_cones[domain][0]
+            print(f"  {domain} enable cone, smallest delays: " + (", ".join(
+                f"{name} {pin} {rise:.3f}/{fall:.3f} ns" for name in sorted(cone)
+                for pin, (rise, fall) in sorted(delays[name].items())) or "no cell"))
     # Rise and fall delay from each trigger port to its first flop's D; none if
     # that flop is fed from elsewhere (a bad case), and the RTL then still
     # follows the domain's own trigger.
