@@ -182,9 +182,9 @@ class ClockNetwork:
         gate = self.controllers[domain]["gate"]
         flops = set(self.netlist.flops())
         cells, starts = set(), set()
+        # A bad case may put another cell in the gate's place; its enable
+        # input is then not traced.
         nets = [self.pins[gate].get("GATE")]
-        if not nets[0]:
-            raise CannotRun(f"controller {domain}: gate {gate} has no GATE pin connection")
         while nets:
             net = nets.pop()
             if not net or net.startswith(("1'b", "{")):
@@ -477,8 +477,12 @@ def main():
         print(f"{domain} trigger: {source} through {', '.join(path) or 'no cell'} "
               f"to {network.controllers[domain]['sampler']} pin D")
     for domain, (cells, starts) in enable_cones.items():
+        gate = network.controllers[domain]["gate"]
+        if "GATE" not in network.pins[gate]:
+            print(f"{domain} enable: {gate} ({netlist.cells[gate]}) has no GATE pin, no enable cone timed")
+            continue
         print(f"{domain} enable: {len(cells)} cells from {', '.join(sorted(starts)) or 'nothing'} "
-              f"to {network.controllers[domain]['gate']} pin GATE ({', '.join(sorted(cells)) or 'no cell'})")
+              f"to {gate} pin GATE ({', '.join(sorted(cells)) or 'no cell'})")
     for domain in DOMAINS:
         controller = network.controllers[domain]
         depths = [sink[2] for sink in controller["sinks"]]
