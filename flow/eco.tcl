@@ -289,6 +289,9 @@ proc macro_antenna_pins { report } {
   return $found
 }
 
+# The macros' halo (::macro_halo)
+source $::env(FLOW_DIR)/macro_plan.tcl
+
 proc buffer_macro_pin { name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
