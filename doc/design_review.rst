@@ -242,9 +242,9 @@ Results come from run release-8, the clean build of release 1.2, from run ports-
    * - T3
      - With the functional leg down to at most one small cell, the controller flops ahead of each gate would arrive about 2 ns before the rest of their domain.
      - moderate
-     - None needed in the design: the tree builder balances the branch to the controller flops with delay buffers (30 on core, 16 on adc, 6 on apb). The plan now says so.
-     - the clock table's controller rows
-     - release-8: the controller flops arrive at 2.520 ns (core) and 2.144 ns (adc) at the slow corner, against tree means of 2.467 and 2.576 ns, with 30 and 16 balancing buffers
+     - Since release 1.4 the tree builder takes no insertion delays and does not balance that branch. The leg cells sit at the input of each port's root cell, ahead of the controller's flops and its gate alike (plan, "Timing budgets"), so the flops that drive the gate's enable move with the gate's clock pin; they exchange data only among themselves and with the gate and are tabulated apart.
+     - the clock table's controller rows; the clock-gating check at each controller's gate (``make controller-gate-paths``); the clock controller simulation with its enable cone timed
+     - mend-1: the controller flops arrive at 0.560 ns (core), 1.480 ns (adc) and 0.277 ns (apb) at the slow corner, against their gates' clock pins on the same branch; clock-gating hold at the gates in capture +0.362, +0.543 and +0.221 ns at the fast corner; the simulation passes at the typical, slow and fast corners
    * - T4
      - The leaf slew was derived at the typical corner only, while the requirements have the tree built to meet its limit at the slow corner. ``sg13g2_buf_2`` gives 129 ps at 36 fF at the slow corner.
      - minor

@@ -566,7 +566,7 @@ Insertion is part of the clock contract, so the tree may be slow, and the cheape
 - Leaves. A leaf drives at most 8 scan-flop clock pins of 2.94 fF and about 100 um of wire at 0.125 fF/um, so about 36 fF. ``sg13g2_buf_2`` gives about 85 ps of output slew there at the typical corner (its table reads 104 ps at 47 fF) and about 130 ps at the slow corner, while ``sg13g2_buf_1`` would give about 150 ps at the typical corner, at the limit. The leaf cell is therefore ``sg13g2_buf_2``. It takes about 20 fJ a cycle and loads its driver with 2.6 fF, against 150 fJ and 17 fF for the ``sg13g2_buf_16`` that the tree builder picks by default. The design's own slew limit of 1.0 ns holds at every pin at every corner, clock pins included.
 - Trunk. The trunk is an H-tree with a buffer every 250 um, so a segment carries about 31 fF of wire and up to 8 buffer inputs. ``sg13g2_buf_8`` is the trunk and root cell. A trunk of ``sg13g2_buf_4`` made the core tree 2.95 ns long at the slow corner on the placement estimate, past the 2.7 ns cap (run tree-1).
 - Levels. The core tree has 8 or 9 buffers from its controller to a flop. With ``sg13g2_buf_8`` and ``sg13g2_buf_2`` it reaches a mean of 2.47 ns at the slow corner on its own (run tree-1), so its functional leg needs no cell (release-8). The shallower adc tree still takes three small cells on its leg.
-- The tree builder balances the leaf loads with dummy inverters. Since release 1.4 it takes no insertion delays (section "Register clock gating"), so it no longer pads the branch to the controller flops ahead of each gate (about 30 delay buffers on core in release 1.3.1). Those flops arrive at about 0.6 ns at the slow corner, exchange data only among themselves and with the gate, and are tabulated apart. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
+- The tree builder balances the leaf loads with dummy inverters. Since release 1.4 it takes no insertion delays (section "Register clock gating"), so it no longer pads the branch to the controller flops ahead of each gate (about 30 delay buffers on core in release 1.3.1). Those flops sit behind the functional leg's cells with their gate, at the port's root, and arrive at 0.560 ns (core), 1.480 ns (adc, behind three leg cells) and 0.277 ns (apb) at the slow corner (run mend-1); they exchange data only among themselves and with the gate, and are tabulated apart. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
 - In shift mode the ``scan_clk`` legs into the adc and apb muxes get delay cells, largest first, until each tree is within 0.05 ns of the core tree.
 
 .. list-table::
