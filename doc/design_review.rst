@@ -373,7 +373,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - Each gate drives one or two ``sg13g2_buf_4`` roots placed next to it (3.7 fF each), and the roots drive the ``sg13g2_buf_2`` leaves (``flow/gate_tree.tcl``).
      - the clock table's slew at every tree pin at the typical corner
-     - open: slew-1 on cts-gates-9's tree reads the gates' outputs at up to 0.229 ns, because the roots of the widest banks drive millimetres of wire to their leaves; on the routed trial (trial-1.4-1) 324 tree pins are over 150 ps at the typical corner, the worst 0.337 ns at a gate's clock pin behind a long tap; gates for parts of such banks are the next fix
+     - open: slew-1 on cts-gates-9's tree reads the gates' outputs at up to 0.229 ns, because the roots of the widest banks drive millimetres of wire to their leaves; on the layout of the present RTL (mend-1) 223 tree pins are over 150 ps at the typical corner, the worst 0.403 ns at a tap behind a long tap, and 138 register clock pins, the worst 213.9 ps; gates for parts of such banks are the next fix
    * - G2
      - A single root over more than 8 leaves breaks the fanout limit of 8: the combiner's banks of 95 flops need 12 leaves, and the tree builder's own subtrees split such nets again.
      - moderate
@@ -385,7 +385,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - None in the design. The sign-off charges a flop that holds 5.1 uW, 42 fJ a cycle (606 quiet flops in run regclass-1), because its power model adds the unconditional and the state tables of the clock pin, and the limit is judged on the sign-off's figure. The plan derives the saving from that figure and names it as an estimate.
      - the sign-off's power check in steady output
-     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output is 130.95 mW (trial-1.4-1), open
+     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.26 mW (mend-1), inside the limit, with registers at 50.36 mW
    * - G4
      - The power budget still said that every register is clocked in every cycle and counted 8,492 flops.
      - minor

@@ -1450,3 +1450,83 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Clock tree through the bank gates
+   * - start-0
+     - the bench of 892b5da on the RTL of f565515
+     - bench 16 of 20 items: restart, startorder, reset_core and reset_all fail (regions left with words of the last run; first words of different instants)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - start-1
+     - 892b5da, ``signoff run --only lock,design,bench,coverage,mutants``
+     - bench 18 of 18 items, coverage 3 of 3, mutants 2 of 2 (survivors 11 and 13)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - ci26
+     - ``.ci/run`` of a7bedf7 on 7 cores beside mend-1
+     - 6 passed, 1 failed (sim-bad: the enable cone stopped on the bad case's gate without a GATE pin), 1,188 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci27
+     - ``.ci/run`` of 53a14c1 on 7 cores beside mend-1
+     - 7 passed, 1,187 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mend-1
+     - ``make signoff`` from a clean clone, empty build: 5501d95 to the detailed route, e16cf58 from the ECO on (the first ECO stopped on ``::macro_halo``)
+     - SIGNOFF FAIL, 27 passed; goals failed only on the stale pending row of power_mw (129.26 mW in steady output); clocks (213.9 ps at typical, 138 pins) and record open; own checks 20 of 21, the clock table missing (core 2.073 to 3.524 ns, mean 2.491 ns, skew 1.451 ns)
+     - +0.106
+     - 0.000
+     - +0.030
+     - 0
+     - 0
+     - 1,299,400
+     - Start of a run
+   * - ccsim-1
+     - ``make sim-clock-ctrl`` at e16cf58 with the enable cone timed, on mend-1's database
+     - passes at the typical, slow and fast corners (380 full pairs each, 0 runts, 0 misses)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - gate-paths-1
+     - ``make controller-gate-paths`` on mend-1's database
+     - clock-gating hold in capture: core +1.058 / +0.362, adc +1.433 / +0.543, apb +0.705 / +0.221 ns (slow / fast)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - pending-1
+     - ``signoff run --only power,goals,clocks,record`` on mend-1's database after the power row left ``signoff/pending``
+     - power passes (129.26 mW); goals raises no pending or limit fault on power_mw and errs only on the figures that the partial run does not measure (bench_samples_per_cycle, die_area_um2); clocks and record open
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run

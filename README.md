@@ -20,17 +20,19 @@ doc/release_notes.rst gives its sign-off in full, its figures against release 1.
 - release 1.0: commit 10fc372, run release-4, not signed off.
 
 **Release 1.4 is in work and not signed off.** It gates the clocks of 2,643 registers in 46 banks to bring the power in steady output to at most 130 mW, the specification's new limit, with release 1.3.1's function, timing and clock contract (Orvieto-BAG plan, sections "Register clock gating" and "Power budget").
-At this commit the RTL, the checks, the flow and the sign-off configuration of release 1.4 are in place, and ``make signoff`` builds the present RTL from synthesis to GDS; release 1.3.1 is rebuilt from its own commit.
-Run trial-1.4-1 (``make signoff`` in a reused build, on the RTL and flow of commit 11327d1; run record "Release 1.4 trial") ends SIGNOFF FAIL with 27 checks passed and three failed, which stand in ``signoff/pending``:
+Since commit 892b5da every run starts from empty regions and every region begins on one instant: the tuner card keeps a rule of the stream, and the block counts each slice's instants from the adc reset and keeps, at each start, refill and after a core reset, only the words from one instant on (interface specification, "Tuner stream"; run record "Start of a run").
 
-- ``clocks``: 245 of 8,547 clock pins over 150 ps at the typical corner, worst 240.6 ps at ``u_regbank.freq[39]``, behind the gates of banks spread over the die;
-- ``goals``: 130.95 mW in steady output against the limit of 130 mW (release 1.3.1: 140.47 mW);
-- ``record``: every figure moves with the new layout and the steady window, and the release run renews it.
+The present RTL was laid out once, from synthesis, in run mend-1 (``make signoff`` from a clean clone with an empty build folder, flow at 5501d95 to the detailed route and at e16cf58 from the ECO on, whose antenna repair at a macro pin needed the macros' halo; the picture runs/img/mend-1.png).
+It ends SIGNOFF FAIL with 27 checks passed: ``goals`` fails only on the pending row of ``power_mw``, which its figure no longer needs and which is now gone (129.26 mW in steady output against 130 mW), and ``clocks`` and ``record`` stand open in ``signoff/pending``:
 
-Two own checks miss as well: the clock table (the core tree reaches 2.788 ns at the slow corner against 2.7 ns, mean 2.518 ns, skew 0.512 ns, at the latest gated banks, and 324 pins of the trees read over 150 ps at the typical corner) and the clock controller simulation (the adc controller gives each capture pair a cycle early, because its flops led its gate by the gate's leg; the legs now go in ahead of both, which no routed run has tried yet). The other 19 own checks pass, the shift simulation, the scan-enable check with its 46 gates, the shift-mode proof and the four-state run with its 46 gate clocks among them.
+- ``clocks``: 138 of 8,605 clock pins over 150 ps at the typical corner, worst 213.9 ps at ``u_regbank.freq[67]``, behind the gates of banks spread over the die;
+- ``record``: every figure of release 1.3.1 moves with the new layout and the steady window, and the release run renews it.
 
-Setup (+0.087 ns), hold (+0.044 ns), the clock-gating checks, equivalence, crossings, the bench, gate-level simulation, coverage, mutants, the electrical limits, IR drop (0.105%), LVS and DRC pass, and the LEF is byte for byte release 1.3.1's.
-CI passes at 11327d1 (run ci25, 7 passed, 1,932 s); the commits after it change no file that ``.ci/run`` reads but ``signoff/pending``, whose rows the CI's partial runs leave aside.
+Of the 21 own checks of ``make signoff``, 20 pass; the clock table misses: the core tree spans 2.073 to 3.524 ns at the slow corner (mean 2.491 ns, skew 1.451 ns) against 2.7 ns and 0.6 ns, at the FREQ2 bank, whose gate is clocked through three taps in a chain, and 223 pins of the trees read over 150 ps at the typical corner.
+The clock controller simulation, with the enable cone to each controller's gate now timed, passes at the typical, slow and fast corners on mend-1's database (run ccsim-1), and the clock-gating check there holds +0.362 (core), +0.543 (adc) and +0.221 ns (apb) at the fast corner in capture (``make controller-gate-paths``, run gate-paths-1).
+Setup (+0.106 ns), hold (+0.030 ns), the clock-gating checks, equivalence, 13 of 13 crossings (the two new ones among them), the bench (18 of 18 items, the new restart and startorder runs among them), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
+Steady output: clock network 17.62, registers 50.36, combinational 40.33, macros 20.95 mW (``tools/power_breakdown.py`` on mend-1).
+CI passes at 53a14c1 (run ci27, 7 passed, 1,187 s on 7 cores beside the layout); the commits after it change no file that ``.ci/run`` reads but ``signoff/pending``.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
@@ -83,9 +85,9 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make check-clock-table``, ``check-scan-enable``, ``check-shift-proof``, ``check-timing-model``, ``check-spares``, ``check-tm2``, ``check-utilization``, ``check-floorplan`` | the own checks: insertion, skew and the slew at every tree pin; ``scan_en`` timing; the shift-mode proof; the timing models against the layout; the spare cells; TM2.bR; utilization; floorplan and scan targets |
 | ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain, four-state reset, the clock controllers through shift, capture and back at three corners |
 | ``make *-bad``, ``sim-bad`` | each own check failing on its bad case in ``tests/cases`` |
-| ``make power-whole``, ``port-slacks``, ``timing-final``, ``image-final`` | reported figures outside ``make signoff``: the whole-run power, the port slacks under the neighbours' charges, routed timing per mode and corner, the routed picture |
+| ``make power-whole``, ``port-slacks``, ``controller-gate-paths``, ``timing-final``, ``image-final`` | reported figures outside ``make signoff``: the whole-run power, the port slacks under the neighbours' charges, the clock-gating check at each controller's gate in capture with its cells, routed timing per mode and corner, the routed picture |
 | ``openroad -python tools/power_breakdown.py --signoff DIR --odb FILE --out FILE`` | a sign-off run's power by group, unit and clock tree |
-| ``make eco-patch ECO_OLD=FILE``, ``eco-spares ECO_IN=FILE`` | a metal-only change on a release's routed database (doc/integration.rst, section "Spare cells and metal-only changes") |
+| ``make eco-patch ECO_OLD=FILE``, ``eco-spares ECO_IN=FILE`` | a metal-only change on a release's routed database (doc/integration.rst, section "Spare cells and metal-only changes"); neither runs in ``make signoff`` or CI, and release 1.3.1's change (``STATUS.SAT`` on the spares) runs at its commit 0ae4b8e |
 | ``python3 model/gen_cases.py`` | the bench's cases from the reference model |
 
 ## Layout of the repository
@@ -96,12 +98,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 - ``flow/eco_spares.tcl`` mends an antenna violation with the nearest group's open diode without looking at the slew that the diode's wire leaves (0.618 to 0.858 ns at EB ``A_DIN[21]`` in the trial on release-10); only the sign-off's electrical check would catch it.
 - A metal-only change's ``nets_rerouted`` (153 in release-12) counts the neighbours that the detailed router moved with the 25 nets that the stage rerouted.
-- Release 1.4 is not signed off: see "State" for what its trial run met and missed. Its open items are the slew of the gated subtrees of widely spread banks (the configuration registers and copies sit by their consumers across the die, and a subtree over a bank 1.7 mm wide left up to 0.37 ns at the typical corner on the tree's placement estimate, run slew-1), the slew at the clock ports' first buffer (up to 0.26 ns, the root buffer stands by the controller up to 830 um from its pin), and the balance of the gated branches, which the taps hold to about 0.1 ns of a tree level (run record "Clock tree through the bank gates"). Leaves and roots held to 40 and 200 um with trunk cells above them, repeaters on the taps and buffers at the clock pins were tried on the tree alone (cts-gates-14): the gated flops then spread from 2.153 to 3.029 ns, so they are not in the flow, and their slew was not measured; gate clones for the spread banks were not tried.
+- Release 1.4 is not signed off: see "State" for what run mend-1 met and missed. Its open items are the insertion of the latest gated banks (the FREQ2 bank at 3.524 ns behind three taps in a chain, mend-1), the slew of the gated subtrees of widely spread banks (the configuration registers and copies sit by their consumers across the die, and a subtree over a bank 1.7 mm wide left up to 0.37 ns at the typical corner on the tree's placement estimate, run slew-1), the slew at the clock ports' first buffer (up to 0.26 ns, the root buffer stands by the controller up to 830 um from its pin), and the balance of the gated branches, which the taps hold to about 0.1 ns of a tree level (run record "Clock tree through the bank gates"). Leaves and roots held to 40 and 200 um with trunk cells above them, repeaters on the taps and buffers at the clock pins were tried on the tree alone (cts-gates-14): the gated flops then spread from 2.153 to 3.029 ns, so they are not in the flow, and their slew was not measured; gate clones for the spread banks were not tried.
 - Release 1.3.1 meets 150 ps of clock-pin slew at the typical corner at its register clock pins (102.1 ps, the sign-off's figure), but not at every pin of its tree: its SRAM clock pins read up to 0.397 ns, on the macro tree's long nets (run slew-1, measured after the release with the clock table's new slew part).
 - The steady-output power, the specification's limit from release 1.4 on, was 140.47 mW in release 1.3.1 (power-steady-6); the whole-run figure of earlier releases stays reported (``make power-whole``). Other levers than the gating were not tried in release 1.4: the tree's dummy loads (about 2.2 mW), the resampler's history ring and the equalizer's sample line, which shift in every cycle (about 3.3 and 3.0 mW), and the operand isolation of the pilot loop's products; the macros are read and written only as often as the function needs (run regclass-1).
 - The core never sees ``apb_rst_n``, so an APB reset while the core takes a request can hand it a request with cleared fields (design review G5); release 1.4 keeps release 1.3.1's behaviour.
-- Mutant 10 (the clock pin of the FREQ gate of slice 3 inverted) survives every bench: it loads the same word half a cycle early, which no port shows; the bars pass without it (run restart-bench-1).
-- CI takes about 31 to 34 minutes, against the aim of 20 minutes: 3_4's ``repair_design`` spends about 13 of them on 233 register nets of 1 to 2.4 mm, which is a matter of the placement, not of CI (runs ci24 and ci24c).
+- Mutant 11 (the clock pin of the FREQ gate of slice 3 inverted) survives every bench: it loads the same word half a cycle early, which no port shows. Mutant 13 (tuner_if's run synchronizer left without its reset) survives too: it differs from the design only for an adc reset shorter than the specified 8 cycles (derived in the run record "Start of a run", not simulated). The bars pass without them (run start-1).
+- CI took 1,188 and 1,187 s (runs ci26 and ci27, 7 cores beside a layout on the other 8), about the aim of 20 minutes; 3_4's ``repair_design`` on 233 register nets of 1 to 2.4 mm stays its longest step (runs ci24 and ci24c).
 - Hold in release 1.3.1 has 52 ps of margin at the fast corner (release-12, ``tnr_tag[0]``); setup has 65 ps at the slow corner, on the register bank's frequency words.
 - The sign-off limits plan 64,000 cells for the size check (at most 96,000), where the requirements state about 32,000; release 1.3.1's synthesis has 74,456 logic cells (Orvieto-BAG plan, section "Sizing"), which passes the check's bar but is 2.3 times the requirements' figure.
 - The kit's extra DRC rule decks are not run (on this die one had not ended after 2 h 25 min, signoff-1), and density is not checked.
@@ -110,5 +112,5 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 - The flow's SDC keeps the crossings' hold false paths on whole cells, scan inputs included, so the flow would not repair hold on a chain link between two such cells; the sign-off's shift SDC ends them on D pins.
 - The tuner plan's largest image or alias (-21.21 dB) has 1.2 dB of margin on the stated -20 dB; the crossover dip of 4.7 dB is the cubic Farrow's, which the requirements fix.
 - The timing models hold one table per arc (the earliest clock-to-output equals the latest) and assume an ideal clock edge at the ports; the capture-mode models are written but not checked.
-- The clock controller simulation times cells only, not wires (the SDF's INTERCONNECT delays are dropped); its flops have no setup or hold window (a trigger inside the first synchronizer flop's window is taken as an ideal flop would; the sweep counts such triggers); its sweep keeps the fall of ``scan_en`` at one phase of each clock (a third of a cycle after an edge) and moves only the trigger; its bad case runs at the slow corner.
+- The clock controller simulation takes from the SDF the delays of these cells only: the clock network (buffers and inverters from the clock ports, each controller's gate and mux and the tree behind it) and the trigger's buffers, at their largest delay; the cells from the ports to the mux selects, likewise; the cells from each controller's window flops to its gate's GATE pin, at their smallest delay; and the flops' clock-to-output. Every other cell and every wire runs in zero time (the SDF's INTERCONNECT delays are dropped). Its flops have no setup or hold window (a trigger inside the first synchronizer flop's window is taken as an ideal flop would; the sweep counts such triggers); its sweep keeps the fall of ``scan_en`` at one phase of each clock (a third of a cycle after an edge) and moves only the trigger; its bad case runs at the slow corner.
 - ``make check-scan-enable`` takes the tester's window for ``scan_en`` (the first half of the low phase of ``scan_clk``) and the 0.25 ns lead of a trigger as given; the sign-off's shift budget of 16 ns after the rise does not describe ``scan_en``, which must change while ``scan_clk`` is low.
