@@ -1530,3 +1530,13 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Start of a run
+   * - ci28
+     - ``.ci/run`` of 4b37954 on 15 cores, nothing else running
+     - 7 passed, 1,304 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
