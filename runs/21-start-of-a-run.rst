@@ -38,6 +38,8 @@ Two runs go beside the twelve as an extra bench (the design check allows the mai
      - 892b5da
      - bench 18 of 18 items (the twelve runs, the two ``+shift`` runs, the restart bench's two and the two new runs); coverage 3 of 3 (lines and branches 100% by the design's own bench); mutants 2 of 2 (all 90.0%, control 85.0% by the design's own bench alone)
 
+Three runs on the way there failed and shaped the mend and the bench (runs table, start-dev-1 to start-dev-3): the count compared with the first instant for the whole run wrapped after 128 instants and dropped words (bench 9 of 18); the bench's card first realigned at its first word after an adc reset and counted no capture or shift words (overflow and regs failed); and the design check allows the main bench twelve runs, so the new runs went to an extra bench.
+
 In start-1 the restart run reads ``FILL`` 0 twenty core cycles after every one of the eleven quiet restarts, and every run of both new tests begins all four regions on one word index (for example 140 140 140 140, 1014 1014 1014 1014).
 
 Two mutants survive start-1, and the bars pass without them:

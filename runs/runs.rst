@@ -1540,3 +1540,33 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - 
+   * - start-dev-1
+     - the first form of the mend (892b5da's parent work, uncommitted), ``signoff run --only design,bench``
+     - bench 9 of 18 items: slips from about sample 557 on (OVF or UDF in the workload), because a slice's 8-bit count was compared with the first instant for the whole run and wrapped after 128 instants; mended by comparing only until the slice's first word is kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - start-dev-2
+     - the mend with the bench's start search on one instant, uncommitted
+     - bench 16 of 18 items: overflow (the card's instants realigned at its first word after an adc reset, after the trial had taken its word counts) and regs (words taken in capture and shift counted as instants) fail; mended in the bench by realigning at the release and resetting the adc domain after test mode
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
+   * - start-dev-3
+     - the two new runs in the design's bench list, uncommitted
+     - design 13 of 14 items: 14 bench runs against at most 12; the two runs moved to an extra bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Start of a run
