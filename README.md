@@ -32,7 +32,7 @@ Of the 21 own checks of ``make signoff``, 20 pass; the clock table misses: the c
 The clock controller simulation, with the enable cone to each controller's gate now timed, passes at the typical, slow and fast corners on mend-1's database (run ccsim-1), and the clock-gating check there holds +0.362 (core), +0.543 (adc) and +0.221 ns (apb) at the fast corner in capture (``make controller-gate-paths``, run gate-paths-1).
 Setup (+0.106 ns), hold (+0.030 ns), the clock-gating checks, equivalence, 13 of 13 crossings (the two new ones among them), the bench (18 of 18 items, the new restart and startorder runs among them), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
 Steady output: clock network 17.62, registers 50.36, combinational 40.33, macros 20.95 mW (``tools/power_breakdown.py`` on mend-1).
-CI passes at 4b37954 (run ci28, 7 passed, 1,304 s on 15 cores); the commit after it changes only the README and the runs table.
+CI passes at 4b37954 (run ci28, 7 passed, 1,304 s on 15 cores); the commits after it change only the README and runs/.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
