@@ -1,14 +1,16 @@
 # BANK GATE SUBTREES
 # The tree builder gives each gated net an H-tree of sg13g2_buf_8 without sink
 # clusters, three to five cells deep (run cts-gates-1). Each gate gets instead
-# one or two sg13g2_buf_4 roots next to it and sg13g2_buf_2 leaves over
-# clusters of at most 8 flops, so that its flops sit two cells below it and
-# the gate itself drives a single small input. The gate moves to the middle
+# one or two roots next to it and leaves over clusters of at most 8 flops, so
+# that its flops sit two cells below it and the gate drives a short wire. The
+# roots start as sg13g2_buf_4 and the leaves as sg13g2_buf_2, and the tap step
+# (flow/gate_tap.tcl) sizes them for slew. The gate moves to the middle
 # of its flops, since its enable has time to spare and its clock has none (Orvieto-BAG plan, section
 # "Register clock gating").
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_leaf_size 8
+set gate_branch_span 900
 
 proc output_net { inst } {
   foreach iterm [$inst getITerms] {
@@ -61,6 +63,13 @@ proc split_groups { items count } {
   return [concat [split_groups $first $first_count] [split_groups $rest [expr { $count - $first_count }]]]
 }
 
+# Half the perimeter of a group's bounding box
+proc group_span { members } {
+  set xs [lmap member $members { lindex $member 0 }]
+  set ys [lmap member $members { lindex $member 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
 proc group_centre { members dbu } {
   set x 0
   set y 0
@@ -95,6 +104,7 @@ foreach inst [$block getInsts] {
 set removed 0
 set leaves 0
 set roots 0
+set branches 0
 foreach gate $gates {
   set gated_net [output_net $gate]
   if { $gated_net eq "NULL" } {
@@ -156,12 +166,29 @@ foreach gate $gates {
     incr leaves
   }
 
-  # One root for up to 8 leaves, else two
+  # One root for up to 8 leaves, else two, next to the gate, so that the
+  # gate's weak output drives a short wire
   set root_count [expr { [llength $leaf_items] > $gate_leaf_size ? 2 : 1 }]
   foreach group [split_groups $leaf_items $root_count] {
-    buffer_group $block sg13g2_buf_4 gatetree_root_$roots $gated_net $group $dbu
+    set root [tree_buffer $block sg13g2_buf_4 gatetree_root_$roots $gated_net [list $gate_x $gate_y]]
+    set root_net [[$root findITerm X] getNet]
     incr roots
+
+    # A root whose leaves spread wider than any cell can drive within the
+    # slew limit drives two branch buffers, each at the middle of half of them
+    if { [group_span $group] > $gate_branch_span * $dbu } {
+      foreach half [split_groups $group 2] {
+        buffer_group $block sg13g2_buf_4 gatetree_branch_$branches $root_net $half $dbu
+        incr branches
+      }
+      continue
+    }
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $root_net
+    }
   }
 }
 global_connect
-puts "Bank gate subtrees: [llength $gates] gates, $removed builder cells removed, $roots roots and $leaves leaves."
+puts "Bank gate subtrees: [llength $gates] gates, $removed builder cells removed, $roots roots, $branches branches and $leaves leaves."
