@@ -244,7 +244,7 @@ Results come from run release-8, the clean build of release 1.2, from run ports-
      - moderate
      - Since release 1.4 the tree builder takes no insertion delays and does not balance that branch. The leg cells sit at the input of each port's root cell, ahead of the controller's flops and its gate alike (plan, "Timing budgets"), so the flops that drive the gate's enable move with the gate's clock pin; they exchange data only among themselves and with the gate and are tabulated apart.
      - the clock table's controller rows; the clock-gating check at each controller's gate (``make controller-gate-paths``); the clock controller simulation with its enable cone timed
-     - mend-1: the controller flops arrive at 0.560 ns (core), 1.480 ns (adc) and 0.277 ns (apb) at the slow corner, against their gates' clock pins on the same branch; clock-gating hold at the gates in capture +0.362, +0.543 and +0.221 ns at the fast corner; the simulation passes at the typical, slow and fast corners
+     - lay-2: the controller flops arrive at 0.579 ns (core), 1.475 ns (adc) and 0.270 ns (apb) at the slow corner, against their gates' clock pins on the same branch; clock-gating hold at the gates in capture +0.391, +0.512 and +0.235 ns at the fast corner (gate-paths-2); the simulation passes at the typical, slow and fast corners
    * - T4
      - The leaf slew was derived at the typical corner only, while the requirements have the tree built to meet its limit at the slow corner. ``sg13g2_buf_2`` gives 129 ps at 36 fF at the slow corner.
      - minor
@@ -371,9 +371,9 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
    * - G1
      - ``sg13g2_slgcp_1`` has drive 1 and reaches 150 ps of output slew at 21 fF at the slow corner and 35 fF at the typical one. A gate that drives the leaf buffers of a bank of 32 flops itself sees 29 to 35 fF, 195 to 232 ps at the slow corner.
      - serious
-     - Each gate drives one or two ``sg13g2_buf_4`` roots placed next to it (3.7 fF each), and the roots drive the ``sg13g2_buf_2`` leaves (``flow/gate_tree.tcl``).
+     - Each gate drives one or two roots placed next to it, the roots drive the leaves, or two branch buffers where the leaves spread over more than 900 um, and every root, branch, leaf and tap is sized for the slew at its loads (``flow/gate_tree.tcl``, ``flow/gate_tap.tcl``).
      - the clock table's slew at every tree pin at the typical corner
-     - open: slew-1 on cts-gates-9's tree reads the gates' outputs at up to 0.229 ns, because the roots of the widest banks drive millimetres of wire to their leaves; on the layout of the present RTL (mend-1) 223 tree pins are over 150 ps at the typical corner, the worst 0.403 ns at a tap behind a long tap, and 138 register clock pins, the worst 213.9 ps; gates for parts of such banks are the next fix
+     - partly met: on the layout of the present RTL (lay-2) every register and macro clock pin meets 150 ps at the typical corner (worst 117.5 ps) and 4 of 13,926 tree pins do not, the leaves under one branch of the equalizer read-back bank, worst 0.1534 ns
    * - G2
      - A single root over more than 8 leaves breaks the fanout limit of 8: the combiner's banks of 95 flops need 12 leaves, and the tree builder's own subtrees split such nets again.
      - moderate
@@ -385,7 +385,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - None in the design. The sign-off charges a flop that holds 5.1 uW, 42 fJ a cycle (606 quiet flops in run regclass-1), because its power model adds the unconditional and the state tables of the clock pin, and the limit is judged on the sign-off's figure. The plan derives the saving from that figure and names it as an estimate.
      - the sign-off's power check in steady output
-     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.26 mW (mend-1), inside the limit, with registers at 50.36 mW
+     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.32 mW (lay-2), inside the limit, with registers at 50.39 mW
    * - G4
      - The power budget still said that every register is clocked in every cycle and counted 8,492 flops.
      - minor

@@ -566,7 +566,7 @@ Insertion is part of the clock contract, so the tree may be slow, and the cheape
 - Leaves. A leaf drives at most 8 scan-flop clock pins of 2.94 fF and about 100 um of wire at 0.125 fF/um, so about 36 fF. ``sg13g2_buf_2`` gives about 85 ps of output slew there at the typical corner (its table reads 104 ps at 47 fF) and about 130 ps at the slow corner, while ``sg13g2_buf_1`` would give about 150 ps at the typical corner, at the limit. The leaf cell is therefore ``sg13g2_buf_2``. It takes about 20 fJ a cycle and loads its driver with 2.6 fF, against 150 fJ and 17 fF for the ``sg13g2_buf_16`` that the tree builder picks by default. The design's own slew limit of 1.0 ns holds at every pin at every corner, clock pins included.
 - Trunk. The trunk is an H-tree with a buffer every 250 um, so a segment carries about 31 fF of wire and up to 8 buffer inputs. ``sg13g2_buf_8`` is the trunk and root cell. A trunk of ``sg13g2_buf_4`` made the core tree 2.95 ns long at the slow corner on the placement estimate, past the 2.7 ns cap (run tree-1).
 - Levels. The core tree has 8 or 9 buffers from its controller to a flop. With ``sg13g2_buf_8`` and ``sg13g2_buf_2`` it reaches a mean of 2.47 ns at the slow corner on its own (run tree-1), so its functional leg needs no cell (release-8). The shallower adc tree still takes three small cells on its leg.
-- The tree builder balances the leaf loads with dummy inverters. Since release 1.4 it takes no insertion delays (section "Register clock gating"), so it no longer pads the branch to the controller flops ahead of each gate (about 30 delay buffers on core in release 1.3.1). Those flops sit behind the functional leg's cells with their gate, at the port's root, and arrive at 0.560 ns (core), 1.480 ns (adc, behind three leg cells) and 0.277 ns (apb) at the slow corner (run mend-1); they exchange data only among themselves and with the gate, and are tabulated apart. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
+- The tree builder balances the leaf loads with dummy inverters. Since release 1.4 it takes no insertion delays (section "Register clock gating"), so it no longer pads the branch to the controller flops ahead of each gate (about 30 delay buffers on core in release 1.3.1). Those flops sit behind the functional leg's cells with their gate, at the port's root, and arrive at 0.579 ns (core), 1.475 ns (adc, behind three leg cells) and 0.270 ns (apb) at the slow corner (run lay-2); they exchange data only among themselves and with the gate, and are tabulated apart. ``flow/clock_fanout.tcl`` splits any net over 8 loads with a copy of its driver, now a small cell.
 - In shift mode the ``scan_clk`` legs into the adc and apb muxes get delay cells, largest first, until each tree is within 0.05 ns of the core tree.
 
 .. list-table::
@@ -671,8 +671,11 @@ The answer registers have no reset and must hold through one, so their gate take
 
 Tree. The tree builder treats a clock gate as a sink of its own tree. Given the gates' insertion delays, it made them a macro tree with the SRAMs and padded both that tree and the register tree by about 0.5 ns, to a mean of 2.91 ns at the slow corner (run cts-gates-1). With ``-no_insertion_delay`` it clocks each gate from a leaf, like a flop, and gives the gated net an H-tree of ``sg13g2_buf_8`` three to five cells deep, so the gated flops came 0.5 to 0.9 ns after the ungated ones (run cts-gates-2). The flow therefore builds the gated branches itself after the tree builder:
 
-- ``flow/gate_tree.tcl`` moves each gate to the middle of its flops and replaces the builder's cells below it with one ``sg13g2_buf_4`` root (two for more than 64 flops) and ``sg13g2_buf_2`` leaves over clusters of at most 8 flops. A gate then drives one or two inputs of 3.7 fF and its flops sit two cells below it, about 0.6 ns at the slow corner.
-- ``flow/gate_tap.tcl`` clocks each gate from a net higher up its own branch, through an ``sg13g2_buf_4`` tap placed at that net's load nearest to the gate, so that the middle of the gate's flops' arrivals meets the middle of the ungated core flops'. Taps on the trunk nets themselves, without a buffer, loaded them with the wires to the gates and made every flop 0.27 ns later (run cts-gates-4). A second pass moves a tap that is more than 0.05 ns off one net up or down, and a bank still late gets ``sg13g2_buf_8`` roots.
+- ``flow/gate_tree.tcl`` moves each gate to the middle of its flops and replaces the builder's cells below it with one root next to the gate (two for more than 64 flops) and leaves over clusters of at most 8 flops. A root whose leaves spread over more than 900 um drives two branch buffers, each at the middle of its half, because no single cell drives such a wire within the slew limit. The gate then drives one or two inputs a few um away, and its flops sit two or three cells below it, 0.6 to 0.7 ns at the slow corner.
+- ``flow/gate_tap.tcl`` first sizes the roots, branches and leaves, from ``sg13g2_buf_2`` up to ``sg13g2_buf_16``, until none of their loads sees more than 0.17 ns of slew at the slow corner on the placement estimate, about 0.12 ns at the typical corner.
+- It then clocks each gate through a tap buffer from an earlier net of the builder's core tree, placed at that net's load nearest to the gate, so that the middle of the gate's flops' arrivals meets the middle of the ungated core flops'. Taps on the trunk nets themselves, without a buffer, loaded them with the wires to the gates and made every flop 0.27 ns later (run cts-gates-4).
+- A tap takes only a net that the builder's own buffers drive, never the net of a tap or of a bank's subtree, so no gate is clocked through a chain of taps. The net's nearest load must lie within 900 um of the gate. A net that already has 8 loads is taken through a copy of its driver placed beside it, on the same input.
+- Each tap is sized for the slew at its gate like the subtree cells. No cell size is used to move a bank's arrival. Up to five rounds measure the banks and move any bank that is more than 0.04 ns off its aim to the net that then predicts best. A late miss counts twice, because the insertion limit leaves 0.2 ns above the tree's mean and the skew limit 0.6 ns below its latest flop.
 - The functional leg ahead of the controller then brings the mean arrival of the domain to 2.5 ns, as before.
 
 Timing. A gate's clock therefore arrives earlier than its flops' clock, by the gate and its subtree, about 0.6 to 0.8 ns at the slow corner, and earlier than the clock of the flops that launch its enable by about as much.

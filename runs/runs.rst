@@ -1570,3 +1570,93 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Start of a run
+   * - taps-1
+     - the tap step without chains, sizing by slew, whole-tree choice, uncommitted, on mend-1's placement
+     - tree stage: gated 2.236 to 2.748 ns, ungated 2.310 to 2.594 ns (placement estimate, slow, before the leg); clock table estimate 2.355 to 2.922 ns, skew 0.568 ns, 10 tree pins over 150 ps (read-back bank's leaves, 0.372 ns); first start stopped on a hook variable set without ``::``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - taps-2
+     - taps-1 with late misses counted twice, uncommitted
+     - tree stage: gated 2.115 to 2.726 ns; second-level nets full, four banks 0.25 to 0.3 ns early
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - taps-3
+     - taps-2 with drivers of full nets cloned, uncommitted
+     - tree stage: gated 2.322 to 2.667 ns, 5 clones; answer bank late, beyond reach of the second level; clock table estimate 2.457 to 2.850 ns, skew 0.393 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - taps-4
+     - taps-3 with branch buffers and sizes up to sg13g2_buf_16, uncommitted
+     - tree stage: gated 2.322 to 2.668 ns, 2 branches; answer bank as in taps-3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - taps-5
+     - taps-4 with a reach of 900 um and taps up to sg13g2_buf_16 (f6b0819's flow)
+     - tree stage: gated 2.333 to 2.558 ns inside the ungated 2.324 to 2.633 ns, 7 clones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - lay-2
+     - ``make signoff`` from a clean clone of f6b0819, mend-1's synthesis and placement kept (stage keys unchanged), from the tree stage
+     - SIGNOFF FAIL, 28 passed; clocks failed only on its stale pending row (removed, pending-2), record open; own checks 20 of 21: the clock table meets insertion and skew (core 2.286 to 2.639 ns, mean 2.497 ns, skew 0.353 ns) and misses slew at 4 tree pins (0.1534 ns); power 129.32 mW in steady output
+     - +0.047
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 1,297,400
+     - Bank gate taps
+   * - pending-2
+     - ``signoff run --only clocks,goals,record`` on lay-2's database after the slew row left ``signoff/pending``
+     - clocks 27 of 27 items pass without the row; goals and record give errors only for want of the figures of checks not run (bench, size, power), which lay-2 ran and passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
+   * - ci29
+     - ``.ci/run`` of f6b0819 on 7 cores beside lay-2
+     - 7 passed, 1,323 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - gate-paths-2
+     - ``make controller-gate-paths`` on lay-2's database
+     - clock-gating check at each controller's gate in capture: hold +1.138, +1.387, +0.748 ns (core, adc, apb) at the slow corner and +0.391, +0.512, +0.235 ns at the fast corner; setup at least +6.315 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank gate taps
