@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # Mends what the extracted, routed block still misses, on its own database:
 #   1. clock nets whose driver has more loads than Liberty's fanout limit of 8
-#      get a level of buffers of the driver's own cell, loads split by place;
+#      get a level of buffers of the driver's own cell, loads split by place,
+#      and a clock buffer whose loads see too much slew is made larger;
 #   2. the functional clock legs of core_clk and adc_clk get delay cells
 #      until their mean arrival is at the aim;
 #   3. slew and capacitance (repair_design, antenna diodes left out), then
@@ -110,6 +111,44 @@ if { $clock_buffers > 0 } {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# 1. CLOCK TREE SLEW
+# Every pin of the clock trees is held to 150 ps at the typical corner, which
+# the extraction reads about 1.6 times as long at the slow corner. The tree
+# stage sizes the bank subtrees on its placement estimate, and after routing
+# the leaves of one spread bank read 0.1534 ns at the typical corner and
+# 0.2551 ns at the slow one (run lay-2), so a clock buffer whose loads see
+# more than 0.19 ns at the slow corner is made one size larger here.
+set tree_slew_limit 0.19
+set tree_sizes [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+set tree_resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm X]
+  if { ![dict exists $tree_sizes $master] || $output eq "NULL" || [$output getNet] eq "NULL" } {
+    continue
+  }
+  if { [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if { $slew ne "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  if { $worst > $tree_slew_limit } {
+    puts [format "Clock buffer %s: %s to %s, slew at its loads %.4f ns" [$inst getName] $master \
+      [dict get $tree_sizes $master] $worst]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $tree_sizes $master]]
+    incr tree_resized
+  }
+}
+puts "Clock buffers resized for slew over $tree_slew_limit ns: $tree_resized"
 
 # 2. FUNCTIONAL CLOCK LEGS
 # The tree stage sizes the delay cells of each functional leg on its own
