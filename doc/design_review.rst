@@ -371,9 +371,9 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
    * - G1
      - ``sg13g2_slgcp_1`` has drive 1 and reaches 150 ps of output slew at 21 fF at the slow corner and 35 fF at the typical one. A gate that drives the leaf buffers of a bank of 32 flops itself sees 29 to 35 fF, 195 to 232 ps at the slow corner.
      - serious
-     - Each gate drives one or two roots placed next to it, the roots drive the leaves, or two branch buffers where the leaves spread over more than 900 um, and every root, branch, leaf and tap is sized for the slew at its loads (``flow/gate_tree.tcl``, ``flow/gate_tap.tcl``).
+     - Each gate drives one or two roots placed next to it, the roots drive the leaves, or two branch buffers where the leaves spread over more than 900 um, and every root, branch, leaf and tap is sized for the slew at its loads, in the tree stage on the placement estimate and again in the ECO on the extraction (``flow/gate_tree.tcl``, ``flow/gate_tap.tcl``, ``flow/eco.tcl``).
      - the clock table's slew at every tree pin at the typical corner
-     - partly met: on the layout of the present RTL (lay-2) every register and macro clock pin meets 150 ps at the typical corner (worst 117.5 ps) and 4 of 13,926 tree pins do not, the leaves under one branch of the equalizer read-back bank, worst 0.1534 ns
+     - met on the layout of the present RTL (lay-3): every pin of the trees reads at most 0.1325 ns at the typical corner, every register and macro clock pin at most 0.1176 ns; the ECO made 5 gated-tree buffers one size larger for it
    * - G2
      - A single root over more than 8 leaves breaks the fanout limit of 8: the combiner's banks of 95 flops need 12 leaves, and the tree builder's own subtrees split such nets again.
      - moderate
@@ -385,7 +385,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - None in the design. The sign-off charges a flop that holds 5.1 uW, 42 fJ a cycle (606 quiet flops in run regclass-1), because its power model adds the unconditional and the state tables of the clock pin, and the limit is judged on the sign-off's figure. The plan derives the saving from that figure and names it as an estimate.
      - the sign-off's power check in steady output
-     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.32 mW (lay-2), inside the limit, with registers at 50.39 mW
+     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.31 mW (lay-3), inside the limit
    * - G4
      - The power budget still said that every register is clocked in every cycle and counted 8,492 flops.
      - minor

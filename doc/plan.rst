@@ -676,6 +676,7 @@ Tree. The tree builder treats a clock gate as a sink of its own tree. Given the 
 - It then clocks each gate through a tap buffer from an earlier net of the builder's core tree, placed at that net's load nearest to the gate, so that the middle of the gate's flops' arrivals meets the middle of the ungated core flops'. Taps on the trunk nets themselves, without a buffer, loaded them with the wires to the gates and made every flop 0.27 ns later (run cts-gates-4).
 - A tap takes only a net that the builder's own buffers drive, never the net of a tap or of a bank's subtree, so no gate is clocked through a chain of taps. The net's nearest load must lie within 900 um of the gate. A net that already has 8 loads is taken through a copy of its driver placed beside it, on the same input.
 - Each tap is sized for the slew at its gate like the subtree cells. No cell size is used to move a bank's arrival. Up to five rounds measure the banks and move any bank that is more than 0.04 ns off its aim to the net that then predicts best. A late miss counts twice, because the insertion limit leaves 0.2 ns above the tree's mean and the skew limit 0.6 ns below its latest flop.
+- After routing, the ECO reads the extracted block and makes any clock buffer one size larger where its loads see more than 0.19 ns at the slow corner, about 0.12 ns at the typical corner (``flow/eco.tcl``), since the placement estimate reads some spread subtrees short.
 - The functional leg ahead of the controller then brings the mean arrival of the domain to 2.5 ns, as before.
 
 Timing. A gate's clock therefore arrives earlier than its flops' clock, by the gate and its subtree, about 0.6 to 0.8 ns at the slow corner, and earlier than the clock of the flops that launch its enable by about as much.

@@ -2,7 +2,7 @@ Bank gate taps
 ==============
 
 The layout of the present RTL (run mend-1) missed the core tree's insertion and skew by far more than the figures that trial-1.4-1 had given for the same gated tree: 2.073 to 3.524 ns at the slow corner against 2.788 ns at most, skew 1.451 ns against 0.512 ns, and 223 tree pins over 150 ps at the typical corner, the worst 0.403 ns.
-We found the cause in the tap step (``flow/gate_tap.tcl``), changed the tap and subtree steps (commit f6b0819), tried them on mend-1's placement in runs taps-1 to taps-5, and laid the RTL out once more from the tree stage in run lay-2.
+We found the cause in the tap step (``flow/gate_tap.tcl``), changed the tap and subtree steps (commit f6b0819), tried them on mend-1's placement in runs taps-1 to taps-5, and laid the RTL out once more from the tree stage in run lay-2. The ECO then mended the slew that lay-2 left at 4 tree pins (commit ccee068, run lay-3).
 
 Cause
 -----
@@ -128,9 +128,52 @@ Of the 21 own checks, 20 pass, the clock controller simulation at three corners 
 The adc tree has no gates and is as before (2.315 to 2.550 ns, skew 0.235 ns).
 Trial-1.4-1's figures for the gated tree (2.788 ns at most, skew 0.512 ns, tree pins up to 0.337 ns) came from an earlier RTL, whose database is not on this machine, so its taps were not read.
 
+ECO for the last slews, run lay-3
+--------------------------------
+
+The 4 pins that lay-2 left over the limit read 0.2551 ns at the slow corner on the ECO's extraction, 1.66 times their typical figure. The ECO now makes a clock buffer one size larger where its loads see more than 0.19 ns at the slow corner (commit ccee068), before the legs are padded again and timing is repaired. Run lay-3 is ``make signoff`` from a clean clone of ccee068 on a copy of lay-2's build folder, so it ran from the ECO on:
+
+::
+
+    Clock buffer gatetree_branch_0: sg13g2_buf_4 to sg13g2_buf_8, slew at its loads 0.1965 ns
+    Clock buffer gatetree_branch_1: sg13g2_buf_4 to sg13g2_buf_8, slew at its loads 0.2551 ns
+    Clock buffer gatetree_root_40: sg13g2_buf_4 to sg13g2_buf_8, slew at its loads 0.2115 ns
+    Clock buffer gatetree_tap_29: sg13g2_buf_4 to sg13g2_buf_8, slew at its loads 0.2151 ns
+    Clock buffer gatetree_root_55: sg13g2_buf_4 to sg13g2_buf_8, slew at its loads 0.2049 ns
+    slow: setup WNS 0.045 TNS 0.000, hold WNS 0.229 TNS 0.000 (ns)
+    fast: setup WNS 3.042 TNS 0.000, hold WNS 0.044 TNS 0.000 (ns)
+
+    SIGNOFF OPEN orvieto_bag (not signed off): 29 passed; open: record
+    func     slow    core       core_clk  8262   2643   2.286  2.494  2.612  0.327  ok
+    38 rows, 0 missed
+    SLEW func typical 13926 pins, worst 0.1325 ns at core_clk_leg_0/A (sg13g2_buf_2); 8616 register and macro clock pins, worst 0.1176 ns
+    3 modes, 0 missed
+
+.. list-table:: Lay-2 and lay-3 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - lay-2
+     - lay-3
+   * - core tree, slow corner, func and capture
+     - 2.286 to 2.639 ns, mean 2.497 ns, skew 0.353 ns
+     - 2.286 to 2.612 ns, mean 2.494 ns, skew 0.327 ns
+   * - tree pins over 150 ps, typical corner
+     - 4, worst 0.1534 ns
+     - none, worst 0.1325 ns
+   * - setup, hold
+     - +0.047, +0.047 ns
+     - +0.045, +0.047 ns
+   * - power in steady output
+     - 129.32 mW
+     - 129.31 mW
+   * - own checks of ``make signoff``
+     - 20 of 21
+     - 21 of 21
+
 Not done
 --------
 
-- The 4 tree pins over 150 ps stand in ``signoff/pending``. A subtree limit nearer 0.15 ns on the placement estimate would upsize that branch, but it moves every bank and the taps with it, and each cell upsized adds clock power with 0.68 mW left under the limit; it was not tried.
+- The tree stage's own limit (0.17 ns on the placement estimate) was left as it is; the ECO mends what the estimate reads short.
 - The tap step's delay model (0.16 ns and 0.22 ps per um, fitted on mend-1's ``sg13g2_buf_4`` taps) serves only to rank nets; the rounds correct it by measurement.
-- The release run (``--record`` from a clean clone, then ``--release``) was not made; the record stays open.
+- The release run (``--record`` from a clean clone, then ``--release``) was not made; the record stays open. Lay-3 is not a run from an empty build folder: it reused lay-2's stages up to the detailed route, and lay-2 reused mend-1's synthesis and placement, each under unchanged stage keys.

@@ -1660,3 +1660,23 @@ Area is the flow's design area (cells and macros).
      - 
      - 
      - Bank gate taps
+   * - lay-3
+     - ``make signoff`` from a clean clone of ccee068 on a copy of lay-2's build folder, from the ECO on
+     - SIGNOFF OPEN, 29 passed, only record open; own checks 21 of 21 (make exits 1 on the open verdict); clock table 38 rows and 3 slew modes met (core 2.286 to 2.612 ns, mean 2.494 ns, skew 0.327 ns; tree pins at most 0.1325 ns at the typical corner); power 129.31 mW in steady output
+     - +0.045
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 1,297,500
+     - Bank gate taps
+   * - ci30
+     - ``.ci/run`` of ccee068 on 7 cores beside lay-3
+     - 7 passed, 1,183 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -22,16 +22,15 @@ doc/release_notes.rst gives its sign-off in full, its figures against release 1.
 **Release 1.4 is in work and not signed off.** It gates the clocks of 2,643 registers in 46 banks to bring the power in steady output to at most 130 mW, the specification's new limit, with release 1.3.1's function, timing and clock contract (Orvieto-BAG plan, sections "Register clock gating" and "Power budget").
 Since commit 892b5da every run starts from empty regions and every region begins on one instant: the tuner card keeps a rule of the stream, and the block counts each slice's instants from the adc reset and keeps, at each start, refill and after a core reset, only the words from one instant on (interface specification, "Tuner stream"; run record "Start of a run").
 
-The present RTL was laid out last in run lay-2 (``make signoff`` from a clean clone of f6b0819, from the tree stage on the synthesis and placement of run mend-1, whose stage keys are unchanged; the picture runs/img/lay-2.png).
-Its tree stage clocks every bank gate through a tap from the tree builder's own nets, never behind another tap, and sizes every tap and gated subtree for slew (run record "Bank gate taps").
-It ends SIGNOFF FAIL with 28 checks passed: ``clocks`` failed only on its pending slew row, which nothing needs now and which is gone (run pending-2 passes ``clocks``, 27 of 27), and ``record`` stands open in ``signoff/pending``, since every figure of release 1.3.1 moves with the new layout and the steady window until the release run renews it.
+The present RTL was laid out last in run lay-3 (``make signoff`` from a clean clone of ccee068; its build folder held run lay-2's stages up to the detailed route, whose keys are unchanged, and lay-2 ran from the tree stage on the synthesis and placement of run mend-1; the picture runs/img/lay-3.png).
+Its tree stage clocks every bank gate through a tap from the tree builder's own nets, never behind another tap, and sizes every tap and gated subtree for slew, and its ECO makes any clock buffer larger whose loads still see too much slew after routing (run record "Bank gate taps").
+It ends SIGNOFF OPEN with 29 checks passed and none failed: only ``record`` stands open in ``signoff/pending``, since every figure of release 1.3.1 moves with the new layout and the steady window until the release run renews it.
 
-Of the 21 own checks of ``make signoff``, 20 pass.
-The clock table meets insertion and skew in every mode: the core tree spans 2.286 to 2.639 ns at the slow corner (mean 2.497 ns, skew 0.353 ns), the adc tree 2.315 to 2.550 ns (mean 2.481 ns).
-It misses the slew at 4 of 13,926 tree pins at the typical corner, worst 0.1534 ns against 150 ps, the leaves under one branch of the equalizer read-back bank, whose leaves spread 1.65 mm; every register and macro clock pin meets it (worst 117.5 ps).
-Setup (+0.047 ns), hold (+0.047 ns), the clock-gating checks, equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass, and so do the clock controller simulation at the typical, slow and fast corners, scan shift and the four-state simulation.
-Steady output takes 129.32 mW against 130 mW: clock network 17.72, registers 50.39, combinational 40.25, macros 20.95 mW (``tools/power_breakdown.py`` on lay-2).
-CI passes at f6b0819 (run ci29, 7 passed, 1,323 s on 7 cores beside lay-2); the commits after it change only the documents, the pending rows and runs/.
+All 21 own checks of ``make signoff`` pass; ``make signoff`` still exits 1, since the verdict is not SIGNOFF PASS while the record is open.
+The clock table meets insertion, skew and slew in every mode: the core tree spans 2.286 to 2.612 ns at the slow corner (mean 2.494 ns, skew 0.327 ns), the adc tree 2.315 to 2.550 ns (mean 2.481 ns), and every pin of the trees reads at most 0.1325 ns at the typical corner (register and macro clock pins 0.1176 ns).
+Setup (+0.045 ns), hold (+0.047 ns), the clock-gating checks, equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
+Steady output takes 129.31 mW against 130 mW: clock network 17.72, registers 50.39, combinational 40.25, macros 20.95 mW (``tools/power_breakdown.py`` on lay-3).
+CI passes at ccee068 (run ci30, 7 passed, 1,183 s on 7 cores beside lay-3); the commits after it change only the documents, the pending rows and runs/.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
@@ -97,12 +96,12 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 - ``flow/eco_spares.tcl`` mends an antenna violation with the nearest group's open diode without looking at the slew that the diode's wire leaves (0.618 to 0.858 ns at EB ``A_DIN[21]`` in the trial on release-10); only the sign-off's electrical check would catch it.
 - A metal-only change's ``nets_rerouted`` (153 in release-12) counts the neighbours that the detailed router moved with the 25 nets that the stage rerouted.
-- Release 1.4 is not signed off: see "State" for what run lay-2 met and missed. Open are the slew at the 4 leaves under one branch of the equalizer read-back bank (0.1534 ns at the typical corner; the tap step sizes the gated subtrees to 0.17 ns at the slow corner on the placement estimate, and these read 0.169 ns there), the record, and the release run. A tighter subtree limit was not tried: it moves every bank and its tap, and each larger cell adds clock power with 0.68 mW left under the limit.
+- Release 1.4 is not signed off: see "State" for run lay-3. Open are the record and the release run (``make signoff SIGNOFF_ARGS=--record`` from a clean clone, then ``--release`` on its database).
 - Release 1.3.1 meets 150 ps of clock-pin slew at the typical corner at its register clock pins (102.1 ps, the sign-off's figure), but not at every pin of its tree: its SRAM clock pins read up to 0.397 ns, on the macro tree's long nets (run slew-1, measured after the release with the clock table's new slew part).
 - The steady-output power, the specification's limit from release 1.4 on, was 140.47 mW in release 1.3.1 (power-steady-6); the whole-run figure of earlier releases stays reported (``make power-whole``). Other levers than the gating were not tried in release 1.4: the tree's dummy loads (about 2.2 mW), the resampler's history ring and the equalizer's sample line, which shift in every cycle (about 3.3 and 3.0 mW), and the operand isolation of the pilot loop's products; the macros are read and written only as often as the function needs (run regclass-1).
 - The core never sees ``apb_rst_n``, so an APB reset while the core takes a request can hand it a request with cleared fields (design review G5); release 1.4 keeps release 1.3.1's behaviour.
 - Mutant 11 (the clock pin of the FREQ gate of slice 3 inverted) survives every bench: it loads the same word half a cycle early, which no port shows. Mutant 13 (tuner_if's run synchronizer left without its reset) survives too: it differs from the design only for an adc reset shorter than the specified 8 cycles (derived in the run record "Start of a run", not simulated). The bars pass without them (run start-1).
-- CI took 1,323 s (run ci29, 7 cores beside a layout on the other 8), a little over the aim of 20 minutes; 3_4's ``repair_design`` on 233 register nets of 1 to 2.4 mm stays its longest step (runs ci24 and ci24c).
+- CI took 1,323 and 1,183 s (runs ci29 and ci30, 7 cores beside a layout on the other 8), about the aim of 20 minutes; 3_4's ``repair_design`` on 233 register nets of 1 to 2.4 mm stays its longest step (runs ci24 and ci24c).
 - Hold in release 1.3.1 has 52 ps of margin at the fast corner (release-12, ``tnr_tag[0]``); setup has 65 ps at the slow corner, on the register bank's frequency words.
 - The sign-off limits plan 64,000 cells for the size check (at most 96,000), where the requirements state about 32,000; release 1.3.1's synthesis has 74,456 logic cells (Orvieto-BAG plan, section "Sizing"), which passes the check's bar but is 2.3 times the requirements' figure.
 - The kit's extra DRC rule decks are not run (on this die one had not ended after 2 h 25 min, signoff-1), and density is not checked.
