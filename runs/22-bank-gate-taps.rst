@@ -131,7 +131,7 @@ Trial-1.4-1's figures for the gated tree (2.788 ns at most, skew 0.512 ns, tree 
 ECO for the last slews, run lay-3
 --------------------------------
 
-The 4 pins that lay-2 left over the limit read 0.2551 ns at the slow corner on the ECO's extraction, 1.66 times their typical figure. The ECO now makes a clock buffer one size larger where its loads see more than 0.19 ns at the slow corner (commit ccee068), before the legs are padded again and timing is repaired. Run lay-3 is ``make signoff`` from a clean clone of ccee068 on a copy of lay-2's build folder, so it ran from the ECO on:
+The 4 pins that lay-2 left over the limit read 0.2551 ns at the slow corner on the ECO's extraction, 1.66 times their typical figure. The ECO now makes a clock buffer one size larger where its loads see more than 0.19 ns at the slow corner (commit ccee068), before the legs are padded again and timing is repaired. Run lay-3 is ``make signoff`` from a clean clone of ccee068 on a copy of lay-2's build folder, so it ran from the ECO on. A first start, at a commit whose comment gave the slow corner's slews as 1.4 times the typical ones, was stopped ten minutes in once its ECO had printed the 5 resized buffers (1.66 times at the leaves); the comment was corrected and the run started again:
 
 ::
 
