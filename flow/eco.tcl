@@ -231,6 +231,33 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -verbose
 
+# PIN DIODES
+# A diode of flow/pin_diodes.tcl stays on the net of the pin that it guards,
+# whatever buffer the repairs put in front of that pin.
+proc follow_pin_diodes { } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst diode_for]
+    if { $property eq "NULL" } {
+      continue
+    }
+    set iterm [$block findITerm [$property getValue]]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 9741 "Diode [$inst getName] guards [$property getValue], which is gone."
+    }
+    set diode_pin [$inst findITerm A]
+    set net [$iterm getNet]
+    if { [$diode_pin getNet] ne $net } {
+      lappend nets [$diode_pin getNet] $net
+      $diode_pin disconnect
+      $diode_pin connect $net
+    }
+  }
+  return $nets
+}
+puts "Pin and gate diodes moved to their pin's new net: [expr { [llength [follow_pin_diodes]] / 2 }]"
+
 # 4. LEGALIZE NEW AND RESIZED CELLS ONLY
 set changed {}
 foreach inst [$block getInsts] {
@@ -380,6 +407,7 @@ while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
     lappend nets [buffer_macro_pin $pin]
     incr antenna_buffers
   }
+  lappend nets {*}[follow_pin_diodes]
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
