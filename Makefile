@@ -40,7 +40,7 @@ CHECKER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: final power-whole port-slacks controller-gate-paths check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
+.PHONY: final check-antenna-gds check-antenna-gds-bad power-whole port-slacks controller-gate-paths check-spares check-spares-place check-spares-bad check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad check-shift-proof check-shift-proof-place check-shift-proof-bad all synth floorplan place cts grt route eco finish handoff check-clock-table check-tm2 check-utilization check-clock-table-bad check-tm2-bad check-utilization-bad sim-scan sim-xstate sim-clock-ctrl sim-clock-ctrl-typ sim-clock-ctrl-slow sim-clock-ctrl-fast sim-synth sim-bad sim-clock-ctrl-bad signoff image-final timing-final ci-flow check-floorplan check-floorplan-bad image timing-place clean eco-patch eco-spares check-eco-patch-bad
 
 all: ci-flow
 
@@ -306,6 +306,14 @@ check-clock-table: final
 check-tm2: final
 	python3 tools/tm2_spacing.py --gds $(FINAL)/6_final.gds
 
+# ANTENNAS ON THE GDS
+# The kit's antenna deck with each diode and drain counted only from the
+# layer that joins it to the gate (tools/antenna_gds.py), over the macros'
+# own metal and gates, which check_antennas does not see. About half an hour.
+check-antenna-gds: final
+	python3 tools/antenna_gds.py --gds $(FINAL)/6_final.gds --topcell orvieto_bag \
+	  --out $(WORK)/antenna_gds --threads $(NUM_CORES)
+
 check-utilization: final
 	$(OPENROAD) -python -exit -no_splash tools/utilization.py \
 	  --start $(RESULTS)/2_floorplan.odb --odb $(FINAL)/6_final.odb
@@ -331,6 +339,11 @@ check-clock-table-bad:
 check-tm2-bad:
 	python3 tests/cases/tm2_bad/make_gds.py $(WORK)/tm2_bad/tm2_bad.gds
 	$(call expect_faults,tm2_bad,python3 tools/tm2_spacing.py --gds $(WORK)/tm2_bad/tm2_bad.gds)
+
+check-antenna-gds-bad:
+	python3 tests/cases/antenna_bad/make_gds.py $(WORK)/antenna_bad/antenna_bad.gds
+	$(call expect_faults,antenna_bad,python3 tools/antenna_gds.py --gds $(WORK)/antenna_bad/antenna_bad.gds \
+	  --topcell antenna_bad --out $(WORK)/antenna_bad --threads 4)
 
 check-utilization-bad:
 	python3 tests/cases/utilization_bad/make_def.py $(WORK)/utilization_bad/floorplan.def
@@ -490,8 +503,8 @@ sim-clock-ctrl-bad: final
 SIGNOFF_OUT := build/signoff/orvieto_bag
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-utilization check-shift-proof check-shift-proof-bad \
-  check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad sim-bad sim-clock-ctrl-bad \
+OWN_CHECKS := check-signoff-verdict check-timing-model check-timing-model-bad check-scan-enable check-scan-enable-bad sim-scan sim-xstate sim-clock-ctrl check-tm2 check-antenna-gds check-utilization check-shift-proof check-shift-proof-bad \
+  check-floorplan-bad check-clock-table-bad check-tm2-bad check-antenna-gds-bad check-utilization-bad sim-bad sim-clock-ctrl-bad \
   check-spares check-spares-bad
 
 # The verdict line goes on after its first two words ("SIGNOFF PASS
@@ -608,7 +621,7 @@ runs/img/placed.png: $(STAMPS)/place.$(PLACE_KEY) flow/scripts/layout_shapes.py 
 	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_shapes.py $(RESULTS)/3_place.odb $(WORK)/placed_shapes.json
 	klayout -b -r flow/scripts/placed_image.py -rd shapes=$(WORK)/placed_shapes.json -rd image=$(CURDIR)/$@
 
-ci-flow: check-signoff-verdict place check-floorplan check-shift-proof-place check-shift-proof-bad check-floorplan-bad check-clock-table-bad check-tm2-bad check-utilization-bad check-spares-place check-spares-bad sim-bad
+ci-flow: check-signoff-verdict place check-floorplan check-shift-proof-place check-shift-proof-bad check-floorplan-bad check-clock-table-bad check-tm2-bad check-antenna-gds-bad check-utilization-bad check-spares-place check-spares-bad sim-bad
 
 clean:
 	rm -rf $(WORK)
