@@ -84,10 +84,11 @@ proc place_pin_diodes { } {
     set band_y2 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
     set band {}
     set keepout [$macro getBBox]
+    set reach [expr { $halo + $dbu }]
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
-      if { ![$blockage isSoft] && [$box xMin] >= [$keepout xMin] - $halo && [$box xMax] <= [$keepout xMax] + $halo
-        && [$box yMin] >= [$keepout yMin] - $halo && [$box yMax] <= [$keepout yMax] + $halo } {
+      if { ![$blockage isSoft] && [$box xMin] >= [$keepout xMin] - $reach && [$box xMax] <= [$keepout xMax] + $reach
+        && [$box yMin] >= [$keepout yMin] - $reach && [$box yMax] <= [$keepout yMax] + $reach } {
         set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         odb::dbBlockage_destroy $blockage
       }

@@ -120,14 +120,14 @@ dict for {name entry} [find_planned_macros] {
         set y [expr { [$core yMin] + $k * $row_height }]
         if { $edge eq "east" } {
           set x1 [snap_site [expr { [$box xMax] + $clearance }] up]
-          set x2 [snap_site [expr { [$box xMax] + $halo }] down]
+          set x2 [snap_site [expr { [$box xMax] + $halo }] up]
           set beyond [row_after $y $x2]
           if { $beyond ne "" && [lindex [$beyond getOrigin] 0] - $x2 > $site_width } {
             set beyond ""
           }
           set end [expr { $beyond eq "" ? $x2 : [[$beyond getBBox] xMax] }]
         } else {
-          set x1 [snap_site [expr { [$box xMin] - $halo }] up]
+          set x1 [snap_site [expr { [$box xMin] - $halo }] down]
           set x2 [snap_site [expr { [$box xMin] - $clearance }] down]
           set beyond [row_before $y $x1]
           if { $beyond ne "" && $x1 - [[$beyond getBBox] xMax] > $site_width } {
