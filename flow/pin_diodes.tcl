@@ -3,9 +3,11 @@
 # (flow/tapcell.tcl), and each gate input that an SRAM output drives gets one
 # next to its cell. check_antennas does not see the macro's own wire, which
 # takes up to 41% of the kit's ratio at an input, so repair_antennas cannot
-# be relied on at these pins. A diode this close joins the pin on Metal2,
-# below any layer that the route to the driver takes. The diode's diode_for
-# property names its pin, so that the ECO can keep it on the pin's net.
+# be relied on at these pins. A diode in line with its pin and a few microns
+# from it can be reached on Metal1 and Metal2, below the layers that the route
+# to the driver takes; make check-antenna-gds shows where the router did
+# otherwise. The diode's diode_for property names its pin, so that the ECO can
+# keep it on the pin's net.
 # This runs after global route and its repairs, which could otherwise split
 # a diode from its pin.
 set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -26,8 +28,10 @@ proc add_diode { name net pin_name } {
   return $inst
 }
 
-# Free slot in a pin diode row nearest to x, as {cost site} or {}
-proc nearest_slot { row x y occupied } {
+# Free slot in a pin diode row nearest to the pin, as {cost site distance} or {}.
+# An offset along the pin edge costs ten times one across it, so that the
+# diode stands in line with its pin and the router can drop straight to it.
+proc nearest_slot { row x y along occupied } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site_width [[$row getSite] getWidth]
@@ -52,8 +56,12 @@ proc nearest_slot { row x y occupied } {
         }
       }
       if { $free } {
-        set cost [expr { abs($row_x + $site * $site_width + $offset - $x) + abs($row_y_center - $y) }]
-        return [list $cost $site]
+        set dx [expr { abs($row_x + $site * $site_width + $offset - $x) }]
+        set dy [expr { abs($row_y_center - $y) }]
+        if { $along eq "x" } {
+          return [list [expr { 10 * $dx + $dy }] $site [expr { $dx + $dy }]]
+        }
+        return [list [expr { $dx + 10 * $dy }] $site [expr { $dx + $dy }]]
       }
     }
   }
@@ -117,17 +125,37 @@ proc place_pin_diodes { } {
       }
     }
 
+    # Pins on signal nets choose first, the tied pins after them
+    set signal_pins {}
+    set tied_pins {}
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
       if { ![$iterm isInputSignal] || $net eq "NULL" } {
         continue
       }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+          set tied 1
+        }
+      }
+      if { $tied } {
+        lappend tied_pins $iterm
+      } else {
+        lappend signal_pins $iterm
+      }
+    }
+
+    set box [$macro getBBox]
+    foreach iterm [concat $signal_pins $tied_pins] {
+      set net [$iterm getNet]
       set pin [$iterm getBBox]
       set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
       set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+      set along [expr { [$pin yMin] == [$box yMin] || [$pin yMax] == [$box yMax] ? "x" : "y" }]
       set best {}
       foreach row $rows {
-        set slot [nearest_slot $row $x $y $occupied]
+        set slot [nearest_slot $row $x $y $along $occupied]
         if { $slot ne {} && ($best eq {} || [lindex $slot 0] < [lindex $best 0]) } {
           set best [list {*}$slot $row]
         }
@@ -135,7 +163,7 @@ proc place_pin_diodes { } {
       if { $best eq {} } {
         utl::error FLW 9732 "No free site in the pin diode rows of $name for [$iterm getName]."
       }
-      lassign $best cost site row
+      lassign $best cost site distance row
       set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
       set diode [add_diode "pin_diode_$::pin_diode_count" $net $pin_name]
       incr ::pin_diode_count
@@ -146,8 +174,8 @@ proc place_pin_diodes { } {
       for { set i 0 } { $i < $width } { incr i } {
         dict set occupied [$row getName],[expr { $site + $i }] 1
       }
-      if { $cost > $::pin_diode_worst } {
-        set ::pin_diode_worst $cost
+      if { $distance > $::pin_diode_worst } {
+        set ::pin_diode_worst $distance
       }
       incr placed
     }

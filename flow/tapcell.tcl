@@ -22,6 +22,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set reference_row [lindex [$block getRows] 0]
 set site [$reference_row getSite]
+lassign [$reference_row getOrigin] reference_x reference_y
+set reference_orient [$reference_row getOrient]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set clearance [expr { round($pin_diode_clearance * $dbu) }]
@@ -48,13 +50,13 @@ proc pin_edge { inst } {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 }
 
+# The reference row may be one that a band replaces, so only its values are kept
 proc row_orient { y } {
-  lassign [$::reference_row getOrigin] x0 y0
-  set steps [expr { ($y - $y0) / $::row_height }]
+  set steps [expr { ($y - $::reference_y) / $::row_height }]
   if { $steps % 2 == 0 } {
-    return [$::reference_row getOrient]
+    return $::reference_orient
   }
-  return [expr { [$::reference_row getOrient] eq "R0" ? "MX" : "R0" }]
+  return [expr { $::reference_orient eq "R0" ? "MX" : "R0" }]
 }
 
 proc snap_site { x direction } {
@@ -164,3 +166,15 @@ dict for {name entry} [find_planned_macros] {
   puts "Pin diode rows of $name ($edge edge): [llength $bands]"
 }
 puts "Pin diode rows: $band_rows"
+
+# Every row at one height has one orientation
+set orients [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict lappend orients $y [$row getOrient]
+}
+dict for {y list} $orients {
+  if { [llength [lsort -unique $list]] != 1 || [lindex $list 0] ne [row_orient $y] } {
+    utl::error FLW 9734 "Rows at y [expr { $y / double($dbu) }] um have orientations [lsort -unique $list]."
+  }
+}
