@@ -307,9 +307,9 @@ check-tm2: final
 	python3 tools/tm2_spacing.py --gds $(FINAL)/6_final.gds
 
 # ANTENNAS ON THE GDS
-# The kit's antenna deck with each diode and drain counted only from the
-# layer that joins it to the gate (tools/antenna_gds.py), over the macros'
-# own metal and gates, which check_antennas does not see. About half an hour.
+# The kit's antenna deck, and beside it a copy that counts each diode and
+# drain only from the layer that joins it to the gate (tools/antenna_gds.py),
+# over the macros' own metal and gates, which check_antennas does not see.
 check-antenna-gds: final
 	python3 tools/antenna_gds.py --gds $(FINAL)/6_final.gds --topcell orvieto_bag \
 	  --out $(WORK)/antenna_gds --threads $(NUM_CORES)

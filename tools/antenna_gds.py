@@ -7,10 +7,11 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 # The kit's antenna deck counts a diode on every layer of its net once any
-# layer joins it, and a driver's drain the same way. This copy counts a
-# diode or drain only from the layer that joins it to the gate, and holds
-# every gate to the ratio without a diode (Ant.b, 200), with the macros'
-# own metal and gates included, as the GDS has them.
+# layer joins it, and a driver's drain the same way. The strict copy counts
+# a diode or drain only from the layer that joins it to the gate, and holds
+# every gate to the ratio without a diode (Ant.b, 200). It has no limit for
+# a gate once a diode joins, so the kit's deck runs beside it for the limits
+# with a diode (Ant.e, Ant.f). Both read the macros' own metal and gates.
 STRICT_EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0", 1),
     ("{ var =>", '{ "d" => diode, var =>', 1),
@@ -34,13 +35,13 @@ def kit_deck():
                         "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc")
 
 
-def write_strict_deck(path):
+def write_deck(path, edits):
     source = kit_deck()
     if not os.path.isfile(source):
         raise CannotRun(f"no antenna deck {source}")
     with open(source) as handle:
         text = handle.read()
-    for old, new, count in STRICT_EDITS:
+    for old, new, count in edits:
         found = text.count(old)
         if found != count:
             raise CannotRun(f"{source}: '{old}' found {found} times, expected {count}")
@@ -106,47 +107,61 @@ def read_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Antenna ratios on the GDS, diodes and drivers counted "
-                                                 "only from the layer that joins them")
+    parser = argparse.ArgumentParser(description="Antenna ratios on the GDS with the kit's deck and a strict "
+                                                 "copy that counts diodes and drains only from the layer "
+                                                 "that joins them")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--topcell", required=True)
-    parser.add_argument("--out", required=True, help="folder for the deck, its report and log")
-    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--out", required=True, help="folder for the decks, their reports and logs")
+    parser.add_argument("--threads", type=int, default=8, help="shared by the two decks")
     parser.add_argument("--timeout", type=int, default=10800, help="seconds")
     args = parser.parse_args()
+    decks = {"strict": STRICT_EDITS, "kit": []}
     try:
         if not os.path.isfile(args.gds):
             raise CannotRun(f"no GDS {args.gds}")
-        os.makedirs(args.out, exist_ok=True)
-        deck = os.path.join(args.out, "antenna_strict.drc")
-        report = os.path.join(args.out, "antenna_strict.lyrdb")
-        log = os.path.join(args.out, "antenna_strict.log")
-        write_strict_deck(deck)
-        if os.path.exists(report):
-            os.remove(report)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
-                   "-rd", f"topcell={args.topcell}", "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
-        with open(log, "w") as handle:
+        out = os.path.abspath(args.out)
+        os.makedirs(out, exist_ok=True)
+        runs = {}
+        for name, edits in decks.items():
+            deck = os.path.join(out, f"antenna_{name}.drc")
+            report = os.path.join(out, f"antenna_{name}.lyrdb")
+            log = os.path.join(out, f"antenna_{name}.log")
+            write_deck(deck, edits)
+            if os.path.exists(report):
+                os.remove(report)
+            command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
+                       "-rd", f"topcell={args.topcell}", "-rd", f"report={report}",
+                       "-rd", f"threads={max(1, args.threads // len(decks))}"]
+            handle = open(log, "w")
+            runs[name] = (subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT), handle, report, log)
+        faults = {}
+        for name, (process, handle, report, log) in runs.items():
             try:
-                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+                status = process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
-                raise CannotRun(f"klayout ran past {args.timeout} s, log {log}")
-        if result.returncode != 0:
-            raise CannotRun(f"klayout exit {result.returncode}, log {log}")
-        faults = read_report(report)
+                for other in runs.values():
+                    other[0].kill()
+                raise CannotRun(f"klayout ({name} deck) ran past {args.timeout} s, log {log}")
+            finally:
+                handle.close()
+            if status != 0:
+                raise CannotRun(f"klayout ({name} deck) exit {status}, log {log}")
+            for (family, x, y), entry in read_report(report).items():
+                faults[(name, family, x, y)] = entry
     except CannotRun as error:
         print(f"ERROR {error}")
         return 2
     order = {name: index for index, name in enumerate(LAYERS + VIAS)}
-    for (family, x, y), entry in sorted(faults.items()):
+    for (name, family, x, y), entry in sorted(faults.items()):
         entry["layers"].sort(key=lambda layer: order.get(layer, -1))
         ratio = f"ratio {entry['ratio']:.1f}" if entry["ratio"] is not None else "ratio not given"
-        print(f"FAIL {family} at ({x:.2f}, {y:.2f}): {ratio}, over from {entry['layers'][0]} "
+        print(f"FAIL {name} {family} at ({x:.2f}, {y:.2f}): {ratio}, over from {entry['layers'][0]} "
               f"({len(entry['layers'])} categories)")
     if faults:
         print(f"{len(faults)} antenna violations")
         return 1
-    print(f"PASS no antenna violation in {len(CATEGORIES)} categories")
+    print(f"PASS no antenna violation in {len(CATEGORIES)} categories of either deck")
     return 0
 
 

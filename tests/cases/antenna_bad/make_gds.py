@@ -8,13 +8,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from tm2_spacing import layer_of  # noqa: E402
 
 # One gate with a 100 um Metal3 wire on its input (ratio about 333), drawn
-# three times, 20 um apart:
+# three times, 20 um apart, and once with a Metal3 plate:
 #   y = 0   no diode                       fails from Metal3 up
-#   y = 20  diode joined only by Metal4    fails from Metal3 up (the kit's
-#           deck counts this diode on every layer and passes it)
+#   y = 20  diode joined only by Metal4    fails from Metal3 up in the strict
+#           deck (the kit's deck counts this diode on every layer)
 #   y = 40  diode joined by Metal1         passes
-ROWS = {"none": 0.0, "metal4": 20.0, "metal1": 40.0}
+#   y = 60  diode joined by Metal1, 3,000 um2 of Metal3 (ratio about 23,000)
+#           fails the kit's limit with a diode, 20,000
+ROWS = {"none": 0.0, "metal4": 20.0, "metal1": 40.0, "plate": 60.0}
 WIRE_UM = 100.0
+PLATE_UM = (60.0, 50.0)
 
 
 def box(cell, layer, left, bottom, right, top):
@@ -57,11 +60,13 @@ def main():
                                                       "Via3.drawing"])
             via_stack(top, layers, WIRE_UM - 0.5, y + 1.7, ["Via3.drawing"])
             box(top, layers["Metal4.drawing"], WIRE_UM - 0.715, y + 1.485, diode_x + 0.215, y + 1.915)
-        elif kind == "metal1":
+        elif kind in ("metal1", "plate"):
             # Diode 1 x 1 um beside the gate, joined on Metal1
             box(top, layers["Activ.drawing"], 2.0, y + 1.2, 3.0, y + 2.2)
             via_stack(top, layers, 2.5, y + 1.7, ["Cont.drawing"])
             box(top, layers["Metal1.drawing"], 0.285, y + 1.485, 2.715, y + 1.915)
+        if kind == "plate":
+            box(top, layers["Metal3.drawing"], 10.0, y + 1.485, 10.0 + PLATE_UM[0], y + 1.485 + PLATE_UM[1])
 
     os.makedirs(os.path.dirname(os.path.abspath(sys.argv[1])), exist_ok=True)
     layout.write(sys.argv[1])
