@@ -12,7 +12,8 @@
 #   4. only new and resized cells are legalized; every net whose pins changed
 #      loses its wires and is routed again (global route incremental, then a
 #      detailed route that keeps every net that still has its wires),
-#      antennas are repaired, fill cells go back.
+#      gate inputs near an antenna limit get a diode, antennas are repaired,
+#      fill cells go back.
 # Input:  ECO_IN (routed database with fill), and its parasitics, which
 #         flow/eco_extract.tcl writes into REPORT_DIR   Output: ECO_OUT
 # Others: FLOW_SDC, SLOW_LIBS, FAST_LIBS, TECH_LEF, RCX_RULES, PLATFORM_DIR,
@@ -322,8 +323,8 @@ puts "Nets routed again: $rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 
-set drt_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$drt_args
+set ::drt_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$::drt_args
 
 # ANTENNAS
 # A diode that repair_antennas puts by an SRAM input stands outside the halo
@@ -382,34 +383,22 @@ proc buffer_macro_pin { name } {
   return $net
 }
 
-set rounds 0
-set antenna_buffers 0
-set antenna_report $::env(REPORT_DIR)/eco_antennas_round.log
-while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
-  incr rounds
-  set pins [macro_antenna_pins $antenna_report]
-  if { [llength $pins] == 0 } {
-    repair_antennas
-    detailed_route {*}$drt_args
-    continue
-  }
-  # Buffers at the macro pins, legalized alone, and their nets routed again
-  global_route -start_incremental
+# Placed cells are locked while new ones are legalized, and every net of a
+# new cell loses its wires and is routed again.
+proc lock_placed { } {
   set before [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
-  set nets {}
-  foreach pin $pins {
-    lappend nets [buffer_macro_pin $pin]
-    incr antenna_buffers
-  }
-  lappend nets {*}[follow_pin_diodes]
+  return $before
+}
+
+proc legalize_and_route { before nets } {
   detailed_placement
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] } {
       $inst setPlacementStatus [dict get $before $name]
@@ -427,7 +416,93 @@ while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$drt_args
+  detailed_route {*}$::drt_args
+}
+
+# ANTENNA MARGIN
+# check_antennas takes its gate areas from the LEF, and the count on the GDS,
+# where a driver that only a higher metal joins does not count, read 200.8
+# at a flop's D pin that check_antennas put at 199.82 (run pin-1). A gate
+# input at 95% of a cumulative ratio or more gets a diode beside its cell.
+# Macro inputs are left to the rounds below.
+proc pins_near_antenna_limit { report fraction } {
+  set found {}
+  set pin ""
+  set ratio 0.0
+  set file [open $report r]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line match name] } {
+      set pin $name
+    } elseif { [regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line match value] } {
+      set ratio $value
+    } elseif { [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line match limit] } {
+      if { $limit > 0 && $ratio >= $fraction * $limit && $pin ne "" && $pin ni $found } {
+        lappend found $pin
+      }
+    }
+  }
+  close $file
+  return $found
+}
+
+set margin_report $::env(REPORT_DIR)/eco_antennas_margin.log
+check_antennas -verbose -report_file $margin_report
+set near_pins {}
+foreach name [pins_near_antenna_limit $margin_report 0.95] {
+  set iterm [$block findITerm $name]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 9714 "Antenna report names $name, which is not an instance pin."
+  }
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    lappend near_pins $name $iterm
+  }
+}
+set margin_diodes 0
+set diode_master [$block findMaster sg13g2_antennanp]
+if { [llength $near_pins] > 0 } {
+  global_route -start_incremental
+  set before [lock_placed]
+}
+set nets {}
+foreach {name iterm} $near_pins {
+  set inst [$iterm getInst]
+  set diode [odb::dbInst_create $block $diode_master "margin_diode_$margin_diodes"]
+  [$diode findITerm A] connect [$iterm getNet]
+  odb::dbStringProperty_create $diode diode_for $name
+  $diode setOrient [$inst getOrient]
+  lassign [$inst getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend nets [$iterm getNet]
+  incr margin_diodes
+  puts "Antenna margin diode at $name"
+}
+if { [llength $near_pins] > 0 } {
+  legalize_and_route $before $nets
+}
+puts "Gate inputs at 95% of an antenna ratio or more, diodes added: $margin_diodes"
+
+set rounds 0
+set antenna_buffers 0
+set antenna_report $::env(REPORT_DIR)/eco_antennas_round.log
+while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
+  incr rounds
+  set pins [macro_antenna_pins $antenna_report]
+  if { [llength $pins] == 0 } {
+    repair_antennas
+    detailed_route {*}$::drt_args
+    continue
+  }
+  # Buffers at the macro pins, legalized alone, and their nets routed again
+  global_route -start_incremental
+  set before [lock_placed]
+  set nets {}
+  foreach pin $pins {
+    lappend nets [buffer_macro_pin $pin]
+    incr antenna_buffers
+  }
+  lappend nets {*}[follow_pin_diodes]
+  legalize_and_route $before $nets
 }
 puts "Antenna repair rounds: $rounds, buffers at macro pins: $antenna_buffers"
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
