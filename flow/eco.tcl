@@ -507,6 +507,27 @@ while { [check_antennas -report_file $antenna_report] && $rounds < 5 } {
 puts "Antenna repair rounds: $rounds, buffers at macro pins: $antenna_buffers"
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
 
+# PIN DIODE ROWS
+# The blockages over the free sites of the pin diode rows (flow/pin_diodes.tcl)
+# go before the fill, because diodes a site or two apart with nothing between
+# them leave NWell notches under 0.62 um (NW.b, run pin-1).
+set row_blockages 0
+foreach row [$block getRows] {
+  if { ![string match PIN_DIODE_ROW_* [$row getName]] } {
+    continue
+  }
+  set row_box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { ![$blockage isSoft] && [$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]
+      && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] } {
+      odb::dbBlockage_destroy $blockage
+      incr row_blockages
+    }
+  }
+}
+puts "Blockages over the pin diode rows removed for the fill: $row_blockages"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
