@@ -458,7 +458,7 @@ foreach name [pins_near_antenna_limit $margin_report 0.95] {
   }
 }
 set margin_diodes 0
-set diode_master [$block findMaster sg13g2_antennanp]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if { [llength $near_pins] > 0 } {
   global_route -start_incremental
   set before [lock_placed]
