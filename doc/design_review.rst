@@ -1,7 +1,7 @@
 Orvieto-BAG design review
 =========================
 
-The plan was reviewed against the requirements twice, the combiner of the 24 MHz tuner plan once more on its own, the clock tree plan and power budget of release 1.2 once, and the spare cells of release 1.3 with the STATUS.SAT change of release 1.3.1 once, and every finding was shown with a failing case worked through the plan.
+The plan was reviewed against the requirements twice, the combiner of the 24 MHz tuner plan once more on its own, the clock tree plan and power budget of release 1.2 once, and the spare cells of release 1.3 with the STATUS.SAT change of release 1.3.1 once, the register clock gating of release 1.4 once and the pin diode rows once. Every finding was shown with a failing case worked through the plan.
 A serious finding breaks a function or a target, and a moderate one overstates a margin or a size.
 No requirement was eased.
 The results below come from the first full pass: run route-1 (the layout to GDS) and run signoff-1 (the whole sign-off on it, with the bench of commit 01136b9, 18 of 18 bench items passed); runs/ gives the figures.
@@ -373,7 +373,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - Each gate drives one or two roots placed next to it, the roots drive the leaves, or two branch buffers where the leaves spread over more than 900 um, and every root, branch, leaf and tap is sized for the slew at its loads, in the tree stage on the placement estimate and again in the ECO on the extraction (``flow/gate_tree.tcl``, ``flow/gate_tap.tcl``, ``flow/eco.tcl``).
      - the clock table's slew at every tree pin at the typical corner
-     - met on the layout of the present RTL (lay-3): every pin of the trees reads at most 0.1325 ns at the typical corner, every register and macro clock pin at most 0.1176 ns; the ECO made 5 gated-tree buffers one size larger for it
+     - met on the layout of the present RTL (pin-2): every pin of the trees reads at most 0.1455 ns at the typical corner, every register and macro clock pin at most 0.1183 ns
    * - G2
      - A single root over more than 8 leaves breaks the fanout limit of 8: the combiner's banks of 95 flops need 12 leaves, and the tree builder's own subtrees split such nets again.
      - moderate
@@ -385,7 +385,7 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - serious
      - None in the design. The sign-off charges a flop that holds 5.1 uW, 42 fJ a cycle (606 quiet flops in run regclass-1), because its power model adds the unconditional and the state tables of the clock pin, and the limit is judged on the sign-off's figure. The plan derives the saving from that figure and names it as an estimate.
      - the sign-off's power check in steady output
-     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 129.31 mW (lay-3), inside the limit
+     - partly shown: the trial saves 7.7 mW at the flops against 10.9 mW estimated, because the gated flops' D inputs now move while their gates are closed (the combiner's history 2.50 uW a flop, not 1.3), and the steady output was 130.95 mW in trial-1.4-1; the layout of the present RTL takes 127.87 mW (pin-2), inside the limit
    * - G4
      - The power budget still said that every register is clocked in every cycle and counted 8,492 flops.
      - minor
@@ -398,3 +398,37 @@ The reader checked the bank and flop counts (46 gates, 2,643 flops), the gate's 
      - None in this release, which holds release 1.3.1's function. The fix (request fields without reset, or an "APB in reset" flag that blocks the take) changes the interface specification and needs its own test.
      - none yet
      - open, listed in the README
+
+Review of the pin diode rows
+----------------------------
+
+The floorplan gained rows of antenna diodes inside the SRAM halos, after the antenna count on the GDS of run lay-3, with each diode and drain counted only from the layer that joins it, found two SRAM address nets over the kit's ratio of 200 (run record "Pin diodes").
+The change (plan, section "Floorplan"; ``flow/tapcell.tcl``, ``flow/pin_diodes.tcl``, the ECO's diode step and ``tools/antenna_gds.py``) was read once by a reader who had only the requirements, the plan and the change, and who worked the cases below on the floorplan database of commit 4ec9010 and on small generated layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - P1
+     - The band rows took their orientation from the block's first row, which the EB band had already deleted. 92 of EB's 185 rows and 7 of the 15 north and south band rows were R180 beside MX rows, and since EB's rows run on to x 2380.8, every cell in half the rows from y 26 to 722 was placed R180. Read again in another session, the freed row gave R90.
+     - serious
+     - The first row's origin and orientation are kept as values before any row is replaced, and the floorplan stops when the rows at one height differ in orientation or break the alternation from the core's first row.
+     - the floorplan stage's own orientation check
+     - fixed in b2d9c9e; the floorplan of run pin-1 passes the check
+   * - P2
+     - The strict copy of the antenna deck sets a layer's ratio to zero once a diode joins, so it keeps no limit for a gate with a diode. A gate of 0.13 um2 with a diode on Metal1 and 3,000 um2 of Metal3 (ratio about 23,000) passed it, while the kit's deck fails it against 20,000 (Ant.e).
+     - moderate
+     - The check runs the kit's deck beside the strict copy and fails on either.
+     - ``make check-antenna-gds-bad`` (that gate is in the bad case)
+     - fixed in 9f398d6; the bad case fails with 4 faults as expected
+   * - P3
+     - The note that a diode this close joins its pin on Metal2 did not hold for about a third of the pins: the diodes went to the nearest free site by distance, and 104 of DL0's 312 stood more than one Metal2 track off their pin's x. At SIN ``A_ADDR[7]`` the diode sits four tracks off and joins on Metal3, so a route to the driver that leaves on Metal2 for more than 138 um would break the ratio at Metal2. About 10 pins per macro lie under a strap, whose via stacks on the band's rails block a straight Metal2 drop. EB's diodes all stand east of their pins and are reached sideways.
+     - moderate
+     - An offset along the pin edge costs ten times one across it, and the pins on signal nets choose before the tied ones: 1,469 of the 1,473 diodes along the north and south edges stand within one track of their pin on the same floorplan. The pins under a strap and EB's pins keep the router's choice, and the plan says so.
+     - ``make check-antenna-gds`` on the final GDS
+     - run pin-2: no fault in the strict count or the kit's deck; pin-1 had one net at 200.8, a flop's D pin away from the macros, which the ECO's antenna margin step now covers

@@ -151,7 +151,7 @@ Insertion against the neighbours
 --------------------------------
 
 The neighbours' trees are 2.7 ns from the same roots at the slow corner.
-The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` with delay cells at the input of each port's root cell, ahead of the controller's flops and its gate, where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In the layout of the present RTL (run lay-3, not a release) the core leg has one cell and the adc leg three, and the means are 2.494 and 2.481 ns. Release 1.3's base (release-11, and release-12 on the same base) had its leg cells at each controller's gate: the core tree needed no leg cell (2.476 ns) and the adc leg has three; the metal-only change of release 1.3.1 leaves every clock cell and its connections as they were (the sign-off's ``frozen`` check, clock_tree: 0 changes), and after it the adc tree's mean is 4 ps later, from the wires that the router moved and the new extraction.
+The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` with delay cells at the input of each port's root cell, ahead of the controller's flops and its gate, where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In the layout of the present RTL (run pin-2, not a release) the core leg has one cell and the adc leg three, and the means are 2.510 and 2.538 ns. Release 1.3's base (release-11, and release-12 on the same base) had its leg cells at each controller's gate: the core tree needed no leg cell (2.476 ns) and the adc leg has three; the metal-only change of release 1.3.1 leaves every clock cell and its connections as they were (the sign-off's ``frozen`` check, clock_tree: 0 changes), and after it the adc tree's mean is 4 ps later, from the wires that the router moved and the new extraction.
 The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
 The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 

@@ -971,6 +971,8 @@ The kit macros have every signal pin on their south edge at R0, which sets these
 - The north row needs 685 + 60 + 417 + 60 + 703 = 1,925 um, which fits the smallest core width of 1,935 um.
 - The south pin window runs between DL1 and TAP1 (x 950 to 1,250), with apb_bridge and regbank above it. ``core_clk`` enters at the middle of the south edge.
 - Macros sit flush with the core edges. Channels between macros are at least 60 um, macro halos are 40 um, and soft blockages keep cells out of the channel mouths.
+- Every SRAM input has an antenna diode in rows of its own inside the halo, beside the pin. The kit's ratio of metal to gate area (200 without a diode) counts the macro's own wire too, which takes up to 41% of it at an input (81.5 at ``A_ADDR[7]`` of the two-port macros), and ``check_antennas`` does not see that wire. A diode beyond the 40 um halo would join the pin through whatever layers the route takes, so three rows are put back inside the halo along each pin edge, 3 um from the macro, where the grid can reach them (``flow/tapcell.tcl``). Along EB's east edge each of these rows runs on into the row beyond the halo, because no strap crosses a row that short. A hard blockage keeps every other cell out of the rows.
+- The diodes are placed after global route and its repairs, which would otherwise split a diode from its pin (``flow/pin_diodes.tcl``). The pins on signal nets choose first and the tied pins after them, each the free site that puts the diode most nearly in line with its pin, so that the router can drop straight down to it on Metal2. Along EB's east edge the rows run across the pins, so the diodes there stand east of their pins, at the rows' start 3 um from the macro or beyond, and are reached sideways. The band's blockage is then replaced by blockages over the sites left free, which the ECO removes before its fill, since bare gaps between diodes leave NWell notches. Every gate input on a net that an SRAM output drives gets a diode at the free site nearest its cell as well. The ECO moves a diode to its pin's new net when it puts a buffer in front of the pin, and puts a diode beside every other gate input whose ratio in ``check_antennas`` reaches 95% of the limit, because the count on the GDS reads a little higher where a driver joins only through a higher metal. The floorplan check reads the placed database, before the diodes, so its rule that no cell stands in a halo still holds for every other cell.
 - With five taps, TAP2 stands on the east edge below TAP0 and the ``dmd_*`` pins move below it.
 - The scripts find macros and ports by query (master name and instance path), never by a fixed index.
 

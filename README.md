@@ -22,15 +22,17 @@ doc/release_notes.rst gives its sign-off in full, its figures against release 1.
 **Release 1.4 is in work and not signed off.** It gates the clocks of 2,643 registers in 46 banks to bring the power in steady output to at most 130 mW, the specification's new limit, with release 1.3.1's function, timing and clock contract (Orvieto-BAG plan, sections "Register clock gating" and "Power budget").
 Since commit 892b5da every run starts from empty regions and every region begins on one instant: the tuner card keeps a rule of the stream, and the block counts each slice's instants from the adc reset and keeps, at each start, refill and after a core reset, only the words from one instant on (interface specification, "Tuner stream"; run record "Start of a run").
 
-The present RTL was laid out last in run lay-3 (``make signoff`` from a clean clone of ccee068; its build folder held run lay-2's stages up to the detailed route, whose keys are unchanged, and lay-2 ran from the tree stage on the synthesis and placement of run mend-1; the picture runs/img/lay-3.png).
-Its tree stage clocks every bank gate through a tap from the tree builder's own nets, never behind another tap, and sizes every tap and gated subtree for slew, and its ECO makes any clock buffer larger whose loads still see too much slew after routing (run record "Bank gate taps").
+The present RTL was laid out last in run pin-2 (``make signoff`` from a clean clone of 8717c02 on a copy of run pin-1's build folder, from the ECO on; pin-1 ran the whole flow from an empty build folder; the picture runs/img/pin-2.png).
+Its floorplan puts an antenna diode beside every SRAM input, in rows of its own inside the halo, and beside every gate that an SRAM output drives, and its ECO gives a diode to every other gate input at 95% of an antenna ratio or more (run record "Pin diodes").
+``make check-antenna-gds`` finds no fault on its GDS in the kit's antenna deck or in the strict count, where a driver or diode counts only from the metal that joins it.
 It ends SIGNOFF OPEN with 29 checks passed and none failed: only ``record`` stands open in ``signoff/pending``, since every figure of release 1.3.1 moves with the new layout and the steady window until the release run renews it.
 
-All 21 own checks of ``make signoff`` pass; ``make signoff`` still exits 1, since the verdict is not SIGNOFF PASS while the record is open.
-The clock table meets insertion, skew and slew in every mode: the core tree spans 2.286 to 2.612 ns at the slow corner (mean 2.494 ns, skew 0.327 ns), the adc tree 2.315 to 2.550 ns (mean 2.481 ns), and every pin of the trees reads at most 0.1325 ns at the typical corner (register and macro clock pins 0.1176 ns).
-Setup (+0.045 ns), hold (+0.047 ns), the clock-gating checks, equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
-Steady output takes 129.31 mW against 130 mW: clock network 17.72, registers 50.39, combinational 40.25, macros 20.95 mW (``tools/power_breakdown.py`` on lay-3).
-CI passes at ccee068 (run ci30, 7 passed, 1,183 s on 7 cores beside lay-3); the commits after it change only the documents, the pending rows and runs/.
+20 of the 23 own checks of ``make signoff`` pass, the antenna check on the GDS and its bad case among them; ``make signoff`` exits 1.
+The core tree misses the insertion limit: 2.306 to 2.761 ns at the slow corner in func and capture (mean 2.510 ns, skew 0.455 ns), where the 49 flops behind ``u_regbank.u_gate_command`` read 2.746 to 2.761 ns against 2.7 ns; the adc tree spans 2.369 to 2.590 ns, and every pin of the trees reads at most 0.1455 ns at the typical corner.
+``make check-scan-enable`` fails at the APB clock mux: ``scan_en`` reaches its select 0.649 ns after the port at the fast corner, before ``scan_clk`` has fallen there (0.785 ns). The scan-enable check's bad case no longer fails with its expected set on this layout. The three stand in ``signoff/pending``.
+Setup (+0.101 ns), hold (+0.055 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
+Steady output takes 127.87 mW against 130 mW (sign-off's figure on pin-2).
+CI passes at 8717c02 (run ci32, 7 passed, 1,172 s on 7 cores beside pin-2); the commits after it change only the documents, the pending rows and runs/.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
@@ -80,7 +82,7 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 | ``make signoff`` | the present RTL from the checkout to GDS and the hand-off views, ``signoff run signoff/orvieto_bag.toml`` (power, IR drop and record in steady output) and every own check, listed in ``build/logs/signoff_summary.txt`` |
 | ``make synth`` ... ``finish`` (``final``) | the flow's stages (``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``); a stage is redone when the content of its inputs changes |
 | ``make handoff`` | the views for the chip in ``build/handoff`` (doc/integration.rst, section "Hand-off views") |
-| ``make check-clock-table``, ``check-scan-enable``, ``check-shift-proof``, ``check-timing-model``, ``check-spares``, ``check-tm2``, ``check-utilization``, ``check-floorplan`` | the own checks: insertion, skew and the slew at every tree pin; ``scan_en`` timing; the shift-mode proof; the timing models against the layout; the spare cells; TM2.bR; utilization; floorplan and scan targets |
+| ``make check-clock-table``, ``check-scan-enable``, ``check-shift-proof``, ``check-timing-model``, ``check-spares``, ``check-tm2``, ``check-antenna-gds``, ``check-utilization``, ``check-floorplan`` | the own checks: insertion, skew and the slew at every tree pin; ``scan_en`` timing; the shift-mode proof; the timing models against the layout; the spare cells; TM2.bR; the kit's antenna deck and the strict antenna count on the GDS (about half an hour); utilization; floorplan and scan targets |
 | ``make sim-scan``, ``sim-xstate``, ``sim-clock-ctrl`` | netlist simulations: shift through every chain, four-state reset, the clock controllers through shift, capture and back at three corners |
 | ``make *-bad``, ``sim-bad`` | each own check failing on its bad case in ``tests/cases`` |
 | ``make power-whole``, ``port-slacks``, ``controller-gate-paths``, ``timing-final``, ``image-final`` | reported figures outside ``make signoff``: the whole-run power, the port slacks under the neighbours' charges, the clock-gating check at each controller's gate in capture with its cells, routed timing per mode and corner, the routed picture |
@@ -96,12 +98,16 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 - ``flow/eco_spares.tcl`` mends an antenna violation with the nearest group's open diode without looking at the slew that the diode's wire leaves (0.618 to 0.858 ns at EB ``A_DIN[21]`` in the trial on release-10); only the sign-off's electrical check would catch it.
 - A metal-only change's ``nets_rerouted`` (153 in release-12) counts the neighbours that the detailed router moved with the 25 nets that the stage rerouted.
-- Release 1.4 is not signed off: see "State" for run lay-3. Open are the record and the release run (``make signoff SIGNOFF_ARGS=--record`` from a clean clone, then ``--release`` on its database).
+- Release 1.4 is not signed off: see "State" for run pin-2. Open are the core tree's insertion at ``u_regbank.u_gate_command``, the select timing at the APB clock mux and the scan-enable check's bad case, the record and the release run (``make signoff SIGNOFF_ARGS=--record`` from a clean clone, then ``--release`` on its database).
+- A run of b2005ab from an empty build folder was not made, so it is not known how much of pin-1's tree and scan-enable misses comes from the pin diode rows and how much from the new synthesis and placement (lay-3 reused mend-1's).
+- ``flow/eco_spares.tcl`` does not move a pin diode when it cuts a pin from its net; it was not run on the pin diode layout.
+- About ten pins of each north and south SRAM lie under a strap, which blocks a straight Metal2 drop to their diodes, and EB's diodes are reached sideways; 69 of the 232 gate diodes stand more than 10 um from their gate's cell (the farthest 51.7 um, run pin-1). Only the strict count on the GDS checks how the router joined them.
+- The strict antenna count on the GDS was not run on release 1.3.1's layout; its antenna row is the sign-off's check, which does not see the SRAMs' own wire.
 - Release 1.3.1 meets 150 ps of clock-pin slew at the typical corner at its register clock pins (102.1 ps, the sign-off's figure), but not at every pin of its tree: its SRAM clock pins read up to 0.397 ns, on the macro tree's long nets (run slew-1, measured after the release with the clock table's new slew part).
 - The steady-output power, the specification's limit from release 1.4 on, was 140.47 mW in release 1.3.1 (power-steady-6); the whole-run figure of earlier releases stays reported (``make power-whole``). Other levers than the gating were not tried in release 1.4: the tree's dummy loads (about 2.2 mW), the resampler's history ring and the equalizer's sample line, which shift in every cycle (about 3.3 and 3.0 mW), and the operand isolation of the pilot loop's products; the macros are read and written only as often as the function needs (run regclass-1).
 - The core never sees ``apb_rst_n``, so an APB reset while the core takes a request can hand it a request with cleared fields (design review G5); release 1.4 keeps release 1.3.1's behaviour.
 - Mutant 11 (the clock pin of the FREQ gate of slice 3 inverted) survives every bench: it loads the same word half a cycle early, which no port shows. Mutant 13 (tuner_if's run synchronizer left without its reset) survives too: it differs from the design only for an adc reset shorter than the specified 8 cycles (derived in the run record "Start of a run", not simulated). The bars pass without them (run start-1).
-- CI took 1,323 and 1,183 s (runs ci29 and ci30, 7 cores beside a layout on the other 8), about the aim of 20 minutes; 3_4's ``repair_design`` on 233 register nets of 1 to 2.4 mm stays its longest step (runs ci24 and ci24c).
+- CI took 1,323, 1,183, about 1,080 and 1,172 s (runs ci29 to ci32, 7 cores beside a layout on the other 8), about the aim of 20 minutes; 3_4's ``repair_design`` on 233 register nets of 1 to 2.4 mm stays its longest step (runs ci24 and ci24c).
 - Hold in release 1.3.1 has 52 ps of margin at the fast corner (release-12, ``tnr_tag[0]``); setup has 65 ps at the slow corner, on the register bank's frequency words.
 - The sign-off limits plan 64,000 cells for the size check (at most 96,000), where the requirements state about 32,000; release 1.3.1's synthesis has 74,456 logic cells (Orvieto-BAG plan, section "Sizing"), which passes the check's bar but is 2.3 times the requirements' figure.
 - The kit's extra DRC rule decks are not run (on this die one had not ended after 2 h 25 min, signoff-1), and density is not checked.
