@@ -68,7 +68,7 @@ Three other own checks failed, the clock table, the scan-enable check and that c
     func     slow    core       core_clk  8260   2643   2.306  2.510  2.761  0.455  MISS
     FAIL select apb after fall: the select moves from 20.649 ns, scan_clk is low at the mux from 20.785 ns
 
-- The core tree's latest sinks are the 49 flops behind ``u_regbank.u_gate_command``, at 2.746 to 2.761 ns against 2.7 ns; every other bank is inside 2.65 ns.
+- The core tree's latest sinks are the 49 flops behind ``u_regbank.u_gate_command``, at 2.705 to 2.761 ns against 2.7 ns; every other sink is at most 2.630 ns.
 - At the fast corner ``scan_en`` reaches the select of the APB clock mux 0.649 ns after the port, before ``scan_clk`` has fallen there (0.785 ns), so a change in the first part of the low phase could cut a pulse. The check's bad case expects a fixed set of failures and no longer matches this layout.
 
 Lay-3 reused mend-1's synthesis and placement, so pin-1 is the first layout of the present RTL from an empty build folder. A run of b2005ab from an empty build folder was not made, so it is not known how much of the two misses comes from the pin diode rows and how much from the new synthesis and placement.

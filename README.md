@@ -28,7 +28,7 @@ Its floorplan puts an antenna diode beside every SRAM input, in rows of its own 
 It ends SIGNOFF OPEN with 29 checks passed and none failed: only ``record`` stands open in ``signoff/pending``, since every figure of release 1.3.1 moves with the new layout and the steady window until the release run renews it.
 
 20 of the 23 own checks of ``make signoff`` pass, the antenna check on the GDS and its bad case among them; ``make signoff`` exits 1.
-The core tree misses the insertion limit: 2.306 to 2.761 ns at the slow corner in func and capture (mean 2.510 ns, skew 0.455 ns), where the 49 flops behind ``u_regbank.u_gate_command`` read 2.746 to 2.761 ns against 2.7 ns; the adc tree spans 2.369 to 2.590 ns, and every pin of the trees reads at most 0.1455 ns at the typical corner.
+The core tree misses the insertion limit: 2.306 to 2.761 ns at the slow corner in func and capture (mean 2.510 ns, skew 0.455 ns), where the 49 flops behind ``u_regbank.u_gate_command`` read 2.705 to 2.761 ns against 2.7 ns; the adc tree spans 2.369 to 2.590 ns, and every pin of the trees reads at most 0.1455 ns at the typical corner.
 ``make check-scan-enable`` fails at the APB clock mux: ``scan_en`` reaches its select 0.649 ns after the port at the fast corner, before ``scan_clk`` has fallen there (0.785 ns). The scan-enable check's bad case no longer fails with its expected set on this layout. The three stand in ``signoff/pending``.
 Setup (+0.101 ns), hold (+0.055 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
 Steady output takes 127.87 mW against 130 mW (sign-off's figure on pin-2).
