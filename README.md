@@ -32,7 +32,7 @@ The core tree misses the insertion limit: 2.306 to 2.761 ns at the slow corner i
 ``make check-scan-enable`` fails at the APB clock mux: ``scan_en`` reaches its select 0.649 ns after the port at the fast corner, before ``scan_clk`` has fallen there (0.785 ns). The scan-enable check's bad case no longer fails with its expected set on this layout. The three stand in ``signoff/pending``.
 Setup (+0.101 ns), hold (+0.055 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
 Steady output takes 127.87 mW against 130 mW (sign-off's figure on pin-2).
-CI passes at 8717c02 (run ci32, 7 passed, 1,172 s on 7 cores beside pin-2) and at 21d6454, which adds the documents, the pending rows and runs/ (run ci33, 7 passed, about 850 s on 14 cores).
+CI passes at 8717c02 (run ci32, 7 passed, 1,172 s on 7 cores beside pin-2) and at 21d6454, which adds the documents, the pending rows and runs/ (run ci33, 7 passed, about 850 s on 14 cores); the commits after it change only the documents, runs/ and the text of one pending row.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
