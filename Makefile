@@ -18,9 +18,9 @@ SDC := constraints/flow.sdc
 section = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
 FLOORPLAN_SCRIPTS := check_constraints scan_replace pins macro_plan macro_place check_macros tapcell pdn check_supplies tracks fastroute layer_rc rc_corner
 PLACE_SCRIPTS := global_place_pre global_place_post capture_flops spare_cells scan_stitch place_repair check_supplies
-CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair gate_tree gate_tap clock_fanout clock_leg clock_latency
+CTS_SCRIPTS := cts_prepare clock_ctrl_place cts_repair gate_tree gate_tap clock_fanout clock_leg clock_latency scan_select
 ROUTE_SCRIPTS := route_layers pin_diodes macro_plan
-ECO_SCRIPTS := eco_extract eco eco_parasitics rc_corner cut_resistance layer_rc fastroute route_layers clock_fanout clock_leg net_signature
+ECO_SCRIPTS := eco_extract eco eco_parasitics rc_corner cut_resistance layer_rc fastroute route_layers clock_fanout clock_leg net_signature scan_select
 FINISH_SCRIPTS := cut_resistance
 hooks = $(foreach name,$(1),flow/$(name).tcl)
 # Synthesis reads flow/config.mk only up to its floorplan section.

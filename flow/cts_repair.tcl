@@ -19,8 +19,8 @@ source [file join [file dirname [info script]] clock_leg.tcl]
 set scan_leg_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set scan_leg_tolerance 0.05
 
-# Sinks of a tree: clock pins reached from a net through clock buffers and
-# the bank clock gates
+# Sinks of a tree: clock pins reached from a net through clock buffers, the
+# bank clock gates and the delay cells ahead of them
 proc tree_sinks { net } {
   set sinks {}
   set pending [list $net]
@@ -33,7 +33,7 @@ proc tree_sinks { net } {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { [regexp {^sg13g2_((buf|inv)_|slgcp_)} [$master getName]] } {
+      if { [regexp {^sg13g2_((buf|inv|dlygate4sd[123])_|slgcp_)} [$master getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend pending [$output getNet]
@@ -88,6 +88,11 @@ foreach domain {adc apb} {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {core_clk adc_clk apb_clk}]
+global_connect
+
+# CLOCK SELECTS (flow/scan_select.tcl)
+source [file join [file dirname [info script]] scan_select.tcl]
+pad_clock_selects {estimate_parasitics -placement}
 global_connect
 
 # TIMING WITH THE TREE BUILT

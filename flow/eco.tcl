@@ -232,6 +232,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -verbose
 
+# CLOCK SELECTS
+# After the repairs, which can speed up the select's shared gate, each
+# controller's select is held after the fall of scan_clk at its mux on the
+# extraction (flow/scan_select.tcl).
+source $::env(FLOW_DIR)/scan_select.tcl
+puts "Delay cells added ahead of the clock selects: [pad_clock_selects {}]"
+
 # PIN DIODES
 # A diode of flow/pin_diodes.tcl stays on the net of the pin that it guards,
 # whatever buffer the repairs put in front of that pin.

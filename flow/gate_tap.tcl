@@ -182,16 +182,15 @@ proc tap_cost { arrival wanted } {
   return [expr { $error > 0.0 ? 2.0 * $error : -$error }]
 }
 
-# The tree net whose arrival brings the gate's clock nearest to the wanted
-# one, among nets with room for one more load and their nearest load within
-# reach; a shorter wire wins where the arrivals are close. A net that has no
-# room counts as a clone of its driver, beside that driver, where the
-# driver's own input net has room. Returns the net, the pin at which the tap
-# goes, the predicted arrival at the gate, its cost, and whether the net's
-# driver is to be cloned.
-proc tap_choose { nets gate wanted correction } {
+# Tree nets that could take a gate's tap, best first, each as the net, the
+# pin at which the tap goes, the predicted arrival at the gate, its cost, and
+# whether the net's driver is to be cloned. A net takes a tap where its
+# nearest load lies within reach. A net that has no room counts as a clone of
+# its driver, beside that driver, where the driver's own input net has room.
+# A shorter wire wins where the arrivals are close.
+proc tap_rank { nets gate wanted correction } {
   global ::tap_fanout ::tap_reach
-  set best ""
+  set ranked {}
   foreach net $nets {
     set clone [expr { [tap_loads $net] >= $tap_fanout }]
     if { $clone } {
@@ -211,15 +210,17 @@ proc tap_choose { nets gate wanted correction } {
     }
     set predicted [expr { [tap_arrival $load] + [tap_delay $distance] + $correction }]
     set cost [expr { [tap_cost $predicted $wanted] + 0.0001 * $distance + ($clone ? 0.01 : 0.0) }]
-    if { $best eq "" || $cost < $best_cost } {
-      set best [list $net $load $predicted $cost $clone]
-      set best_cost $cost
-    }
+    lappend ranked [list $net $load $predicted $cost $clone]
   }
-  if { $best eq "" } {
-    utl::error FLW 9763 "No tree net within $tap_reach um of [$gate getName] takes a tap."
+  return [lsort -real -index 3 $ranked]
+}
+
+proc tap_choose { nets gate wanted correction } {
+  set ranked [tap_rank $nets $gate $wanted $correction]
+  if { [llength $ranked] == 0 } {
+    utl::error FLW 9763 "No tree net within $::tap_reach um of [$gate getName] takes a tap."
   }
-  return $best
+  return [lindex $ranked 0]
 }
 
 # A copy of a tree net's driver, beside it and on the same input, with a net
@@ -239,13 +240,15 @@ proc tap_clone { net } {
   return $clone_net
 }
 
-# A tap on a tree net, at the load given, as a sg13g2_buf_4
+# A tap on a tree net, at the load given. A tap that moves keeps its size,
+# since the correction that chose its new net was measured at that size; put
+# back to sg13g2_buf_4, a tap that the rounds had made sg13g2_buf_8 landed 0.25
+# ns later than predicted (run pin-1, u_regbank.u_gate_command).
 proc tap_connect { tap net load } {
   set input [$tap findITerm A]
   if { [$input getNet] ne "NULL" } {
     $input disconnect
   }
-  $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
   set location [[$load getInst] getLocation]
   $tap setLocation [lindex $location 0] [lindex $location 1]
   $tap setPlacementStatus PLACED
@@ -391,6 +394,133 @@ for { set round 1 } { $round <= $tap_rounds } { incr round } {
   puts [format "Bank gate taps, round %d: %d taps resized, worst bank %.3f ns off the aim, %d taps moved." \
     $round $resized $worst $moved]
   if { $moved == 0 && $resized == 0 } {
+    break
+  }
+}
+
+# LATE BANKS
+# A prediction can still miss by 0.1 ns or more, and the last round only
+# measures, so a bank that ends late by more than the tolerance tries the
+# three nets that predict best, one at a time, each measured on its own flops,
+# and keeps the one that comes nearest. A late bank spends the insertion
+# limit, where an early one only adds skew.
+proc bank_clock_pins { gate } {
+  set pins {}
+  set pending [list [output_net $gate]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if { ![tap_is_load $iterm] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_tree_cell $inst] } {
+        lappend pending [output_net $inst]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc bank_middle { pins } {
+  estimate_parasitics -placement
+  return [tap_middle [lmap pin $pins { tap_arrival $pin }]]
+}
+
+lassign [tap_measure $block] target ungated behind
+set tried 0
+set late 0
+dict for {name arrivals} $behind {
+  set error [expr { [tap_middle $arrivals] - $target }]
+  if { $error <= $tap_tolerance } {
+    continue
+  }
+  incr late
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set tap [dict get $taps $name]
+  set input [$tap findITerm A]
+  set pins [bank_clock_pins $gate]
+  set best_net [$input getNet]
+  set best_error $error
+  lassign [tap_nearest_load $best_net $gate] load distance
+  set correction [expr { [tap_arrival $clock_pin] - [tap_arrival $input] - [tap_delay $distance] }]
+  set wanted [expr { [tap_arrival $clock_pin] - $error }]
+  set candidates {}
+  foreach candidate [tap_rank $nets $gate $wanted $correction] {
+    if { [lindex $candidate 0] ne $best_net && [llength $candidates] < 3 } {
+      lappend candidates $candidate
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate net load predicted cost clone
+    if { $clone } {
+      set net [tap_clone $net]
+      set load [tap_driver $net]
+    }
+    tap_connect $tap $net $load
+    set trial [expr { [bank_middle $pins] - $target }]
+    incr tried
+    if { [tap_cost $trial 0.0] < [tap_cost $best_error 0.0] } {
+      set best_net $net
+      set best_error $trial
+    }
+  }
+  if { $best_net ne [$input getNet] } {
+    lassign [tap_nearest_load $best_net $gate] load distance
+    if { $load eq "" } {
+      set load [tap_driver $best_net]
+    }
+    tap_connect $tap $best_net $load
+  }
+  puts [format "Bank gate %s: %.3f ns late, %.3f ns on %s after %d trials." $name $error $best_error \
+    [$best_net getName] [llength $candidates]]
+}
+puts "Bank gate taps: $late late banks, $tried nets tried."
+
+# EARLY BANKS
+# The tree's levels lie about 0.25 ns apart, so a bank that no net brings to
+# its aim is left early. Its gate's clock pin then gets delay cells
+# (flow/clock_leg.tcl), each the one whose delay ahead of a gate at the slow
+# corner comes nearest to what the bank lacks, and all banks are measured
+# again after each pass. The delays are those measured on the tap step of run
+# pin-1: 0.20 to 0.23 ns for a sg13g2_dlygate4sd1_1, 0.10 to 0.15 ns for a
+# sg13g2_buf_2.
+source [file join [file dirname [info script]] clock_leg.tcl]
+set bank_pad_cells {sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.12}
+set bank_pad_passes 3
+
+proc bank_pad_cell { shortfall } {
+  set best ""
+  set best_left $shortfall
+  foreach {master delay} $::bank_pad_cells {
+    set left [expr { abs($shortfall - $delay) }]
+    if { $left < $best_left } {
+      set best $master
+      set best_left $left
+    }
+  }
+  return $best
+}
+
+set pads 0
+for { set pass 1 } { $pass <= $bank_pad_passes } { incr pass } {
+  lassign [tap_measure $block] target ungated behind
+  set added 0
+  dict for {name arrivals} $behind {
+    set master [bank_pad_cell [expr { $target - [tap_middle $arrivals] }]]
+    if { $master eq "" } {
+      continue
+    }
+    insert_leg_cell [[$block findInst $name] findITerm CLK] $master gatetree_pad_$pads
+    incr pads
+    incr added
+  }
+  puts "Bank gate taps, early banks, pass $pass: $added delay cells added."
+  if { $added == 0 } {
     break
   }
 }
