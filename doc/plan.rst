@@ -599,6 +599,9 @@ Because shift holds ``scan_en`` at 1, no mode of the sign-off times the ``scan_e
 The tester moves ``scan_en`` in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise at the port), and a trigger may lead its fall by 0.25 ns.
 Every SCE pin must then meet setup and hold at the ``scan_clk`` edges on either side, and each controller's select must move after the fall of ``scan_clk`` has reached its mux and settle 1 ns (the setup uncertainty) before the next rise reaches it.
 Both the SCE pins and the selects must settle within 3 x 8.3325 - 0.25 - 1 = 23.75 ns of the port, before the first capture pulse of the fastest domain.
+Synthesis shares one gate for ``test_mode`` and ``scan_en`` among the three selects, and the resizer drives it from the ``scan_en`` fanout tree, so nothing in that tree sets the select's delay.
+``flow/scan_select.tcl`` therefore puts delay cells ahead of each mux's select pin until, at both corners, its earliest move follows the latest fall of ``scan_clk`` at the mux by 0.35 to 0.65 ns.
+It runs in the tree stage on the placement estimate and again in the ECO on the extraction, after the repairs that can speed up the shared gate.
 
 Every domain synchronizes its own reset port and the "in reset" flags of its peers with two flops on its own clock.
 Assertion and release are both synchronized, so the clocks must run during reset, and no register changes between clock edges.
@@ -675,7 +678,8 @@ Tree. The tree builder treats a clock gate as a sink of its own tree. Given the 
 - ``flow/gate_tap.tcl`` first sizes the roots, branches and leaves, from ``sg13g2_buf_2`` up to ``sg13g2_buf_16``, until none of their loads sees more than 0.17 ns of slew at the slow corner on the placement estimate, about 0.12 ns at the typical corner.
 - It then clocks each gate through a tap buffer from an earlier net of the builder's core tree, placed at that net's load nearest to the gate, so that the middle of the gate's flops' arrivals meets the middle of the ungated core flops'. Taps on the trunk nets themselves, without a buffer, loaded them with the wires to the gates and made every flop 0.27 ns later (run cts-gates-4).
 - A tap takes only a net that the builder's own buffers drive, never the net of a tap or of a bank's subtree, so no gate is clocked through a chain of taps. The net's nearest load must lie within 900 um of the gate. A net that already has 8 loads is taken through a copy of its driver placed beside it, on the same input.
-- Each tap is sized for the slew at its gate like the subtree cells. No cell size is used to move a bank's arrival. Up to five rounds measure the banks and move any bank that is more than 0.04 ns off its aim to the net that then predicts best. A late miss counts twice, because the insertion limit leaves 0.2 ns above the tree's mean and the skew limit 0.6 ns below its latest flop.
+- Each tap is sized for the slew at its gate like the subtree cells. No cell size is used to move a bank's arrival. Up to five rounds measure the banks and move any bank that is more than 0.04 ns off its aim to the net that then predicts best. A late miss counts twice, because the insertion limit leaves 0.2 ns above the tree's mean and the skew limit 0.6 ns below its latest flop. A tap that moves keeps its size, since the prediction that moved it carries a correction measured at that size.
+- The tree's levels lie about 0.25 ns apart, so some banks end between two of them. A bank still late by more than 0.04 ns tries the three nets that predict best, each measured on its own flops, and keeps the nearest. A bank still early by more than about half a cell's delay gets a ``sg13g2_dlygate4sd1_1`` (about 0.22 ns at the slow corner) or a ``sg13g2_buf_2`` (about 0.12 ns) ahead of its gate's clock pin, in up to three passes.
 - After routing, the ECO reads the extracted block and makes any clock buffer one size larger where its loads see more than 0.19 ns at the slow corner, about 0.12 ns at the typical corner (``flow/eco.tcl``), since the placement estimate reads some spread subtrees short.
 - The functional leg ahead of the controller then brings the mean arrival of the domain to 2.5 ns, as before.
 

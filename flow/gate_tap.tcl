@@ -490,7 +490,7 @@ puts "Bank gate taps: $late late banks, $tried nets tried."
 # pin-1: 0.20 to 0.23 ns for a sg13g2_dlygate4sd1_1, 0.10 to 0.15 ns for a
 # sg13g2_buf_2.
 source [file join [file dirname [info script]] clock_leg.tcl]
-set bank_pad_cells {sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.12}
+set ::bank_pad_cells {sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.12}
 set bank_pad_passes 3
 
 proc bank_pad_cell { shortfall } {

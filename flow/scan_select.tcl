@@ -11,10 +11,10 @@
 # within the tolerance: in the tree stage on the placement estimate, and in
 # the ECO again on the extraction, after its repairs.
 source [file join [file dirname [info script]] clock_leg.tcl]
-set select_aim 0.5
-set select_tolerance 0.15
-set select_hold_uncertainty 0.05
-set select_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set ::select_aim 0.5
+set ::select_tolerance 0.15
+set ::select_hold_uncertainty 0.05
+set ::select_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # Arrival at a pin in one scene, in ns: data paths, or with clock_only set,
 # the paths of a clock edge
