@@ -65,7 +65,9 @@ proc select_lead { domain refresh } {
 # Delay cells ahead of each select pin, named scan_select_pad_DOMAIN_N after
 # those already there, while its lead is short of the aim by more than the
 # tolerance. They are kept from the resizer, which would otherwise size the
-# delay away. Returns the number of cells added.
+# delay away, once their supplies are joined: global_connect passes over a
+# dont_touch cell, and in run lay-4 five such cells stayed off VDD and VSS.
+# Returns the number of cells added.
 proc pad_clock_selects { refresh } {
   set block [ord::get_db_block]
   set added_count 0
@@ -84,6 +86,7 @@ proc pad_clock_selects { refresh } {
     set start [select_lead $domain $refresh]
     lassign [pad_clock_leg [$mux findITerm S] $::select_cells scan_select_pad_$domain $first \
       $::select_aim $::select_tolerance [list select_lead $domain $refresh]] added lead
+    global_connect
     for { set index $first } { $index < $first + [llength $added] } { incr index } {
       set cell [$block findInst scan_select_pad_${domain}_$index]
       $cell setDoNotTouch 1
