@@ -151,7 +151,7 @@ Insertion against the neighbours
 --------------------------------
 
 The neighbours' trees are 2.7 ns from the same roots at the slow corner.
-The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` with delay cells at the input of each port's root cell, ahead of the controller's flops and its gate, where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In the layout of the present RTL (run pin-2, not a release) the core leg has one cell and the adc leg three, and the means are 2.510 and 2.538 ns. Release 1.3's base (release-11, and release-12 on the same base) had its leg cells at each controller's gate: the core tree needed no leg cell (2.476 ns) and the adc leg has three; the metal-only change of release 1.3.1 leaves every clock cell and its connections as they were (the sign-off's ``frozen`` check, clock_tree: 0 changes), and after it the adc tree's mean is 4 ps later, from the wires that the router moved and the new extraction.
+The tree's own stages make up most of the 2.5 ns, and the flow pads the leg from ``core_clk`` and ``adc_clk`` with delay cells at the input of each port's root cell, ahead of the controller's flops and its gate, where the mean arrival of its tree falls short of 2.5 ns at the slow corner (flow/clock_latency.tcl, flow/eco.tcl), and leaves the ``apb_clk`` and ``scan_clk`` trees as built. In the layout of the present RTL (run lay-4, not a release) the core leg has one cell and the adc leg three, and the means are 2.499 and 2.533 ns. Release 1.3's base (release-11, and release-12 on the same base) had its leg cells at each controller's gate: the core tree needed no leg cell (2.476 ns) and the adc leg has three; the metal-only change of release 1.3.1 leaves every clock cell and its connections as they were (the sign-off's ``frozen`` check, clock_tree: 0 changes), and after it the adc tree's mean is 4 ps later, from the wires that the router moved and the new extraction.
 The block's own SDCs charge the remaining difference to the ``tnr_*`` and ``dmd_pilot`` setup budgets and to the ``dmd_*`` output hold budget, at each corner, as the Orvieto-BAG plan derives (section "Port budgets at the neighbours' latency").
 The neighbours' arrival is taken as 2.7 ns at the slow corner, 1.72 ns at the typical and 1.17 ns at the fast one, and the block meets its budgets against it, so no remainder is left to the chip.
 
@@ -223,10 +223,10 @@ For at-speed capture the chip test controller lowers ``scan_en`` while ``scan_cl
 That domain's controller gives exactly two full-width pulses of its functional clock, so the functional clocks must run during capture.
 The domains are pulsed in turn, one at a time.
 ``scan_en`` may change only in the first half of the low phase of ``scan_clk`` (20 to 30 ns after its rise at the port) and while no capture pulse is pending.
-Each controller's select follows ``scan_en`` by 2.7 to 3.7 ns at the slow corner and 1.0 to 1.4 ns at the fast one (run release-8), so it then moves while both clock inputs of its mux are low, and every SCE pin meets setup and hold at the ``scan_clk`` edges on either side (make check-scan-enable).
+Each controller's select follows ``scan_en`` by 2.0 to 4.1 ns at the slow corner and 0.73 to 1.62 ns at the fast one, at least 0.45 ns after the fall of ``scan_clk`` has reached its mux (run lay-4), so it then moves while both clock inputs of its mux are low, and every SCE pin meets setup and hold at the ``scan_clk`` edges on either side (make check-scan-enable).
 
 The trigger is synchronized by two flops on the domain's free-running clock, and the first pulse comes on the fourth clock edge after the trigger rises.
-A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controller's clock select switches 1.7 ns after ``scan_en`` at the typical corner (3.0 ns at the slow corner, 1.1 ns at the fast; run release-8) and well before that edge.
+A trigger that rises within 0.25 ns of the fall of ``scan_en`` still gives exactly one full pair, because the controllers' clock selects switch 1.2 to 2.2 ns after ``scan_en`` at the typical corner (2.0 to 3.7 ns at the slow corner, 0.7 to 1.4 ns at the fast; make sim-clock-ctrl, run lay-4) and well before that edge.
 A second trigger of the same domain that rises during the second pulse gives a second full pair, and a trigger of another domain in that cycle gives its own pair after the first pair has ended.
 A trigger at any phase of its clock, the instant at which the select switches included, gives exactly one full pair.
 The simulation of the final netlist (make sim-clock-ctrl) shows these cases, with each trigger swept across one period of its clock in steps of at most 0.1 ns, at the typical, slow and fast corners with no runt and no overlap of domains at the tree roots.

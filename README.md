@@ -22,17 +22,18 @@ doc/release_notes.rst gives its sign-off in full, its figures against release 1.
 **Release 1.4 is in work and not signed off.** It gates the clocks of 2,643 registers in 46 banks to bring the power in steady output to at most 130 mW, the specification's new limit, with release 1.3.1's function, timing and clock contract (Orvieto-BAG plan, sections "Register clock gating" and "Power budget").
 Since commit 892b5da every run starts from empty regions and every region begins on one instant: the tuner card keeps a rule of the stream, and the block counts each slice's instants from the adc reset and keeps, at each start, refill and after a core reset, only the words from one instant on (interface specification, "Tuner stream"; run record "Start of a run").
 
-The present RTL was laid out last in run pin-2 (``make signoff`` from a clean clone of 8717c02 on a copy of run pin-1's build folder, from the ECO on; pin-1 ran the whole flow from an empty build folder; the picture runs/img/pin-2.png).
+The present RTL was laid out last in run lay-4 (``make signoff`` from a clean clone of 4937c23 in a build folder that started empty; the picture runs/img/lay-4.png).
 Its floorplan puts an antenna diode beside every SRAM input, in rows of its own inside the halo, and beside every gate that an SRAM output drives, and its ECO gives a diode to every other gate input at 95% of an antenna ratio or more (run record "Pin diodes").
-``make check-antenna-gds`` finds no fault on its GDS in the kit's antenna deck or in the strict count, where a driver or diode counts only from the metal that joins it.
-It ends SIGNOFF OPEN with 29 checks passed and none failed: only ``record`` stands open in ``signoff/pending``, since every figure of release 1.3.1 moves with the new layout and the steady window until the release run renews it.
+Its tree stage trims each bank gate's tap with measured trials and delay cells, and puts delay cells ahead of each controller's clock select, again in the ECO (run record "Bank taps and clock selects").
+It ends **SIGNOFF FAIL** with 26 checks passed: grid and IR drop fail on the five clock select delay cells, which the flow made dont_touch before it joined their supplies (mended in 3d41d53, which has not run in the flow, so the IR drop of lay-4 was not measured), and electrical on one net, ``u_combiner.operand[213]``, whose 6 gate inputs and 7 antenna diodes read 1.003 ns of slew against 1.0 ns at the slow corner (not mended); ``record`` stays open. The four stand in ``signoff/pending``.
 
-20 of the 23 own checks of ``make signoff`` pass, the antenna check on the GDS and its bad case among them; ``make signoff`` exits 1.
-The core tree misses the insertion limit: 2.306 to 2.761 ns at the slow corner in func and capture (mean 2.510 ns, skew 0.455 ns), where the 49 flops behind ``u_regbank.u_gate_command`` read 2.705 to 2.761 ns against 2.7 ns; the adc tree spans 2.369 to 2.590 ns, and every pin of the trees reads at most 0.1455 ns at the typical corner.
-``make check-scan-enable`` fails at the APB clock mux: ``scan_en`` reaches its select 0.649 ns after the port at the fast corner, before ``scan_clk`` has fallen there (0.785 ns). The scan-enable check's bad case no longer fails with its expected set on this layout. The three stand in ``signoff/pending``.
-Setup (+0.101 ns), hold (+0.055 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the electrical limits, IR drop (0.10%), LVS and DRC pass.
-Steady output takes 127.87 mW against 130 mW (sign-off's figure on pin-2).
-CI passes at 8717c02 (run ci32, 7 passed, 1,172 s on 7 cores beside pin-2) and at 21d6454, which adds the documents, the pending rows and runs/ (run ci33, 7 passed, about 850 s on 14 cores); the commits after it change only the documents, runs/ and the text of one pending row.
+All 23 own checks of ``make signoff`` pass; ``make signoff`` exits 1 on the verdict.
+The core tree spans 2.307 to 2.590 ns at the slow corner in func and capture (mean 2.499 ns, skew 0.283 ns), the adc tree 2.362 to 2.581 ns, and every pin of the trees reads at most 0.1413 ns at the typical corner.
+Each controller's select moves at least 0.45 ns after the fall of ``scan_clk`` has reached its mux at the fast corner, and the scan-enable check's bad case fails with its expected set.
+``make check-antenna-gds`` finds no fault on the GDS in the kit's antenna deck or in the strict count.
+Setup (+0.097 ns), hold (+0.057 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the antenna check, LVS and DRC pass.
+Steady output takes 127.94 mW against 130 mW (sign-off's figure on lay-4).
+CI passes at 4937c23 (run ci34, 7 passed, about 1,090 s on 7 cores beside lay-4).
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
@@ -98,8 +99,11 @@ The ``signoff`` command is the project's sign-off, and only its verdict SIGNOFF 
 
 - ``flow/eco_spares.tcl`` mends an antenna violation with the nearest group's open diode without looking at the slew that the diode's wire leaves (0.618 to 0.858 ns at EB ``A_DIN[21]`` in the trial on release-10); only the sign-off's electrical check would catch it.
 - A metal-only change's ``nets_rerouted`` (153 in release-12) counts the neighbours that the detailed router moved with the 25 nets that the stage rerouted.
-- Release 1.4 is not signed off: see "State" for run pin-2. Open are the core tree's insertion at ``u_regbank.u_gate_command``, the select timing at the APB clock mux and the scan-enable check's bad case, the record and the release run (``make signoff SIGNOFF_ARGS=--record`` from a clean clone, then ``--release`` on its database).
-- A run of b2005ab from an empty build folder was not made, so it is not known how much of pin-1's tree and scan-enable misses comes from the pin diode rows and how much from the new synthesis and placement (lay-3 reused mend-1's).
+- Release 1.4 is not signed off: see "State" for run lay-4. Open are the supplies of the clock select delay cells (mended in 3d41d53, not run), the slew of ``u_combiner.operand[213]`` with its diodes, the IR drop of the new layout, the record and the release run (``make signoff SIGNOFF_ARGS=--record`` from a clean clone, then ``--release`` on its database).
+- The ECO's ``repair_design`` runs with every antenna diode off its net, so it does not see the diodes' capacitance (run lay-4: 1.003 ns on a net with 7 diodes).
+- The core tree and select misses of pin-1 were traced to the tap step and to the select's undriven delay (run record "Bank taps and clock selects"). A run of b2005ab from an empty build folder was not made, so it is not known whether lay-3's synthesis and placement would have shown them.
+- The tap step's trials and delay cells and the select step re-estimate the whole design for every try, and the tree stage took 16 min in lay-4 against 12 min in pin-1. The tree stage's estimate read the APB and adc selects 0.3 to 0.4 ns later than the ECO's extraction did, so the select delay rests on the ECO's step.
+- ``make sim-clock-ctrl`` stops tracing a mux select's cone at 20 cells; lay-4's has 14.
 - ``flow/eco_spares.tcl`` does not move a pin diode when it cuts a pin from its net; it was not run on the pin diode layout.
 - About ten pins of each north and south SRAM lie under a strap, which blocks a straight Metal2 drop to their diodes, and EB's diodes are reached sideways; 69 of the 232 gate diodes stand more than 10 um from their gate's cell (the farthest 51.7 um, run pin-1). Only the strict count on the GDS checks how the router joined them.
 - The strict antenna count on the GDS was not run on release 1.3.1's layout; its antenna row is the sign-off's check, which does not see the SRAMs' own wire.
