@@ -33,7 +33,7 @@ Each controller's select moves at least 0.45 ns after the fall of ``scan_clk`` h
 ``make check-antenna-gds`` finds no fault on the GDS in the kit's antenna deck or in the strict count.
 Setup (+0.097 ns), hold (+0.057 ns), equivalence, 13 of 13 crossings, the bench (18 of 18 items), gate-level simulation (24 of 24), coverage, mutants, the antenna check, LVS and DRC pass.
 Steady output takes 127.94 mW against 130 mW (sign-off's figure on lay-4).
-CI passes at 4937c23 (run ci34, 7 passed, about 1,090 s on 7 cores beside lay-4).
+CI passes at 4937c23 (run ci34, 7 passed, about 1,090 s on 7 cores beside lay-4) and at 27f6a47, which adds the documents, the pending rows and runs/ on top of 3d41d53 (run ci35, 7 passed, about 1,180 s on 8 cores beside a flow run on the other 7); the commit after it changes only runs/ and this line.
 
 Release 1.3.1's figures, from run release-12 unless the row names another run:
 
